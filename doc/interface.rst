@@ -1,0 +1,432 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, registers and register chain
+.. ---------------------------------------------------------------------------
+
+=====================
+Laredo-NLC interface
+=====================
+
+1 Ports
+=======
+
+Ports are grouped by interface, and each group sits on one edge of the macro.
+Every port is synchronous to the clock named in the table. The functional
+budgets are the part of the clock period that the outside logic uses, counted
+from the clock's mean arrival at the macro's registers.
+
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Clock
+     - Budget (func)
+   * - ``adc_a_data[31:0]``
+     - in
+     - west
+     - clk
+     - input 380 ps
+   * - ``adc_b_data[31:0]``
+     - in
+     - west
+     - clk
+     - input 380 ps
+   * - ``clk``
+     - in
+     - west
+     -
+     - clock, 941 ps
+   * - ``reg_clk``
+     - in
+     - west
+     -
+     - clock, 4 ns
+   * - ``rst_n``
+     - in
+     - west
+     -
+     - asynchronous
+   * - ``reg_rst_n``
+     - in
+     - west
+     -
+     - asynchronous
+   * - ``scan_en``
+     - in
+     - west
+     - clk
+     - 45% of period
+   * - ``out_a_data[39:0]``
+     - out
+     - east
+     - clk
+     - output 420 ps
+   * - ``out_a_erase[3:0]``
+     - out
+     - east
+     - clk
+     - output 420 ps
+   * - ``out_b_data[39:0]``
+     - out
+     - east
+     - clk
+     - output 420 ps
+   * - ``out_b_erase[3:0]``
+     - out
+     - east
+     - clk
+     - output 420 ps
+   * - ``out_valid``
+     - out
+     - east
+     - clk
+     - output 420 ps
+   * - ``dec_a_bits[3:0]``
+     - in
+     - east
+     - clk
+     - input 470 ps
+   * - ``dec_b_bits[3:0]``
+     - in
+     - east
+     - clk
+     - input 470 ps
+   * - ``dec_valid``
+     - in
+     - east
+     - clk
+     - input 470 ps
+   * - ``rn_req``, ``rn_write``
+     - in
+     - north reg_clk
+     -
+     - input 1.8 ns
+   * - ``rn_hop[1:0]``
+     - in
+     - north reg_clk
+     -
+     - input 1.8 ns
+   * - ``rn_addr[9:0]``
+     - in
+     - north reg_clk
+     -
+     - input 1.8 ns
+   * - ``rn_wdata[31:0]``
+     - in
+     - north reg_clk
+     -
+     - input 1.8 ns
+   * - ``rn_ack``, ``rn_err``
+     - in
+     - north reg_clk
+     -
+     - input 1.8 ns
+   * - ``rn_rdata[31:0]``
+     - in
+     - north reg_clk
+     -
+     - input 1.8 ns
+   * - ``rs_*`` (same names)
+     - out
+     - south reg_clk
+     -
+     - output 1.8 ns
+   * - ``scan_in[8:0]``
+     - in
+     - north
+     -
+     - 45% of period
+   * - ``scan_out[8:0]``
+     - out
+     - south
+     -
+     - 45% of period
+
+Sample i of a group is carried in bits 8i+7:8i of ``adc_*_data`` and in bits
+10i+9:10i of ``out_*_data``, with sample 0 the oldest. ``out_*_erase[i]`` is the
+erasure flag of output sample i, and ``dec_*_bits[i]`` the decision of sample i
+(1 for +1). ``out_valid`` and ``dec_valid`` cover both readers.
+
+Each ``rn_`` pin and its ``rs_`` twin, and ``scan_in[k]`` and ``scan_out[k]``,
+have the same x offset, layer and width, so that two macros abut north to south.
+
+2 Register chain
+================
+
+2.1 Transfers
+-------------
+
+The register chain runs north to south through every macro on ``reg_clk``. A
+master drives the ``rn_`` pins of the northmost macro and receives responses at
+the ``rs_`` pins of the southmost one. Requests and responses both pass each
+macro through one register stage.
+
+A request is ``rn_req`` high for one cycle with ``rn_write``, ``rn_hop``,
+``rn_addr`` and ``rn_wdata`` valid in that cycle. ``rn_hop`` counts the macros
+to pass before the target.
+
+* A request with ``rn_hop`` = 0 is for this macro. It is taken and answered
+  later with one cycle of ``rs_ack`` high, with ``rs_rdata`` and ``rs_err``
+  valid in that cycle.
+* A request with ``rn_hop`` > 0 leaves on the ``rs_`` pins one cycle later with
+  the hop count reduced by one. The other request fields pass unchanged.
+* A response on ``rn_ack`` leaves on ``rs_ack`` one cycle later with its
+  ``rn_err`` and ``rn_rdata``.
+
+In a cycle with ``rs_ack`` low, ``rs_err`` and ``rs_rdata`` are 0. In a cycle
+with ``rs_req`` low, ``rs_write``, ``rs_hop``, ``rs_addr`` and ``rs_wdata`` are
+0.
+
+The master keeps one request outstanding and must time out a request that gets
+no response. A time-out of 64 ``reg_clk`` cycles covers a chain of two macros.
+A request whose hop count exceeds the chain leaves the southmost macro as a
+request and is never answered.
+
+2.2 Response contents
+---------------------
+
+
+.. list-table:: Outcomes of a request for this macro
+   :header-rows: 1
+
+   * - Case
+     - rs_err
+     - rdata
+     - Effect
+   * - read of a mapped register
+     - 0
+     - value
+     - none
+   * - write of a writable register, legal value
+     - 0
+     - 0
+     - written
+   * - unmapped address, read or write
+     - 1
+     - 0
+     - none
+   * - write of a read-only register
+     - 1
+     - 0
+     - none
+   * - ``DEC_LATENCY`` write outside 1 to 63
+     - 1
+     - 0
+     - none
+   * - table window access not allowed (3.3)
+     - 1
+     - 0
+     - none
+   * - macro busy with an earlier request
+     - 1
+     - 0
+     - none
+   * - core not ready (core reset or clear)
+     - 1
+     - 0
+     - none
+
+2.3 Timing of a request
+-----------------------
+
+The register port passes a taken request to the core by a four-phase
+handshake on synchronised levels, with address, data and direction held in
+registers that load only while the port is idle. A read or write takes about 6
+``reg_clk`` cycles from ``rn_req`` to ``rs_ack`` at the nominal clocks. The
+master must not rely on the exact count. A request refused because the macro
+is busy or the core not ready is answered in the next free response cycle
+after it arrives, without a handshake.
+
+2.4 Requests that meet
+----------------------
+
+
+.. list-table:: Requests and responses that meet on one resource
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a second request for this macro while the
+     - the second is answered with
+   * - first is in progress
+     - ``rs_err`` and has no effect; the first completes unchanged
+   * - a passing response and this macro's own
+     - the passing response leaves
+   * - response in one cycle
+     - first; the own response leaves in the next cycle with no passing response
+   * - a refusal while an earlier own response
+     - the refusal is dropped and the
+   * - still waits to leave
+     - request is not answered
+   * - two writes of one table entry by updates
+     - both take effect, in decision
+   * - on consecutive cycles
+     - order (spec section 3.5)
+   * - a table lookup and a write of its entry on
+     - the lookup returns the written
+   * - one edge
+     - value
+   * - a table update and a window access
+     - cannot meet: window access is refused unless adaptation of that reader is off and drained
+   * - a ``COEF`` write and a coefficient update
+     - the written value stands; the
+   * - on one edge
+     - update is dropped
+   * - a ``DEC_LATENCY`` write in mid-traffic
+     - the new latency applies and adaptation pauses until the fill condition holds again
+
+3 Registers
+===========
+
+3.1 Map
+-------
+
+The 10-bit address selects a 32-bit word. Reader A's registers are at
+``0x100`` and reader B's at ``0x200``, with the same offsets. Reset values
+apply after a core reset. Fields not listed read 0 and ignore writes.
+
+
+.. list-table:: Common registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Kind
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:16] 0x4E4C, [15:8] version 0x01, [7:0] ``SAMPLE_W``
+   * - 0x001
+     - ``STATUS``
+     - RO
+     - [0] core ready, [1] reader A flag state, [2] reader B flag state, [3] reader A table window open, [4] reader B table window open
+   * - 0x002
+     - ``DEC_LATENCY``
+     - RW
+     - [5:0] L, legal 1 to 63, reset 24
+
+
+.. list-table:: Registers of one reader (offset from 0x100 or 0x200)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Kind
+     - Fields
+     - Reset
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - [0] ``BASE_EN``, [1] ``ASYM_EN``, [2] ``TABLE_EN``, [3] ``TA_EN``
+     - 0xF
+   * - 0x01
+     - ``GAINS``
+     - RW
+     - [3:0] ``KB_NORM``, [7:4] ``KB_FAST``, [11:8] ``KC``, [15:12] ``KT`` (right shifts)
+     - 0x8646
+   * - 0x02
+     - ``TARGET``
+     - RW
+     - [7:0] h0, [15:8] h1, [23:16] h2, [31:24] h3, each signed
+     - 0x10202010
+   * - 0x03
+     - ``TARGET_TAIL``
+     - RW
+     - [7:0] h4 signed, [15:8] ``LEVEL`` unsigned
+     - 0x3000
+   * - 0x04
+     - ``TA_THRESH``
+     - RW
+     - [11:0] ``TA_ON``, [27:16] ``TA_OFF``, unsigned
+     - 0x03000400
+   * - 0x05
+     - ``COEF``
+     - RW
+     - [11:0] coefficient ``c``, read sign-extended
+     - 0
+   * - 0x06
+     - ``BASELINE``
+     - RO
+     - estimate ``b``, sign-extended
+     - 0
+   * - 0x08
+     - ``TABLE_INDEX``
+     - RW
+     - [7:0] entry of the table window
+     - 0
+   * - 0x09
+     - ``TABLE_LO``
+     - RW
+     - [15:0] lane 0, [31:16] lane 1
+     - --
+   * - 0x0A
+     - ``TABLE_HI``
+     - RW
+     - [15:0] lane 2, [31:16] lane 3
+     - --
+
+3.2 Coefficient
+---------------
+
+A write of ``COEF`` loads the coefficient accumulator with ``c * 256``, and the
+lane copies take ``c`` at the next edge. A read returns the lane copy.
+
+A write of ``DEC_LATENCY`` is legal only if the whole 32-bit word is 1 to 63.
+A refused write changes nothing and does not restart the fill count.
+
+3.3 Table window
+----------------
+
+``TABLE_INDEX`` selects an entry of the reader's 256. A read of ``TABLE_LO`` or
+``TABLE_HI`` reads the entry from the adaptation copy and returns two of its
+lanes. A write of ``TABLE_LO`` holds its lanes in a staging register. A write of
+``TABLE_HI`` writes the whole entry, the staged lanes 0 and 1 and the written
+lanes 2 and 3, into both copies through the update pipeline. The window is open
+when the reader's ``TABLE_EN`` is 0 and its update pipeline holds no update.
+Each access of ``TABLE_LO`` or ``TABLE_HI`` while the window is closed is
+answered with ``rs_err`` and has no effect, and ``TABLE_INDEX`` is always
+accessible.
+
+4 Resets
+========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a synchroniser into its clock. All other registers reset
+synchronously, so a reset is effective only while its clock runs.
+
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 4 cycles of ``clk``, with ``clk`` running
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk``, with ``reg_clk`` running
+
+4.1 Core reset alone
+--------------------
+
+``rst_n`` resets the datapath, the three loops, the register bank to its reset
+values and the table control, and starts the table clear on release. ``out_valid``
+falls with the reset and rises once the clear has ended (spec section 4). The
+decision pins are ignored while ``out_valid`` is low. The register chain keeps
+forwarding requests and passing responses. A request for this macro is
+answered with ``rs_err`` while the core is not ready, and a handshake in
+progress when the core reset arrives is answered with ``rs_err``. After
+release the core takes a request only once it has seen the request level low,
+so no access is repeated. A request in the first cycle after ready is seen is
+served normally.
+
+4.2 Register reset alone
+------------------------
+
+``reg_rst_n`` resets the chain stage and the register port's side of the
+handshake. While it is low the ``rs_`` outputs are 0, and requests and
+responses that arrive are lost. The datapath and the register bank are not
+affected. An access in progress is performed once or not at all, and is not
+answered. A request in the first cycle after release is taken normally.

@@ -1,0 +1,385 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst : Laredo-NLC functional specification
+.. ---------------------------------------------------------------------------
+
+==========================================
+Laredo-NLC nonlinear compensation macro
+==========================================
+
+1 Design
+========
+
+Laredo-NLC is the nonlinear and baseline compensation unit of a two-reader
+perpendicular-recording read channel. Every cycle of the core clock it takes
+four 8-bit samples from each of two readers at its west edge, removes the
+baseline estimate and an adapted quadratic (asymmetry) term, adds a
+pattern-dependent offset, and drives four 10-bit samples with erasure flags per
+reader at its east edge. Decisions return from the detector at the east edge
+and train three loops: the asymmetry coefficient, the pattern table and the
+baseline estimate. Both readers run every cycle without stalls, so the macro
+passes 8 samples per cycle (8.5 GS/s at 1.0625 GHz).
+
+The macro is one flat hard block, ``laredo_nlc``, in the ASAP7 kit. The chip
+stacks two copies north to south by abutment. Ports, registers and the register
+chain protocol are specified in the interface document (*Laredo-NLC interface*).
+
+1.1 Parameters
+--------------
+
+The internal sample width ``SAMPLE_W`` (written W below) is a parameter of the
+top with legal values 10 to 13. The value is fixed at RTL freeze from the first
+synthesis count (section 9).
+
+1.2 Notation
+------------
+
+All values are two's-complement integers unless marked unsigned. The following
+operations are used throughout and are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Definition
+   * - ``rnd(v, k)``
+     - ``floor((v + 2^(k-1)) / 2^k)`` for k >= 1, and ``v`` for k = 0 (round half up, toward plus infinity on ties)
+   * - ``sat_n(v)``
+     - ``v`` limited to ``[-2^(n-1), 2^(n-1) - 1]``
+   * - ``sat_u8(v)``
+     - ``v`` limited to ``[0, 255]``
+   * - ``sign(v)``
+     - +1, 0 or -1
+
+A group is the four samples of one reader in one cycle. Group n of a reader
+holds stream samples 4n to 4n+3, and sample i of the group is carried in bits
+8i+7:8i of the input bus (sample 0 is the oldest). Stage k of group n is the
+register loaded at clock edge n+k, where edge n captures the group at the west
+pins. "The value of register R at edge t" means the value R holds during the
+cycle that ends at edge t.
+
+2 Sample path
+=============
+
+The two readers are identical and independent, apart from the shared
+``dec_valid`` and decision latency. Each stage below is one register stage.
+
+
+.. list-table:: Sample path of one reader
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - input register: ``x_i`` (8 bits)
+   * - 1
+     - restored sample ``r_i = sat_W(x_i * 2^(W-8) - b)``, with ``b`` the baseline estimate at edge n+1; ``b`` is carried along as ``b1``
+   * - 2
+     - square ``q_i = sat_u8(rnd(r_i * r_i, 2W-10))``
+   * - 3, 4
+     - product ``p_i = c * q_i``, with ``c`` the coefficient lane copy at edge n+3
+   * - 5
+     - ``y5_i = sat_W(r_i - rnd(p_i, 20-W))``
+   * - 6
+     - slicer bit ``t_i = 1`` if ``y5_i >= 0``, else 0
+   * - 7
+     - pattern index ``P`` of group n (section 2.2)
+   * - 8
+     - table read, at edge n+8
+   * - 9
+     - read data registered, table half selected
+   * - 10
+     - ``z_i = sat_W(y5_i + rnd(o_i, 4))``, with ``o_i`` lane i of the entry read at stage 8
+   * - 11
+     - ``y_i = sat_W(z_i - (b - b1))``, with ``b`` the estimate at edge n+11; ``out_i = sat_10(rnd(y_i, W-10))``; output register
+
+A group on the west pins in cycle n is captured at edge n (the edge that ends
+cycle n) and is on ``out_*_data`` in cycle n+12, so sample in to sample out is
+12 cycles, within the 13 allowed. Sample i of the output group is carried in
+bits 10i+9:10i.
+
+2.1 Formats
+-----------
+
+
+.. list-table:: Fixed-point formats
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Meaning
+   * - input ``x``
+     - 8
+     - ADC code
+   * - internal ``r, y``
+     - W
+     - ADC code times ``2^(W-8)``
+   * - output
+     - 10
+     - ADC code times 4
+   * - square ``q``
+     - 8 (uns.)
+     - ``(r / 2^(W-1))^2`` times 256
+   * - coefficient ``c``
+     - 12
+     - asymmetry gain times ``2^11``
+   * - offset ``o``
+     - 16
+     - internal code times 16
+   * - estimate ``b``
+     - W
+     - internal code
+   * - accumulator
+     - W+8
+     - internal code times 256
+   * - coefficient acc.
+     - 20
+     - ``c`` times 256
+
+The asymmetry term at stage 5 is ``c * q / 2^(20-W)`` internal codes, that is
+the gain ``c / 2^11`` times ``r^2 / 2^(W-1)``. A gain of 0.1 is ``c`` = 205 at
+every width.
+
+2.2 Pattern index
+-----------------
+
+The index of group n is formed from its own four slicer bits and two bits on
+either side, oldest first in bit 7:
+
+``P = { t(n-1,2), t(n-1,3), t(n,0), t(n,1), t(n,2), t(n,3), t(n+1,0), t(n+1,1) }``
+
+Bit 7 of ``P`` selects the table half (entries 0 to 127 or 128 to 255) and bits
+6:0 address the macro.
+
+2.3 Thermal-asperity detector
+-----------------------------
+
+The detector runs on the input samples of each reader, in stream order. For
+stream sample k it forms the moving sum of the last 16 input samples,
+``M_k = x_k + x_(k-1) + ... + x_(k-15)`` (12 bits), and its magnitude
+``A_k = |M_k|``. The flag of sample k is
+
+* 1 if ``A_k > TA_ON``,
+* 0 if ``A_k < TA_OFF``,
+* otherwise the flag of sample k-1.
+
+The first rule wins where ``TA_ON`` is below ``TA_OFF``.
+
+With ``TA_EN`` = 0 every flag and the held state are 0. Samples before reset
+release count as 0. The flags travel with their samples and leave on
+``out_*_erase[i]`` beside sample i. They are also stored in the delay buffer,
+where they freeze adaptation and select the fast baseline gain (section 3.4).
+
+3 Decision path and adaptation
+==============================
+
+3.1 Decision latency
+--------------------
+
+The detector returns the four decisions of output group n on ``dec_*_bits`` in
+the cycle L cycles after that group was on ``out_*_data``. L is the register
+``DEC_LATENCY``, shared by both readers, with the legal range 1 to 63 (reset
+value 24). A decision bit of 1 stands for +1 and 0 for -1 (``a_k``).
+
+3.2 Delay buffer
+----------------
+
+Each reader writes every group to a 64-entry buffer at the edge after its stage
+11, at address n mod 64. An entry holds the four samples ``y_i`` at W bits (the
+value before the 10-bit narrowing), the pattern index ``P`` and the four flags,
+4W + 12 bits of the 64-bit word. The entry of group n is read so that its
+contents meet its decisions. Within the legal range of L the read never falls on
+the edge that writes the entry (L >= 1) or on the edge that overwrites it with
+group n+64 (L <= 63).
+
+3.3 Error
+---------
+
+Edge D0 is the edge that captures the decisions of cycle m, which belong to
+group n = (output cycle m - L). The ideal samples use the five-tap target
+``h0..h4`` (signed 8 bits, ADC codes) over this group's decisions and the
+previous cycle's:
+
+``ideal_i = sat_W(2^(W-8) * (h0*a(4n+i) + h1*a(4n+i-1) + h2*a(4n+i-2) + h3*a(4n+i-3) + h4*a(4n+i-4)))``
+
+where bits with stream index below 4n are taken from ``dec_*_bits`` of cycle
+m-1. The error of each stored sample is ``e_i = y_i - ideal_i`` (W+1 bits,
+exact), and ``E = e_0 + e_1 + e_2 + e_3``.
+
+3.4 Update rules
+----------------
+
+A decision cycle m may update the loops (``U`` = 1) only if ``dec_valid`` was
+high in cycle m and in cycle m-1, and the fill condition holds: at least L+1
+groups with ``out_valid`` high have been written to the delay buffer since the
+last restart, at edges before D0. The entries of groups n and n-1 then both
+hold data written since the restart. The restart is the end of the table clear
+and every write of ``DEC_LATENCY``. Output group n is on the pins in the cycle
+after edge n+11, its entry is written at edge n+12, and its decisions are
+captured at edge D0 = n+12+L. The flag condition
+``F`` is the OR of the four flags stored with the entry.
+
+
+.. list-table:: The three loops, for a decision cycle with D0 at edge d
+   :header-rows: 1
+
+   * - Loop
+     - Update
+     - Condition
+   * - baseline
+     - ``acc = sat_(W+8)(acc + rnd(E * 64, k))`` at edge d+4, with ``k = KB_FAST`` if F, else ``KB_NORM``; ``b = sat_W(rnd(acc, 8))`` at every edge
+     - U and BASE_EN
+   * - asymmetry
+     - ``cacc = sat_20(cacc + rnd(S, KC))`` at edge d+4, with ``S = sum of s_i * e_i`` and ``s_i = sign(|ideal_i| - LEVEL * 2^(W-8))``; every lane copy ``c = sat_12(rnd(cacc, 8))`` at every edge
+     - U and ASYM_EN and not F
+   * - table
+     - entry ``P``, each lane: ``o_i = sat_16(o_i - rnd(e_i * 16, KT))``, written to both copies at edge d+5
+     - U and TABLE_EN and not F
+
+The enables, gains, target and ``LEVEL`` that a decision cycle uses are those
+in force at its edge D0. The decisions of cycle m-1 enter the ideal samples
+whatever their ``dec_valid`` was, since ``U`` is then 0 for cycle m anyway.
+
+The estimate ``b`` and the lane copies ``c`` follow their accumulators one edge
+later, so an update at edge d+4 reaches ``b`` and ``c`` at edge d+5 and the
+output register at edge d+6. Decisions on the pins in cycle m are captured at
+edge m, so the updated estimate is on the outgoing samples in cycle m+7:
+decision in to updated baseline is 7 cycles, within the 8 allowed.
+
+The regressor ``s_i`` is the sign of the ideal sample's magnitude against the
+programmed level. It equals the sign of ``ideal^2`` minus ``LEVEL^2``, so with
+``LEVEL`` near the root mean square of the ideal samples its mean is small and
+the coefficient does not act as a second baseline integrator. Ideal samples
+take few levels, so the mean is not exactly zero (about -1/4 for the reset
+target at ``LEVEL`` = 51), and the baseline loop removes the mean error that
+remains.
+
+``S`` is in internal codes, so the coefficient loop gain doubles with each bit
+of W. Raising ``KC`` by one for each bit of W above 10 keeps the loop speed.
+The baseline and table loop gains do not depend on W.
+
+3.5 Table update order
+----------------------
+
+Table updates take effect in decision order. Each update reads the entry's
+value after every earlier update, however close together they come: the update
+pipeline reads the adaptation copy 3 edges before it writes (read at edge d+2,
+write at edge d+5), and every pending update of the same entry at distance 1, 2
+or 3 is forwarded. A lookup whose read edge (stage 8) is t sees every write of
+an edge up to and including t; a write on edge t to the looked-up entry is
+passed to the lookup by bypass.
+
+3.6 Register access to the table
+--------------------------------
+
+A reader's table can be read and written through the register window only while
+its ``TABLE_EN`` is 0 and its update pipeline holds no update. A window write
+replaces the whole entry in both copies and passes through the update pipeline,
+so the lookup bypass covers it. A window read returns the adaptation copy.
+
+4 Reset, clear and valid
+========================
+
+Every register of the core domain resets synchronously from the released core
+reset. After release the table is cleared: zero is written to entries j and
+j+128 of both copies of both readers at 128 consecutive edges. A valid bit
+enters stage 7 with the first group whose stage-7 edge follows the last clear
+write, and ``out_valid`` carries it to the east edge. The fill count of section
+3.4 restarts at the same point. The core is ready for register access when the
+clear has ended.
+
+``out_valid`` is low from the assertion of ``rst_n`` until 128 to 145 cycles
+after its release, and then stays high while ``rst_n`` is high.
+
+5 Memories
+==========
+
+All ten memories are the kit's register-file macros, 1R1W with a write mask,
+each behind a wrapper. Both clock pins of every macro take ``clk``.
+
+
+.. list-table:: Memories of one reader
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Contents
+   * - lookup copy
+     - ``fakeregfile_128x64``
+     - 2
+     - entries 0-127 and 128-255
+   * - adaptation copy
+     - ``fakeregfile_128x64``
+     - 2
+     - entries 0-127 and 128-255
+   * - delay buffer
+     - ``fakeregfile_64x64``
+     - 1
+     - 64 groups
+
+A table entry holds the four 16-bit offsets, lane i in bits 16i+15:16i. The
+macros' Liberty has a single typical view, so slacks through them are estimates
+and sign-off derates them by 10%.
+
+6 Clocks and modes
+==================
+
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 941 ps
+     - datapath, register bank, all ten macros
+   * - ``reg_clk``
+     - 4 ns
+     - register chain stage and its side of the handshake
+
+The clocks are asynchronous. They cross only through the register handshake and
+the core-ready level, both through two-stage synchronisers. The timing modes are
+``func`` (``scan_en`` = 0, periods above) and ``shift`` (``scan_en`` = 1, both
+clocks at 10 ns). Setup uncertainty is 28 ps and hold uncertainty 8 ps on every
+clock, with 5% on-chip variation, at the SS, TT and FF corners.
+
+The adaptation logic of each reader and the register bank are clock-gated. Each
+gate's enable is ORed with its domain's reset, so gated registers reset too, and
+its test enable is ``scan_en``.
+
+7 Floorplan
+===========
+
+The outline is a rectangle of about 1.4 to 1, wide west to east, at 53%
+starting utilisation of standard cells and macros over the core. Reader A takes
+the north half and reader B the south half, as mirror images. Each reader's
+five macros stand in one row against its outer edge, pairs facing their pins
+into a shared channel that holds their address, data and read registers. Data
+flows west to east in each half. The register bank and port sit at the west end
+of the centre band beside the clock pins, and the register chain and scan pins
+in the west part of the north and south edges.
+
+8 Latency summary
+=================
+
+
+.. list-table:: Fixed latencies
+   :header-rows: 1
+
+   * - Path, in cycles from pin to pin
+     - Design
+     - Allowed
+   * - sample in to sample out
+     - 12
+     - 13
+   * - decision in to updated baseline
+     - 7
+     - 8
+
+9 Size
+======
+
+The internal sample width is the parameter that moves area most. It is chosen
+within 10 to 13 bits from the first synthesis count to come nearest the planned
+47,000 cells. The throughput does not depend on it.
