@@ -1,0 +1,64 @@
+# ---------------------------------------------------------------------------
+# tools.mk : tool commands, options and tool-specific recipes
+# ---------------------------------------------------------------------------
+SYNTH     = gatesyn
+PNR       = laypnr -no_splash -exit -threads $(THREADS)
+SIM       = poppy sim
+EQCHECK   = eqcheck
+
+SYNTH_SCRIPT = tools/synth.tcl
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call timed,0_synth,$(SYNTH) $(SYNTH_SCRIPT))
+
+# ---------------------------------------------------------------------------
+# Equivalence check of the placed netlist against the RTL
+# ---------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below. Scan outputs are
+# taken off both sides and scan_en is held at 0, so the scan path is left to
+# the shift simulation. Registers are compared free (mode settled) because
+# synthesis drops register bits that reach no output, which the RTL keeps.
+EQ_DIR     = $(BUILD)/eqcheck
+EQ_NETLIST = $(PNR_DIR)/6_detail_place.v
+comma     := ,
+empty     :=
+space     := $(empty) $(empty)
+
+define EQ_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)'))]
+coarse_cells: true
+golden_x: free
+mode: settled
+clock: ['clk', 'reg_clk']
+control_rule: off
+constants: {scan_en: 0}
+ignored_cells: ['TAPCELL_ASAP7_75t_L']
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: 1200
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+.PHONY: eqcheck
+eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) scripts/netlist_drop_ports.py
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(file > $(BUILD)/eqcheck.yaml,$(EQ_JOB))
+	@mv $(BUILD)/eqcheck.yaml $(EQ_DIR)/job.yaml
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call timed,9_eqcheck, \
+	    $(PYTHON) scripts/netlist_drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v --ports scan_out && \
+	    $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS)) --remove-port scan_out \
+	        --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) && \
+	    cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml)
+	@grep -h "Verdict" $(BUILD)/logs/9_eqcheck.log
