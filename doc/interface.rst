@@ -429,4 +429,6 @@ served normally.
 handshake. While it is low the ``rs_`` outputs are 0, and requests and
 responses that arrive are lost. The datapath and the register bank are not
 affected. An access in progress is performed once or not at all, and is not
-answered. A request in the first cycle after release is taken normally.
+answered. The release passes a two-stage synchroniser, so requests on the
+first two rising edges of ``reg_clk`` after ``reg_rst_n`` rises are lost, and a
+request on the third edge, the first cycle out of reset, is taken normally.

@@ -162,7 +162,8 @@ stream sample k it forms the moving sum of the last 16 input samples,
 * 0 if ``A_k < TA_OFF``,
 * otherwise the flag of sample k-1.
 
-The first rule wins where ``TA_ON`` is below ``TA_OFF``.
+The first rule wins where ``TA_ON`` is below ``TA_OFF``. ``TA_ON``, ``TA_OFF``
+and ``TA_EN`` apply to a group as they are at its stage-1 edge.
 
 With ``TA_EN`` = 0 every flag and the held state are 0. Samples before reset
 release count as 0. The flags travel with their samples and leave on
