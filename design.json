@@ -1,0 +1,52 @@
+{
+  "top": "laredo_nlc",
+  "files": [
+    "rtl/nlc_sync.sv",
+    "rtl/nlc_rst_sync.sv",
+    "rtl/nlc_icg.sv",
+    "rtl/nlc_rf128x64.sv",
+    "rtl/nlc_rf64x64.sv",
+    "rtl/nlc_table.sv",
+    "rtl/nlc_pattern.sv",
+    "rtl/nlc_ta.sv",
+    "rtl/nlc_asym.sv",
+    "rtl/nlc_delay.sv",
+    "rtl/nlc_baseline.sv",
+    "rtl/nlc_reader.sv",
+    "rtl/nlc_regs.sv",
+    "rtl/nlc_regport.sv",
+    "rtl/laredo_nlc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "laredo_nlc_tb",
+    "files": ["tb/laredo_nlc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=wander",
+      "+test=asperity",
+      "+test=latency",
+      "+test=window",
+      "+test=table_order",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=master"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/nlc_model.py",
+  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_samples_per_cycle", "claimed": 8},
+  "lineage": {"kind": "own", "documents": []}
+}
