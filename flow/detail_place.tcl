@@ -1,0 +1,24 @@
+# ---------------------------------------------------------------------------
+# detail_place.tcl : design repair and legal placement
+# ---------------------------------------------------------------------------
+source flow/common.tcl
+load_stage 5_scan_stitch
+
+# Slew, capacitance and fanout repair, scan_en and the chain ends included
+estimate_parasitics -placement
+repair_design
+global_connect
+
+detailed_placement
+optimize_mirroring
+
+check_placement -verbose
+require_legal_macros
+require_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+require_constrained
+
+report_design_area
+
+save_stage 6_detail_place
