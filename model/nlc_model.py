@@ -68,7 +68,7 @@ TABLE_HI = 0x0A
 
 RESET_VALUES = {
     CONTROL:     0xF,
-    GAINS:       0x8626,
+    GAINS:       0x8646,
     TARGET:      0x10202010,
     TARGET_TAIL: 0x3000,
     TA_THRESH:   0x03000400,

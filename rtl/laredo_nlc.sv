@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module laredo_nlc #(
-  parameter int SAMPLE_W = 12
+  parameter int SAMPLE_W = 13
 ) (
   input  logic        clk,
   input  logic        reg_clk,

@@ -88,7 +88,7 @@ module nlc_regs #(
 
   localparam logic [5:0]  RESET_LATENCY   = 6'd24;
   localparam logic [3:0]  RESET_CONTROL   = 4'hF;
-  localparam logic [15:0] RESET_GAINS     = 16'h8626;
+  localparam logic [15:0] RESET_GAINS     = 16'h8646;
   localparam logic [31:0] RESET_TARGET    = 32'h1020_2010;
   localparam logic [15:0] RESET_TAIL      = 16'h3000;
   localparam logic [11:0] RESET_TA_ON     = 12'h400;

@@ -602,7 +602,7 @@ module chain_tb;
     expect_access(1'b0, 2'd1, ADDR_TARGET, 32'd0, SOUTH_TARGET, 1'b0, "south after the reset");
     if (!north_side)
       expect_access(1'b1, 2'd0, ADDR_TARGET, NORTH_TARGET, 32'd0, 1'b0, "north restore");
-    expect_access(1'b0, 2'd1, ADDR_GAINS, 32'd0, 32'h0000_8626, 1'b0, "south untouched");
+    expect_access(1'b0, 2'd1, ADDR_GAINS, 32'd0, 32'h0000_8646, 1'b0, "south untouched");
   endtask
 
   // =========================================================================

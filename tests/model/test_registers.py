@@ -10,7 +10,7 @@ READERS = (0x100, 0x200)
 
 RESET = {
     0x00: 0xF,
-    0x01: 0x8626,
+    0x01: 0x8646,
     0x02: 0x10202010,
     0x03: 0x3000,
     0x04: 0x03000400,
@@ -83,7 +83,7 @@ def test_readers_are_independent():
     model = LaredoModel(12)
     assert model.reg_write(0x101, 0x1234) is False
     assert model.reg_read(0x101) == (0x1234, False)
-    assert model.reg_read(0x201) == (0x8626, False)
+    assert model.reg_read(0x201) == (0x8646, False)
     assert model.reader_a.kb_norm == 4 and model.reader_b.kb_norm == 6
 
 
