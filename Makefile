@@ -15,3 +15,4 @@ all: place
 
 include flow/flow.mk
 include tools/tools.mk
+include ci.mk

@@ -1,0 +1,55 @@
+# ---------------------------------------------------------------------------
+# ci.mk : checks run on every landing
+# ---------------------------------------------------------------------------
+SIGNOFF_CONFIG = signoff/laredo_nlc.toml
+SIGNOFF_JOBS  ?= 8
+SIM_DIR        = build/sim
+BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
+
+.PHONY: ci model-test function-checks chain-bench early
+
+# ---------------------------------------------------------------------------
+# Model and benches
+# ---------------------------------------------------------------------------
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+# The sign-off command's own function checks; coverage joins at RTL freeze
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	    --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+chain-bench:
+	@mkdir -p $(SIM_DIR)
+	$(call sim_bench,chain_tb,$(SIM_DIR)/chain,tb/chain_tb.sv $(BENCH_FILES)) > $(SIM_DIR)/chain_build.log 2>&1 \
+	    || { tail -n 30 $(SIM_DIR)/chain_build.log; exit 1; }
+	$(SIM_DIR)/chain/chain_tb +test=chain +period_ns=0.941 > $(SIM_DIR)/chain.log 2>&1; \
+	    tail -n 3 $(SIM_DIR)/chain.log; test "$$(tail -n 1 $(SIM_DIR)/chain.log)" = "BENCH PASS" \
+	    || { grep -v "^ *$$" $(SIM_DIR)/chain.log | grep -E "FAIL|ERROR|mismatch" | head -n 20; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Constraints on the placed design
+# ---------------------------------------------------------------------------
+early: $(PNR_DIR)/6_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_detail_place.def \
+	    --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+
+# ---------------------------------------------------------------------------
+# All steps, each run even when an earlier one fails
+# ---------------------------------------------------------------------------
+CI_STEPS = model-test function-checks chain-bench place timing eqcheck early \
+           check-floorplan test-check-floorplan
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
