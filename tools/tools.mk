@@ -62,3 +62,9 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) scripts/netlist_drop_ports.py
 	        --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) && \
 	    cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml)
 	@grep -h "Verdict" $(BUILD)/logs/9_eqcheck.log
+
+# ---------------------------------------------------------------------------
+# Simulation of a bench, compiled as a binary
+# ---------------------------------------------------------------------------
+# $(call sim_bench,TOP,FOLDER,FILES) builds FOLDER/TOP from FILES.
+sim_bench = poppy verilate --binary --timing -Wno-fatal -j $(THREADS) --top-module $(1) -Mdir $(2) -o $(1) $(3)
