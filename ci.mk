@@ -24,8 +24,9 @@ chain-bench:
 	$(call sim_bench,chain_tb,$(SIM_DIR)/chain,tb/chain_tb.sv $(BENCH_FILES)) > $(SIM_DIR)/chain_build.log 2>&1 \
 	    || { tail -n 30 $(SIM_DIR)/chain_build.log; exit 1; }
 	$(SIM_DIR)/chain/chain_tb +test=chain +period_ns=0.941 > $(SIM_DIR)/chain.log 2>&1; \
-	    tail -n 3 $(SIM_DIR)/chain.log; test "$$(tail -n 1 $(SIM_DIR)/chain.log)" = "BENCH PASS" \
-	    || { grep -v "^ *$$" $(SIM_DIR)/chain.log | grep -E "FAIL|ERROR|mismatch" | head -n 20; exit 1; }
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/chain.log | tail -n 1); echo "chain bench: $$verdict"; \
+	    test "$$verdict" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(SIM_DIR)/chain.log \
+	    || { grep -E "FAIL|ERROR|mismatch" $(SIM_DIR)/chain.log | head -n 20; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Constraints on the placed design
