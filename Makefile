@@ -16,3 +16,4 @@ all: place
 include flow/flow.mk
 include tools/tools.mk
 include ci.mk
+include project.mk

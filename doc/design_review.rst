@@ -1,0 +1,153 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : plan review findings and their cover
+.. ---------------------------------------------------------------------------
+
+==========================
+Laredo-NLC design review
+==========================
+
+1 Scope
+=======
+
+The implementation plan was reviewed against the requirements before design
+work started, by working concrete cases through it: ordinary operation, limits
+and mode changes, and the timing and power budgets. Each finding below gives
+the failing case, its severity, the fix that the specification now carries and
+the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``), model tests by their file and function under ``tests/model``,
+and flow runs by their record in ``runs/``.
+
+2 Findings
+==========
+
+The serious findings are listed first.
+
+
+.. list-table:: Review findings
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One table entry updated at decision distance 3 (entries p, q, s, p): the fourth update read the entry on the first one's write edge and lost its increment.
+     - serious
+     - The update pipeline reads 3 edges before it writes, and every pending update of the same entry at distance 1, 2 or 3 is forwarded (spec section 3.5).
+     - ``tests/model/test_table_order.py`` (distances 1 to 4); bench ``test=table_order``
+   * - 2
+     - The sign of x squared is positive for every nonzero sample, so the coefficient integrated the mean error like a second baseline loop.
+     - serious
+     - The regressor is the sign of the ideal sample's magnitude against a programmed level, which has zero mean (spec section 3.4).
+     - ``tests/model/test_wander.py`` (coefficient converges to the injected asymmetry under wander); bench ``test=wander``
+   * - 3
+     - Baseline wander of +10 codes moved samples across the slicer threshold, so wrong table entries were looked up and trained.
+     - serious
+     - The estimate is subtracted at stage 1 and only its change is subtracted at stage 11, so the slicer and squarer see restored samples.
+     - ``tests/model/test_wander.py`` (pattern indexes match the true bits); bench ``test=wander``
+   * - 4
+     - Freeze and fast gain taken from the live detector acted about 50 cycles before the flagged samples' errors returned.
+     - serious
+     - The flags are stored in the delay buffer with each group and act on that group's own errors (spec section 3.4).
+     - ``tests/model/test_freeze.py`` (decision latencies 5 and 40); bench ``test=asperity`` (latencies 24 and 50)
+   * - 5
+     - A core reset just after the core raised its acknowledge: the short pulse was missed by the register side, and the core repeated the write after reset or hung.
+     - serious
+     - A core-ready level crosses into the register clock; requests are refused while it is low, a handshake in progress is refused, and after reset the core waits for the request level to be low (interface section 4.1).
+     - bench ``test=core_reset`` (reset at each handshake phase, access in the first cycle after ready)
+   * - 6
+     - A register write to a table entry during adaptation found no free write slot or was overwritten by an update that had read the old value.
+     - serious
+     - Window access only while the reader's table adaptation is off and drained, with full-entry writes through the update pipeline (interface section 3.3).
+     - bench ``test=window`` (refused while adapting, round trip when held off)
+   * - 7
+     - After reset, updates and register writes raced serious the 256-entry clear, and outputs looked up uncleared entries.
+     -
+     - Core ready rises after the clear, the valid bit enters with the first group after the last clear write, and the fill count starts there (spec section 4).
+     - bench ``test=core_reset`` (aligned restarts); the sign-off gate simulation from random and all-ones starts (open until the first routed run)
+   * - 8
+     - Synchronous resets behind clock gates that are closed during reset left gated registers at their old values.
+     - serious
+     - Every clock-gate enable is ORed with its domain's reset, and the minimum reset lengths are stated (interface section 4).
+     - bench ``test=core_reset`` from all-ones starts
+   * - 9
+     - A second request to a busy macro reloaded the held address while the first access used it, and two responses meeting in one stage lost one.
+     - serious
+     - The held registers load only while idle, a busy macro answers with an error, and a passing response goes first (interface section 2.4).
+     - bench ``test=master``; ``tb/chain_tb.sv``
+   * - 10
+     - Port registers at the west edge 48 ps early and at the east edge late, beyond the 47 ps that sign-off allows around the mean arrival.
+     - serious
+     - The clock tree places port registers near the mean arrival, and the clock report lists their spread at every corner.
+     - clock tree run record in ``runs/`` (open until the first routed run)
+   * - 11
+     - The macro Liberty's own clock energy (about 5.7 mW each) plus the specified 3 mW counted each macro twice in the drop analysis.
+     - serious
+     - The drop analysis reads a run-time copy of the macro Liberty without internal power, so the specified 3 mW is the whole figure.
+     - power and drop report (open until the first routed run)
+   * - 12
+     - Decision latency 0 or above the buffer depth read an entry on its write or overwrite edge, and a change in mid-traffic mispaired decisions.
+     - minor
+     - A legal range of 1 to 63, refused otherwise, and a fill restart on each write (spec section 3.1).
+     - bench ``test=latency``; ``tests/model/test_latency.py``
+   * - 13
+     - A gap in ``dec_valid`` built the next cycle's five-tap history on invalid decisions.
+     - minor
+     - A cycle updates only if it and the previous cycle had valid decisions (spec section 3.4).
+     - bench ``test=asperity`` (``dec_valid`` gaps)
+   * - 14
+     - A coefficient that wrapped changed the sign of the correction.
+     - minor
+     - The coefficient, accumulator and offsets saturate, and the lane copies are equal.
+     - ``tests/model/test_saturation.py``; bench ``test=limits``
+   * - 15
+     - With the north macro's register reset held, traffic for the south macro was dropped without an answer.
+     - minor
+     - The interface requires a master time-out.
+     - ``tb/chain_tb.sv``
+   * - 16
+     - Reader B's macro orientations were listed in another order and turned its pins away from their channels.
+     - minor
+     - One table of orientations per macro.
+     - ``make check-floorplan`` in CI
+   * - 17
+     - The plan placed the macros near the clock root while its floorplan put them 68 to 150 um away.
+     - minor
+     - A trunk along the centre band with balanced taps.
+     - clock tree run record (open)
+   * - 18
+     - Mapping both tables directly needed the whole 10-bit address.
+     - minor
+     - An indirect table window (interface section 3.3).
+     - bench ``test=window``
+   * - 19
+     - The stored sample and its rounding were not defined, and storing it before the late subtraction biased the error.
+     - minor
+     - The stored value is the outgoing sample at full width after the late subtraction (spec section 3.2).
+     - ``tests/model/test_sample_path.py``; every bench run compares the output stream bit-exactly
+
+3 Findings not adopted
+======================
+
+The following findings were considered and not adopted.
+
+
+.. list-table:: Findings not adopted
+   :header-rows: 1
+
+   * - No.
+     - Finding
+     - Reason
+   * - 20
+     - The size ceiling of 94,000 cells is twice the planned 47,000.
+     - The ceiling bounds the synthesized count, which synthesis settings alone move by half. The outline is held by the utilisation check instead.
+   * - 21
+     - Insertion delay and skew have no sign-off limit.
+     - The sign-off clock figures count registers only. The project's clock script measures both over every sink, macros included.
+   * - 22
+     - The catch-all 45% port budget might also bind the sample ports.
+     - The first entry that names a port binds, and the sample ports' own entries come first.
+   * - 23
+     - Choosing the sample width for the cell count adds logic to reach a size.
+     - The requirements name the sample width as the sizing parameter within 10 to 13 bits, so no logic is added.
