@@ -68,3 +68,10 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) scripts/netlist_drop_ports.py
 # ---------------------------------------------------------------------------
 # $(call sim_bench,TOP,FOLDER,FILES) builds FOLDER/TOP from FILES.
 sim_bench = poppy verilate --binary --timing -Wno-fatal -j $(THREADS) --top-module $(1) -Mdir $(2) -o $(1) $(3)
+
+# ---------------------------------------------------------------------------
+# Simulation of a gate netlist with the kit's cell models
+# ---------------------------------------------------------------------------
+# $(call sim_gates,TOP,FILE_LIST) runs at once, in four states, from X. The
+# netlist has no timescale of its own, so one is given.
+sim_gates = $(SIM) -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --top $(1) -f $(2)
