@@ -16,4 +16,5 @@ all: place
 include flow/flow.mk
 include tools/tools.mk
 include ci.mk
+include checks.mk
 include project.mk

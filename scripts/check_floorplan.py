@@ -9,7 +9,7 @@ import sys
 import tomllib
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from layout_reader import read_def, read_lef  # noqa: E402
+from layout_reader import cell_role, core_box, read_def, read_lef, role_totals, twin_difference, twin_pairs  # noqa: E402
 
 MACRO_ROLE = re.compile(r"^u_reader_(a|b)\..*\bu_(look_lo|look_hi|adapt_lo|adapt_hi|delay)\b.*\.u_mem$")
 SIDES = [
@@ -48,18 +48,7 @@ def overlaps(a, b):
 
 
 def is_macro(component, library):
-    return library.masters[component["master"]].kind.startswith("BLOCK")
-
-
-def is_tap(component, library):
-    return "WELLTAP" in library.masters[component["master"]].kind or component["master"].startswith("TAPCELL")
-
-
-def core_box(design):
-    boxes = []
-    for name, x, y, orient, count, _, step in design.rows:
-        boxes.append((x, y, x + count * step, y + 270))
-    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    return cell_role(library.masters[component["master"]]) == "macro"
 
 
 # ---------------------------------------------------------------------------
@@ -68,18 +57,10 @@ def core_box(design):
 def check_outline(report, settings, library, floorplan):
     target = settings["outline"]
     tolerance = target["tolerance"]
-    core = core_box(floorplan)
+    core = core_box(floorplan, library)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    cells = macros = taps = 0
-    for component in floorplan.components.values():
-        master = library.masters[component["master"]]
-        area = round(master.width * 1000) * round(master.height * 1000)
-        if is_macro(component, library):
-            macros += area
-        elif is_tap(component, library):
-            taps += area
-        else:
-            cells += area
+    totals = role_totals(floorplan, library)
+    cells, macros, taps = totals["cell"]["area"], totals["macro"]["area"], totals["tap"]["area"]
     utilisation = (cells + macros) / core_area
     report.check("utilisation", abs(utilisation - target["utilisation"]) <= tolerance,
                  f"{100 * utilisation:.2f}% of the core at the floorplan ({100 * (cells + macros + taps) / core_area:.2f}%"
@@ -95,7 +76,7 @@ def check_outline(report, settings, library, floorplan):
 # ---------------------------------------------------------------------------
 def check_macros(report, settings, library, placed):
     macros = settings["macros"]
-    core = core_box(placed)
+    core = core_box(placed, library)
     centre = (placed.die[1] + placed.die[3]) / 2
     band = placed.die[0] + round(settings["pins"]["band_um"] * 1000)
     found = {}
@@ -202,32 +183,14 @@ def check_pins(report, settings, placed):
     report.check("pin_sides", not wrong_side, "; ".join(wrong_side[:8]) or f"{len(signals)} ports on their edges")
     report.check("pin_layers", not wrong_layer, "; ".join(wrong_layer[:8]) or "every edge on its layer")
 
-    unmatched = []
-    pairs = 0
-    for name, pin in signals.items():
-        if name.startswith("rn_"):
-            twin = "rs_" + name[3:]
-        elif name.startswith("scan_in["):
-            twin = "scan_out[" + name[8:]
-        else:
-            continue
-        other = signals.get(twin)
-        pairs += 1
-        if other is None or pin.get("x") is None or other.get("x") is None:
-            unmatched.append(f"{name} has no placed twin {twin}")
-            continue
-        width = pin["shape"][2] - pin["shape"][0]
-        other_width = other["shape"][2] - other["shape"][0]
-        if (pin["x"], pin["layer"], width) != (other["x"], other["layer"], other_width):
-            unmatched.append(f"{name} at x {pin['x'] / 1000:.3f} {pin['layer']} width {width / 1000:.3f},"
-                             f" {twin} at x {other['x'] / 1000:.3f} {other['layer']} width {other_width / 1000:.3f}")
-    for name in signals:
-        if name.startswith("rs_") and "rn_" + name[3:] not in signals:
-            unmatched.append(f"{name} has no twin")
-        if name.startswith("scan_out[") and "scan_in[" + name[9:] not in signals:
-            unmatched.append(f"{name} has no twin")
-    report.check("pin_twins", not unmatched and pairs > 0,
-                 "; ".join(unmatched[:8]) or f"{pairs} north and south pairs at equal offset, layer and width")
+    pairs, orphans = twin_pairs(signals)
+    unmatched = [f"{name} has no twin" for name in orphans]
+    for north, south in pairs:
+        difference = twin_difference(signals[north], signals[south], die)
+        if difference:
+            unmatched.append(f"{north} and {south}: {difference}")
+    report.check("pin_twins", not unmatched and len(pairs) > 0,
+                 "; ".join(unmatched[:8]) or f"{len(pairs)} north and south pairs at equal offset, layer and width")
 
 
 # ---------------------------------------------------------------------------
@@ -373,8 +336,7 @@ def check_scan(report, settings, library, placed):
 
 
 def check_flavours(report, settings, library, placed):
-    cells = [c for c in placed.components.values()
-             if not is_macro(c, library) and not is_tap(c, library)]
+    cells = [c for c in placed.components.values() if cell_role(library.masters[c["master"]]) == "cell"]
     slvt = sum(1 for c in cells if c["master"].endswith(settings["cells"]["slvt_suffix"]))
     share = slvt / max(1, len(cells))
     report.check("slvt_share", share <= settings["cells"]["slvt_max_share"],

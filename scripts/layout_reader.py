@@ -102,6 +102,7 @@ class Design:
     special_layers: set = field(default_factory=set)
     wire_layers: set = field(default_factory=set)
     tracks: dict = field(default_factory=dict)
+    row_sites: dict = field(default_factory=dict)
 
 
 SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS")
@@ -147,6 +148,7 @@ def read_def(path):
             elif key == "ROW":
                 design.rows.append((words[1], int(words[3]), int(words[4]), words[5],
                                     int(words[7]), int(words[9]), int(words[11])))
+                design.row_sites[words[1]] = words[2]
             elif key == "TRACKS":
                 design.tracks.setdefault(words[-1], []).append(words[1:])
         elif section == "COMPONENTS" and key == "-":
@@ -196,3 +198,103 @@ def read_def(path):
                 elif word == "LAYER" and index + 1 < len(words):
                     design.special_layers.add(words[index + 1])
     return design
+
+
+# ---------------------------------------------------------------------------
+# Cell roles, core and area
+# ---------------------------------------------------------------------------
+PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
+
+
+def cell_role(master):
+    """macro, tap, fill (fill, decap and other spacers) or cell."""
+    kind = master.kind
+    if kind.startswith("BLOCK"):
+        return "macro"
+    if "WELLTAP" in kind or master.name.startswith("TAPCELL"):
+        return "tap"
+    if kind in ("CORE SPACER", "CORE ANTENNACELL") or master.name.startswith(PHYSICAL_PREFIXES):
+        return "fill"
+    return "cell"
+
+
+def core_box(design, library=None):
+    """Bounding box of the placement rows."""
+    boxes = []
+    for name, x, y, orient, count, _, step in design.rows:
+        height = 270
+        if library is not None and name in design.row_sites and design.row_sites[name] in library.sites:
+            height = round(library.sites[design.row_sites[name]][1] * 1000)
+        boxes.append((x, y, x + count * step, y + height))
+    if not boxes:
+        raise ValueError("the DEF has no rows")
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def role_totals(design, library):
+    """Instance count and area (DEF units squared) of each role."""
+    totals = {role: {"count": 0, "area": 0} for role in ("cell", "tap", "fill", "macro")}
+    for component in design.components.values():
+        master = library.masters[component["master"]]
+        role = cell_role(master)
+        totals[role]["count"] += 1
+        totals[role]["area"] += round(master.width * 1000) * round(master.height * 1000)
+    return totals
+
+
+# ---------------------------------------------------------------------------
+# Pin shapes and north/south twins
+# ---------------------------------------------------------------------------
+TWIN_PREFIXES = (("rn_", "rs_"), ("scan_in[", "scan_out["))
+ROTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+def pin_rect(pin):
+    """Absolute box of a placed pin's shape, or None for an unplaced pin."""
+    if pin.get("x") is None or "shape" not in pin:
+        return None
+    x0, y0, x1, y1 = pin["shape"]
+    turn = ROTATIONS[pin["orient"]]
+    corners = [turn(x0, y0), turn(x1, y1)]
+    xs = [pin["x"] + c[0] for c in corners]
+    ys = [pin["y"] + c[1] for c in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def twin_pairs(names):
+    """North and south pairs, and the names that have no twin."""
+    names = set(names)
+    pairs = []
+    orphans = []
+    for name in sorted(names):
+        for north, south in TWIN_PREFIXES:
+            if name.startswith(north):
+                twin = south + name[len(north):]
+                if twin in names:
+                    pairs.append((name, twin))
+                else:
+                    orphans.append(name)
+            elif name.startswith(south) and north + name[len(south):] not in names:
+                orphans.append(name)
+    return pairs, orphans
+
+
+def twin_difference(north, south, die):
+    """What differs between two twins in centre offset, layer and width, or an empty string."""
+    north_rect, south_rect = pin_rect(north), pin_rect(south)
+    if north_rect is None or south_rect is None:
+        return f"{north['name']} or {south['name']} is unplaced"
+    faults = []
+    north_offset = (north_rect[0] + north_rect[2]) / 2 - die[0]
+    south_offset = (south_rect[0] + south_rect[2]) / 2 - die[0]
+    if north_offset != south_offset:
+        faults.append(f"offset {north_offset / 1000:.3f} against {south_offset / 1000:.3f} um")
+    if north["layer"] != south["layer"]:
+        faults.append(f"layer {north['layer']} against {south['layer']}")
+    north_width, south_width = north_rect[2] - north_rect[0], south_rect[2] - south_rect[0]
+    if north_width != south_width:
+        faults.append(f"width {north_width / 1000:.3f} against {south_width / 1000:.3f} um")
+    return ", ".join(faults)
