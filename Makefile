@@ -18,3 +18,90 @@ include tools/tools.mk
 include ci.mk
 include checks.mk
 include project.mk
+
+# ---------------------------------------------------------------------------
+# Four-state reset check and latency measurement
+# ---------------------------------------------------------------------------
+XCHECK_DIR     ?= build/checks/xcheck
+LATENCY_DIR    ?= build/checks/latency
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+RTL_MODELS      = $(wildcard macros/*.sv)
+XCHECK_MACROS   = $(wildcard macros/fakeregfile_*.sv)
+SAMPLE_LIMIT   ?= 13
+DECISION_LIMIT ?= 8
+
+# The kit models its regular-Vt cells only. The low and super-low Vt cells
+# have the same functions, so renamed runtime copies stand in for them.
+XCHECK_CELL_DIR    = $(PLATFORM_DIR)/verilog/stdcell
+XCHECK_CELL_GROUPS = AO INVBUF OA SEQ SIMPLE
+XCHECK_CELLS       = $(foreach group,$(XCHECK_CELL_GROUPS),$(wildcard $(XCHECK_CELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v))
+XCHECK_CELL_COPIES = $(foreach vt,L SL,$(foreach group,$(XCHECK_CELL_GROUPS),$(XCHECK_DIR)/cells/$(group)_$(vt).v))
+
+# $(call sim_list,LIST,FILES) writes the simulator's argument file
+sim_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# $(call check_verdict,WORD,LOG,NAME) follows a run whose exit code is in
+# status. It passes when that code is 0 and the last verdict line is WORD PASS.
+check_verdict = line=$$(grep -E "^$(1) (PASS|FAIL)" $(2) | tail -n 1); \
+    echo "$(3): $${line:-no verdict line} (exit $$status, $(2))"; \
+    test $$status -eq 0 && test "$$line" = "$(1) PASS" || { grep -E "^ERROR" $(2) | head -n 20; exit 1; }
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist test-xcheck latency test-latency
+
+xcheck: xcheck-rtl xcheck-netlist
+
+$(XCHECK_DIR)/cells/%.v:
+	@mkdir -p $(@D)
+	@test $(words $(XCHECK_CELLS)) -eq $(words $(XCHECK_CELL_GROUPS)) \
+	    || { echo "cell models missing in $(XCHECK_CELL_DIR)"; exit 1; }
+	@sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$(lastword $(subst _, ,$*))/g" \
+	    $(wildcard $(XCHECK_CELL_DIR)/asap7sc7p5t_$(firstword $(subst _, ,$*))_RVT_TT_*.v) > $@
+
+# The RTL run is optimistic where an unknown condition picks a branch, so
+# the netlist run is the one that binds.
+xcheck-rtl: tb/xcheck_tb.sv $(RTL_FILES) $(RTL_MODELS)
+	@$(call sim_list,$(XCHECK_DIR)/rtl.f,$(RTL_MODELS) $(RTL_FILES) tb/xcheck_tb.sv)
+	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/rtl.f) > $(XCHECK_DIR)/rtl.log 2>&1; \
+	    status=$$?; $(call check_verdict,XCHECK,$(XCHECK_DIR)/rtl.log,x-check of the RTL)
+
+# The netlist is copied first because synthesis may rewrite it meanwhile
+xcheck-netlist: tb/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_MACROS) $(XCHECK_CELL_COPIES)
+	@test $(words $(XCHECK_CELLS)) -eq $(words $(XCHECK_CELL_GROUPS)) \
+	    || { echo "cell models missing in $(XCHECK_CELL_DIR)"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	cp $(XCHECK_NETLIST) $(XCHECK_DIR)/netlist.v
+	@$(call sim_list,$(XCHECK_DIR)/netlist.f,$(XCHECK_CELLS) $(XCHECK_CELL_COPIES) $(XCHECK_MACROS) \
+	    $(XCHECK_DIR)/netlist.v tb/xcheck_tb.sv)
+	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/netlist.f) > $(XCHECK_DIR)/netlist.log 2>&1; \
+	    status=$$?; $(call check_verdict,XCHECK,$(XCHECK_DIR)/netlist.log,x-check of the netlist)
+
+# A copy of the RTL whose stage-4 to stage-10 erase flags have lost their
+# reset must fail the check.
+test-xcheck: tb/xcheck_tb.sv $(RTL_FILES) $(RTL_MODELS)
+	@rm -rf $(XCHECK_DIR)/planted && mkdir -p $(XCHECK_DIR)/planted
+	@cp $(RTL_FILES) $(XCHECK_DIR)/planted/
+	@sed -i "/flags_carry\[s\] <= '0;/d" $(XCHECK_DIR)/planted/nlc_reader.sv
+	@! cmp -s rtl/nlc_reader.sv $(XCHECK_DIR)/planted/nlc_reader.sv || { echo "the planted fault did not apply"; exit 1; }
+	@$(call sim_list,$(XCHECK_DIR)/planted.f,$(RTL_MODELS) \
+	    $(addprefix $(XCHECK_DIR)/planted/,$(notdir $(RTL_FILES))) tb/xcheck_tb.sv)
+	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/planted.f) > $(XCHECK_DIR)/planted.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^ERROR .*_erase unknown" $(XCHECK_DIR)/planted.log; then \
+	        echo "x-check of RTL with an unreset register: failed, as it must"; \
+	    else echo "x-check of RTL with an unreset register: not caught (exit $$status)"; exit 1; fi
+
+latency: tb/latency_tb.sv $(RTL_FILES) $(RTL_MODELS)
+	@$(call sim_list,$(LATENCY_DIR)/latency.f,$(RTL_MODELS) $(RTL_FILES) tb/latency_tb.sv \
+	    +sample_limit=$(SAMPLE_LIMIT) +decision_limit=$(DECISION_LIMIT))
+	@$(call sim_gates,latency_tb,$(LATENCY_DIR)/latency.f) > $(LATENCY_DIR)/latency.log 2>&1; \
+	    status=$$?; grep -E "^FIGURE" $(LATENCY_DIR)/latency.log; \
+	    $(call check_verdict,LATENCY,$(LATENCY_DIR)/latency.log,latency at limits $(SAMPLE_LIMIT) and $(DECISION_LIMIT))
+
+# Limits one cycle below the specification's design figures must fail
+test-latency:
+	@mkdir -p $(LATENCY_DIR)
+	@$(MAKE) --no-print-directory latency LATENCY_DIR=$(LATENCY_DIR)/lowered SAMPLE_LIMIT=11 DECISION_LIMIT=6 \
+	    > $(LATENCY_DIR)/lowered.out 2>&1; \
+	    status=$$?; over=$$(grep -c "over the limit" $(LATENCY_DIR)/lowered/latency.log); \
+	    if [ $$status -ne 0 ] && [ "$$over" = 2 ]; then echo "latency at limits 11 and 6: failed, as it must"; \
+	    else echo "latency at limits 11 and 6: not caught (exit $$status, $$over paths over)"; exit 1; fi

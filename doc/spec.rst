@@ -288,8 +288,15 @@ write, and ``out_valid`` carries it to the east edge. The fill count of section
 3.4 restarts at the same point. The core is ready for register access when the
 clear has ended.
 
-``out_valid`` is low from the assertion of ``rst_n`` until 128 to 145 cycles
-after its release, and then stays high while ``rst_n`` is high.
+The release of ``rst_n`` passes a two-stage synchroniser. Counting the first
+rising edge of ``clk`` that samples ``rst_n`` high as edge 1, the core leaves
+reset after edge 2 and the clear writes at edges 3 to 130. ``out_valid`` rises
+with edge 135 and is first high in the cycle after it. A release within the
+setup window of an edge may be taken one edge later. ``out_valid`` is low from
+the assertion of ``rst_n`` until then, and stays high while ``rst_n`` is high.
+
+Every register of the sample path resets to 0, so no sample taken before the
+assertion of ``rst_n`` reaches the outputs after it.
 
 5 Memories
 ==========

@@ -17,8 +17,10 @@ module laredo_nlc_tb;
   localparam real ASSERT_SETTLE_NS  = 0.05;
   localparam int  ACCESS_TIMEOUT    = 64;
   localparam int  LOST_TIMEOUT      = 32;
-  localparam int  VALID_MIN         = 128;
-  localparam int  VALID_MAX         = 145;
+  // rst_n rises on a falling clk edge, half a cycle ahead of the rising edge
+  // that the synchroniser takes it on. Two synchroniser edges, the 128 clear
+  // writes and stages 7 to 11 then put the rise of out_valid exactly here.
+  localparam int  VALID_RISE        = 135;
   localparam int  MAX_REPORTS       = 25;
   localparam int  MAX_ERRORS        = 300;
   // Requests sampled on the first two reg_clk edges after reg_rst_n rises meet the
@@ -442,12 +444,17 @@ module laredo_nlc_tb;
   endtask
 
   // Called on a ctick. Asserts rst_n for CORE_RESET_CYCLES cycles, then waits
-  // for out_valid and checks its rise against the stated window.
-  task automatic core_reset_pulse(input bit traffic, input string what);
+  // for out_valid and checks its rise. With quiet set the pins go idle at the
+  // assertion, and the outputs must then stay 0 until out_valid rises, which
+  // holds while the table holds only zeros.
+  task automatic core_reset_pulse(input bit traffic, input string what, input bit quiet = 1'b0);
     int unsigned released;
     int unsigned rise;
+    int unsigned leaks;
     if (traffic)
       noise_drive = 1'b1;
+    if (quiet)
+      drive_idle();
     rst_n = 1'b0;
     valid_armed = 1'b0;
     #(ASSERT_SETTLE_NS);
@@ -456,8 +463,16 @@ module laredo_nlc_tb;
     repeat (CORE_RESET_CYCLES) @(ctick);
     rst_n = 1'b1;
     released = core_cycle;
-    while (out_valid !== 1'b1 && core_cycle < released + VALID_MAX + 40)
+    leaks = 0;
+    while (out_valid !== 1'b1 && core_cycle < released + VALID_RISE + 40) begin
+      if (quiet && {out_a_data, out_a_erase, out_b_data, out_b_erase} !== '0) begin
+        leaks++;
+        if (leaks == 1)
+          fail($sformatf("%s: outputs not 0 %0d cycles after rst_n rose: a %h erase %b, b %h erase %b", what,
+                         core_cycle - released, out_a_data, out_a_erase, out_b_data, out_b_erase));
+      end
       @(ctick);
+    end
     rise = core_cycle - released;
     noise_drive = 1'b0;
     drive_idle();
@@ -465,8 +480,8 @@ module laredo_nlc_tb;
       fail($sformatf("%s: out_valid still low %0d cycles after rst_n rose", what, rise));
       return;
     end
-    if (rise < VALID_MIN || rise > VALID_MAX)
-      fail($sformatf("%s: out_valid rose %0d cycles after rst_n rose, outside %0d to %0d", what, rise, VALID_MIN, VALID_MAX));
+    if (rise != VALID_RISE)
+      fail($sformatf("%s: out_valid rose %0d cycles after rst_n rose, expected %0d", what, rise, VALID_RISE));
     ready_reg_cycle = reg_cycle;
     valid_armed = 1'b1;
     rise_min = rise < rise_min ? rise : rise_min;
@@ -506,6 +521,8 @@ module laredo_nlc_tb;
   // Mode 1 keeps traffic on both edges through the reset and the clear. Mode 2
   // holds the pins idle and returns in the cycle in which out_valid is first
   // high, which the case aligns with the model's sixth step after the clear.
+  // Mode 3 follows traffic at once, idles the pins from the assertion and
+  // checks that no sample from before the reset reaches the outputs.
   task automatic run_core_reset(input int mode);
     @(ctick);
     if (mode == 1) begin
@@ -513,6 +530,8 @@ module laredo_nlc_tb;
         core_reset_pulse(1'b1, "core reset in traffic");
         chain_during_reset("core reset in traffic");
       join
+    end else if (mode == 3) begin
+      core_reset_pulse(1'b0, "core reset out of traffic, pins idle", 1'b1);
     end else begin
       core_reset_pulse(1'b0, "core reset");
     end
@@ -611,6 +630,63 @@ module laredo_nlc_tb;
     expect_access(1'b0, addr, 32'd0, value, 1'b0, {what, ", read back"});
     $display("NOTE %s: write %0d served, answered %0d reg_clk cycles after out_valid rose", what, polls,
              int'(served_at) - int'(ready_reg_cycle));
+  endtask
+
+  // A stream of passing responses keeps a refusal waiting in the response
+  // slot, so the own request taken before it can neither finish nor drop its
+  // level. A core reset then meets a request level that stays high through
+  // the whole clear. The core must answer that level with rs_err once it is
+  // ready and must not perform the access again.
+  task automatic held_across_reset(input int stream, input logic [9:0] addr, input logic [31:0] wdata,
+                                   input logic [31:0] value_after);
+    int unsigned base;
+    int unsigned own_at [2];
+    int own_count;
+    bit [127:0] passed;
+    ack_t a;
+    string what;
+    what = $sformatf("request held over a core reset by %0d passing responses", stream);
+    @(rtick);
+    base = reg_cycle + 1;
+    plan_request(base, 1'b1, 2'd0, addr, wdata);
+    plan_request(base + 1, 1'b1, 2'd0, addr, ~wdata);
+    for (int i = 0; i < stream; i++)
+      plan_response(base + 1 + i, i[0], 32'hC0DE_0051 | (i << 8));
+    wait_reg_cycle(base + 12);
+    @(ctick);
+    core_reset_pulse(1'b0, what);
+    if (reg_cycle + 8 > base + 1 + stream)
+      fail($sformatf("%s: the stream ended before the core was ready again", what));
+    wait_reg_cycle(base + 1 + stream + ACCESS_TIMEOUT);
+
+    passed = '0;
+    own_count = 0;
+    while (acks.size() != 0) begin
+      int index;
+      a = acks.pop_front();
+      index = int'(a.cycle) - int'(base) - 2;
+      if (index >= 0 && index < stream && a.rdata === (32'hC0DE_0051 | (index << 8))) begin
+        if (a.err !== index[0])
+          fail({what, ": passing response changed, ", ack_text(a)});
+        passed[index] = 1'b1;
+      end else if (a.err === 1'b1 && a.rdata === '0 && own_count < 2) begin
+        own_at[own_count] = a.cycle;
+        own_count++;
+      end else
+        fail({what, ": unexpected response, ", ack_text(a)});
+    end
+    for (int i = 0; i < stream; i++)
+      if (!passed[i])
+        fail($sformatf("%s: passing response %0d not on rs_ack on reg cycle %0d", what, i, base + 2 + i));
+    if (own_count != 2)
+      fail($sformatf("%s: %0d own responses with rs_err, expected the refusal and the held request", what,
+                     own_count));
+    else if (own_at[0] != base + stream + 2 || own_at[1] != base + stream + 3)
+      fail($sformatf("%s: own responses on reg cycles %0d and %0d, expected %0d and %0d", what, own_at[0],
+                     own_at[1], base + stream + 2, base + stream + 3));
+    check_quiet(what);
+    wait_port_ready(what);
+    expect_access(1'b0, addr, 32'd0, value_after, 1'b0, {what, ", read back"});
   endtask
 
   // =========================================================================
@@ -960,6 +1036,14 @@ module laredo_nlc_tb;
         if (n != 3) bad_line(line);
         wait_background();
         access_after_ready(int'(f[0]), f[1][9:0], f[2][31:0]);
+        resets++;
+      end
+
+      "Q": begin
+        n = $sscanf(line, "Q %d %h %h %h", f[0], f[1], f[2], f[3]);
+        if (n != 4 || f[0] < 1 || f[0] > 128) bad_line(line);
+        wait_background();
+        held_across_reset(int'(f[0]), f[1][9:0], f[2][31:0], f[3][31:0]);
         resets++;
       end
 

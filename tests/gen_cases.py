@@ -248,6 +248,17 @@ class Case:
                 raise RuntimeError("out_valid does not rise on the sixth step after the clear")
         self.since_control = IDLE_AFTER_CONTROL
 
+    def quiet_reset(self):
+        """Core reset straight out of traffic with the pins idle from the assertion. With
+        a table of zeros every register of the sample path holds 0 from the reset on, so
+        the bench checks that the outputs stay 0 until out_valid rises."""
+        for reader in self.m.readers:
+            if any(entry != (0, 0, 0, 0) for entry in reader.table):
+                raise RuntimeError("a quiet reset needs a table of zeros")
+        self.m.core_reset()
+        self.emit("T 3")
+        self.control_event(400)
+
     def figure(self):
         self.emit("F")
 
@@ -311,6 +322,17 @@ class Case:
         self.emit(f"Y {offset} {addr:03x} {base:08x}")
         self.control_event(700)
         self.write(addr, self.m.reg_read(addr)[0])
+
+    def held_across_reset(self, stream, addr, wdata):
+        """An own write kept in progress by a stream of passing responses across a core
+        reset; it is answered with rs_err after the clear and not performed again."""
+        self.before_access()
+        self.m.core_reset()
+        after, err = self.m.reg_read(addr)
+        if err:
+            raise RuntimeError("the held request needs a readable register")
+        self.emit(f"Q {stream} {addr:03x} {wdata:08x} {after:08x}")
+        self.control_event(700)
 
     def port_reset(self, delay, edge, new_index, reader="a"):
         """Register-port reset in mid-traffic while a TABLE_INDEX write is in flight."""
@@ -484,6 +506,10 @@ def case_core_reset(w):
     for offset in range(3):
         case.access_after_ready(offset, reg("b", TARGET), 0x01010100 + 0x100 * offset)
 
+    case.comment("write held in progress over a core reset by passing responses")
+    case.write(reg("a", GAINS), 0x00005A5A)
+    case.held_across_reset(64, reg("a", GAINS), 0x00001357)
+
     case.comment("traffic from the first valid cycle, decisions valid before the fill condition holds")
     case.traffic(200, source_a, source_b)
     case.aligned_reset()
@@ -492,6 +518,15 @@ def case_core_reset(w):
     case.write(DEC_LATENCY, 5)
     case.aligned_reset()
     case.traffic(120, source_a, source_b, every_cycle=True)
+    read_loops(case)
+
+    case.comment("core reset straight out of traffic with the pins idle, tables held at zero")
+    case.core_reset()
+    for r in ("a", "b"):
+        case.write(reg(r, CONTROL), 0xB)
+    case.traffic(200, source_a, source_b)
+    case.quiet_reset()
+    case.traffic(200, source_a, source_b)
     read_loops(case)
     return case
 
@@ -698,6 +733,18 @@ def case_window(w):
     case.write(reg("b", TABLE_HI), 0x00FFFF00)
     case.read(reg("b", TABLE_LO))
     case.read(reg("b", TABLE_HI))
+
+    case.comment("every staged and written bit at both values, both readers")
+    for r in ("a", "b"):
+        for entry, pattern in ((0x24, 0x55AA33CC), (0x42, 0xAA55CC33)):
+            case.write(reg(r, TABLE_INDEX), entry)
+            case.write(reg(r, TABLE_LO), pattern)
+            case.write(reg(r, TABLE_HI), pattern ^ 0x0F0F0F0F)
+        for entry in (0x24, 0x42):
+            case.write(reg(r, TABLE_INDEX), entry)
+            case.read(reg(r, TABLE_LO))
+            case.read(reg(r, TABLE_HI))
+    case.traffic(300, source_a, source_b)
     case.write(reg("b", CONTROL), 0xF)
 
     case.comment("adaptation resumes from the written entries")
@@ -716,13 +763,19 @@ def case_wander(w):
         case.write(reg(r, GAINS), gains(5, 2, 3, 7))
     case.write(reg("a", CONTROL), 0xB)
     case.write(reg("b", CONTROL), 0xB)
+    # A weaker target on reader A, with LEVEL at its root mean square (30)
+    target_a = (8, 20, 20, 8, 0)
+    case.write(reg("a", TARGET), sum((h & 0xFF) << (8 * i) for i, h in enumerate(target_a[:4])))
+    case.write(reg("a", TARGET_TAIL), (target_a[4] & 0xFF) | 30 << 8)
+    case.read(reg("a", TARGET_TAIL))
     target_b = (-8, 24, 40, 24, -8)
     case.write(reg("b", TARGET), sum((h & 0xFF) << (8 * i) for i, h in enumerate(target_b[:4])))
     case.write(reg("b", TARGET_TAIL), (target_b[4] & 0xFF) | 52 << 8)
     case.read(reg("b", TARGET))
     case.read(reg("b", TARGET_TAIL))
     source_a, source_b = channels(8000,
-                                  a={"asym": 0.14, "wander": (11.0, 2600.0, 0.0), "drift": 0.2},
+                                  a={"asym": 0.14, "wander": (11.0, 2600.0, 0.0), "drift": 0.2,
+                                     "target": target_a},
                                   b={"asym": -0.10, "wander": (9.0, 3400.0, 2.0), "drift": 0.2,
                                      "target": target_b})
     case.comment("slow wander with asymmetry, table held")
