@@ -8,6 +8,9 @@ EQCHECK   = eqcheck
 
 SYNTH_SCRIPT = tools/synth.tcl
 
+# Options of the layout tool that OpenROAD lacks, sourced by the flow
+export PNR_HOOKS = tools/pnr_hooks.tcl
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
