@@ -9,3 +9,18 @@ RUN_IMAGE ?= $(PNR_DIR)/6_detail_place.png
 # A small copy of the layout picture for the README and the run record
 run-picture: $(RUN_IMAGE)
 	convert $(RUN_IMAGE) -resize 640x runs/$(RUN_NAME).png
+
+# ---------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ---------------------------------------------------------------------------
+# The whole run needs up to 36 GB, so it runs alone, after the layout and
+# the project's own checks. Its failures are listed in signoff/pending.
+.PHONY: signoff signoff-run
+
+signoff: gds clock-report
+	$(MAKE) --no-print-directory own-checks; status=$$?; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)

@@ -5,33 +5,60 @@ set design  $::env(DESIGN)
 set pnr_dir $::env(PNR_DIR)
 set_thread_count $::env(THREADS)
 source $pnr_dir/plan.tcl
+source $::env(PNR_HOOKS)
 
-# Corners: SS for setup, FF for hold. The register files have one typical
+# Libraries: SS for setup, FF for hold. The register files have one typical
 # view, which both corners read.
-define_corners ss ff
-foreach lib $::env(LIBS_SS) {
-    read_liberty -corner ss $lib
-}
-foreach lib $::env(LIBS_FF) {
-    read_liberty -corner ff $lib
-}
-foreach lib $::env(MACRO_LIBS) {
-    read_liberty -corner ss $lib
-    read_liberty -corner ff $lib
+set libs_ss [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
+set libs_ff [concat $::env(LIBS_FF) $::env(MACRO_LIBS)]
+foreach lib [concat $::env(LIBS_SS) $::env(LIBS_FF) $::env(MACRO_LIBS)] {
+    read_liberty $lib
 }
 
-# A stage that edits registers reads the constraints only afterwards (sdc none).
+proc stage_settings {} {
+    global plan_signal_layers plan_clock_layers
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal $plan_signal_layers -clock $plan_clock_layers
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# One mode, timed at scenes ss and ff. A stage that edits registers reads
+# the constraints only afterwards (sdc none).
 proc load_stage {stage {sdc default}} {
-    global pnr_dir plan_signal_layers plan_clock_layers
+    global pnr_dir libs_ss libs_ff
     read_db $pnr_dir/$stage.odb
     if {$sdc eq "default"} {
         read_sdc $::env(SDC_FILE)
     } elseif {$sdc ne "none"} {
         read_sdc $sdc
     }
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_routing_layers -signal $plan_signal_layers -clock $plan_clock_layers
-    set_dont_use $::env(DONT_USE_CELLS)
+    define_scene ss -liberty $libs_ss
+    define_scene ff -liberty $libs_ff
+    stage_settings
+}
+
+# Both modes behind the clock tree, timed at scenes func_ss, func_ff,
+# shift_ss and shift_ff. Port budgets then count from the built tree. The
+# wires are estimated before the constraints are read, so that the budgets
+# count from a register chosen on the tree's arrivals with wires, as at
+# sign-off, rather than on bare cell delays.
+set timing_modes {func shift}
+proc load_stage_modes {stage} {
+    global pnr_dir libs_ss libs_ff timing_modes
+    read_db $pnr_dir/$stage.odb
+    set ::clock_tree_built 1
+    foreach mode $timing_modes {
+        set_mode $mode
+    }
+    foreach mode $timing_modes {
+        define_scene ${mode}_ss -mode $mode -liberty $libs_ss
+        define_scene ${mode}_ff -mode $mode -liberty $libs_ff
+    }
+    stage_settings
+    estimate_parasitics -placement
+    foreach mode $timing_modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
 }
 
 proc save_stage {stage} {
@@ -106,4 +133,69 @@ proc require_supplies {} {
     if {$open} {
         error "$open supply pins are unconnected"
     }
+}
+
+# ---------------------------------------------------------------------------
+# Stage figures
+# ---------------------------------------------------------------------------
+# Markers in a router report, one "violation type" line each
+proc router_markers {report} {
+    set markers 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $file
+    }
+    return $markers
+}
+
+# Worst and total slack of each scene, cell count, area and the SLVT share,
+# in reports/STAGE.txt and the log
+proc report_stage {stage} {
+    global pnr_dir
+    set reports $pnr_dir/reports
+    file mkdir $reports
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            continue
+        }
+        incr cells
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+    set lines {}
+    foreach scene [lmap scene [sta::scenes] {$scene name}] {
+        if {![regexp {_(ss|ff)$|^(ss|ff)$} $scene]} {
+            continue
+        }
+        lappend lines [format "%-24s %10.1f" setup_wns_${scene}_ps [sta::worst_slack -max -scene $scene]]
+        lappend lines [format "%-24s %10.1f" setup_tns_${scene}_ps [sta::total_negative_slack -max -scene $scene]]
+        lappend lines [format "%-24s %10.1f" hold_wns_${scene}_ps [sta::worst_slack -min -scene $scene]]
+        lappend lines [format "%-24s %10.1f" hold_tns_${scene}_ps [sta::total_negative_slack -min -scene $scene]]
+    }
+    lappend lines [format "%-24s %10d" cells $cells]
+    lappend lines [format "%-24s %10.1f" cell_area_um2 $area]
+    lappend lines [format "%-24s %10.1f" slvt_pct [expr {100.0 * $slvt / $cells}]]
+    set file [open $reports/$stage.txt w]
+    foreach line $lines {
+        puts $file $line
+        puts "$stage $line"
+    }
+    close $file
 }

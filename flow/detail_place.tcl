@@ -4,6 +4,10 @@
 source flow/common.tcl
 load_stage 5_scan_stitch
 
+# A buffer at every port that switches, so that no port meets logic
+# directly. Constant ports (scan_en) and clock inputs are left out.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+
 # Slew, capacitance and fanout repair, scan_en and the chain ends included
 estimate_parasitics -placement
 repair_design

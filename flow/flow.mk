@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow.mk : settings and stages from synthesis to detailed placement
+# flow.mk : settings and stages from synthesis to GDS
 # ---------------------------------------------------------------------------
 FLOW_HOME          ?= /opt/orfs/flow
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -21,10 +21,12 @@ corner_libs = $(strip $(foreach vt,$(VT_FLAVOURS), \
 
 export LIBS_SS    = $(call corner_libs,SS)
 export LIBS_FF    = $(call corner_libs,FF)
+export LIBS_TT    = $(call corner_libs,TT)
 export MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 export TECH_LEF   = $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS  = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export MACRO_LEFS = $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+PYTHON_KLAYOUT    ?= $(or $(PYTHON_EXE),python3)
 
 # Fractional sizes are barred for pin access. Flops without a scan twin and
 # latches are barred so that every register can take a scan flop. The one
@@ -41,8 +43,9 @@ export SDC_FILE   = constraints/func.sdc
 export RTL_FILES
 SYNTH_NETLIST     = $(SYNTH_DIR)/$(DESIGN).v
 SDC_FILES         = $(wildcard constraints/*.sdc)
-FLOW_COMMON       = flow/common.tcl $(SDC_FILES)
+FLOW_COMMON       = flow/common.tcl tools/pnr_hooks.tcl $(SDC_FILES)
 PLAN              = $(PNR_DIR)/plan.tcl
+MACRO_POWER_LIBS  = $(foreach lib,$(MACRO_LIBS),$(BUILD)/macros/$(notdir $(lib)))
 
 # Runs a step with its log under $(BUILD)/logs and its wall time in
 # $(BUILD)/logs/NAME.seconds; the log's tail is shown when the step fails.
@@ -59,13 +62,19 @@ endef
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-.PHONY: synth floorplan power scan place timing picture check-floorplan test-check-floorplan runtimes clean-flow
+.PHONY: synth floorplan power scan place cts groute route eco final gds clock-report timing picture check-floorplan test-check-floorplan runtimes clean-flow
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(PNR_DIR)/1_floorplan.odb
 power:     $(PNR_DIR)/2_power.odb
 scan:      $(PNR_DIR)/3_scan_swap.odb
 place:     $(PNR_DIR)/6_detail_place.odb
+cts:       $(PNR_DIR)/8_repair_timing.odb
+groute:    $(PNR_DIR)/9_global_route.odb
+route:     $(PNR_DIR)/10_detail_route.odb
+eco:       $(PNR_DIR)/11_eco.odb
+final:     $(PNR_DIR)/final.odb
+gds:       $(PNR_DIR)/final.gds $(MACRO_POWER_LIBS)
 
 $(PLAN): $(SYNTH_NETLIST) flow/plan_floorplan.py flow/floorplan.toml
 	@mkdir -p $(PNR_DIR)
@@ -91,6 +100,38 @@ $(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_global_place.odb flow/scan_stitch.tcl
 $(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
 	$(call timed,6_detail_place,$(PNR) flow/detail_place.tcl)
 
+$(PNR_DIR)/7_clock_tree.odb: $(PNR_DIR)/6_detail_place.odb flow/clock_tree.tcl $(FLOW_COMMON)
+	$(call timed,7_clock_tree,$(PNR) flow/clock_tree.tcl)
+
+$(PNR_DIR)/8_repair_timing.odb: $(PNR_DIR)/7_clock_tree.odb flow/repair_timing.tcl $(FLOW_COMMON)
+	$(call timed,8_repair_timing,$(PNR) flow/repair_timing.tcl)
+
+$(PNR_DIR)/9_global_route.odb: $(PNR_DIR)/8_repair_timing.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call timed,9_global_route,$(PNR) flow/global_route.tcl)
+
+$(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+	$(call timed,10_detail_route,$(PNR) flow/detail_route.tcl)
+
+$(PNR_DIR)/11_eco.odb: $(PNR_DIR)/10_detail_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call timed,11_eco,$(PNR) flow/eco.tcl)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/11_eco.odb flow/final.tcl $(FLOW_COMMON)
+	$(call timed,12_final,$(PNR) flow/final.tcl)
+
+# Run-time copies of the register files' Liberty without their own power,
+# for the sign-off power and drop analysis
+$(BUILD)/macros/%.lib: $(LIB_DIR)/%.lib scripts/macro_power_liberty.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_power_liberty.py --lib $< --out $@
+
+# Cells come from the kit's GDS. The register files have none, so they
+# stay empty, as the kit ships them.
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb flow/stream_gds.py
+	$(call timed,13_gds,$(PYTHON_KLAYOUT) flow/stream_gds.py --def $(PNR_DIR)/final.def \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --cells $(CELL_GDS) --allow-empty 'fake.*' --out $@)
+
 # ---------------------------------------------------------------------------
 # Reports and checks
 # ---------------------------------------------------------------------------
@@ -99,7 +140,8 @@ timing: $(PNR_DIR)/6_detail_place.odb flow/report_timing.tcl
 	$(call timed,7_timing_shift,MODE=shift $(PNR) flow/report_timing.tcl)
 
 # The picture comes from OpenROAD's own viewer, which reads the DEF.
-picture: $(PNR_DIR)/6_detail_place.odb flow/picture.tcl
+export PICTURE_STAGE ?= 6_detail_place
+picture: $(PNR_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
 	$(call timed,8_picture,QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl)
 
 check-floorplan: $(PNR_DIR)/6_detail_place.odb scripts/check_floorplan.py
@@ -118,6 +160,22 @@ test-check-floorplan: scripts/check_floorplan.py tests/cases/floorplan_bad.def
 	if [ $$status -ne 1 ] || ! grep -qxF "check_floorplan: FAILED $(BAD_CASE_FAULTS)" $(BUILD)/check_floorplan_bad.txt; \
 	then echo "test-check-floorplan: the bad case was not refused for its planted faults"; exit 1; fi; \
 	echo "test-check-floorplan: the bad case was refused for its planted faults"
+
+# Insertion delay, skew, port-register spread and clock-pin slew of the
+# final layout at each corner, against the specification's targets
+CLOCK_CORNERS = ss tt ff
+clock-report: $(PNR_DIR)/final.odb scripts/clock_report.tcl
+	@mkdir -p $(PNR_DIR)/reports
+	@for corner in $(CLOCK_CORNERS); do \
+	    rm -f $(PNR_DIR)/reports/clock_$$corner.txt; \
+	    CORNER=$$corner STAGE=final SPEF=$(PNR_DIR)/final.spef REPORT=$(PNR_DIR)/reports/clock_$$corner.txt \
+	        $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/14_clock_$$corner.log 2>&1 \
+	        || echo "clock report $$corner: FAIL, see $(BUILD)/logs/14_clock_$$corner.log" \
+	            > $(PNR_DIR)/reports/clock_$$corner.txt; \
+	done
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(PNR_DIR)/reports/clock_$(corner).txt) > $(PNR_DIR)/reports/clock_tree.rpt
+	@cat $(PNR_DIR)/reports/clock_tree.rpt
+	@! grep -q "^clock report .*FAIL" $(PNR_DIR)/reports/clock_tree.rpt
 
 runtimes:
 	@for f in $(BUILD)/logs/*.seconds; do printf '%-18s %8s s\n' $$(basename $$f .seconds) $$(cat $$f); done

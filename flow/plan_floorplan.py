@@ -40,6 +40,52 @@ def read_tracks(path):
     return tracks
 
 
+def signal_pin_boxes(paths, macro):
+    """Rectangles (layer, x0, y0, x1, y1 in nm) of a macro's signal pins in its LEF."""
+    boxes = []
+    in_macro = False
+    pin = None
+    for path in paths:
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                in_macro = words[1] == macro
+            elif not in_macro:
+                continue
+            elif words[0] == "PIN":
+                pin, use, layer, shapes = words[1], "SIGNAL", None, []
+            elif pin is None:
+                continue
+            elif words[0] == "USE":
+                use = words[1]
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT":
+                shapes.append((layer, *(nm(float(v)) for v in words[1:5])))
+            elif words[0] == "END" and words[1:] == [pin]:
+                if use == "SIGNAL":
+                    boxes += shapes
+                pin = None
+    return boxes
+
+
+def pin_centres(boxes, layer, orient, x, y, width, height):
+    """World centres of the pin boxes on one layer for a macro placed at x, y."""
+    centres = []
+    for box_layer, x0, y0, x1, y1 in boxes:
+        if box_layer != layer:
+            continue
+        cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
+        if orient in ("FN", "S"):
+            cx = width - cx
+        if orient in ("S", "FS"):
+            cy = height - cy
+        centres.append((x + cx, y + cy))
+    return centres
+
+
 def bus_bits(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
@@ -65,6 +111,7 @@ def main():
     macro_area = 0
     cell_count = 0
     macro_size = {}
+    macro_master = {}
     for master_name, instance in netlist_instances(args.netlist):
         master = library.masters.get(master_name)
         if master is None:
@@ -78,6 +125,7 @@ def main():
             if key in macro_size:
                 fail(f"two macros for reader {key[0]} {key[1]}")
             macro_size[key] = (nm(master.width), nm(master.height))
+            macro_master[key] = master_name
             macro_area += area
         else:
             cell_area += area
@@ -104,6 +152,19 @@ def main():
     utilisation = (cell_area + macro_area) / (core_width * core_height)
     centre_y = die_height // 2
 
+    # Macro pins: each centre on a track of the pin layer, and midway between
+    # two tracks of the layer above
+    tracks = read_tracks(args.tracks)
+    pin_layer, access_layer = macros["pin_layer"], macros["access_layer"]
+    pin_offset, pin_pitch = tracks[pin_layer]["-y_offset"], tracks[pin_layer]["-y_pitch"]
+    access_offset, access_pitch = tracks[access_layer]["-x_offset"], tracks[access_layer]["-x_pitch"]
+
+    def track_distance(centres):
+        return min(min(r, access_pitch - r) for r in ((cx - access_offset) % access_pitch for cx, _ in centres))
+
+    def on_tracks_y(centres):
+        return all((cy - pin_offset) % pin_pitch == 0 for _, cy in centres)
+
     # Macro rows: west to east, ending east_margin short of the core edge
     gaps = [macros["channel_um"], macros["back_gap_um"], macros["channel_um"], macros["delay_gap_um"]]
     halo = nm(macros["halo_um"])
@@ -113,27 +174,43 @@ def main():
         length = sum(widths) + sum(nm(g) for g in gaps)
         x = max(core[2] - nm(macros["east_margin_um"]) - length, nm(pins["band_um"]))
         x = core[0] + -(-(x - core[0]) // site_width) * site_width
-        if core[2] - x - length < nm(macros["east_margin_min_um"]):
-            fail(f"the macro row of reader {reader} does not fit between the west pin band and the east edge")
         for index, role in enumerate(macros["order"]):
             width, height = macro_size[(reader, role)]
-            if reader == "a":
-                y = core[3] - height
-                y = core[1] + (y - core[1]) // row_height * row_height
-            else:
-                y = core[1]
             orient = macros["orientation"][role][0 if reader == "a" else 1]
+            boxes = signal_pin_boxes(args.lef, macro_master[(reader, role)])
+            if not [box for box in boxes if box[0] == pin_layer]:
+                fail(f"{macro_master[(reader, role)]} has no signal pin on {pin_layer}")
+            sites = math.lcm(site_width, access_pitch) // site_width
+            shifted = [x + k * site_width for k in range(-(sites // 2), sites)
+                       if x + k * site_width >= nm(pins["band_um"])][:sites]
+            distances = [track_distance(pin_centres(boxes, pin_layer, orient, place, 0, width, height))
+                         for place in shifted]
+            distance = max(distances)
+            x = shifted[distances.index(distance)]
+            if distance < nm(macros["access_distance_um"]):
+                fail(f"no site puts the pins of reader {reader} {role} far enough from {access_layer} tracks")
+            y = core[3] - height if reader == "a" else core[1]
+            step = -1 if reader == "a" else 1
+            for _ in range(pin_pitch):
+                if on_tracks_y(pin_centres(boxes, pin_layer, orient, x, y, width, height)):
+                    break
+                y += step
+            else:
+                fail(f"the pins of reader {reader} {role} share no {pin_layer} track grid")
             slots.append({"reader": reader, "role": role, "orient": orient, "x": x, "y": y,
                           "width": width, "height": height})
             if index < len(gaps):
                 x += width + nm(gaps[index])
                 x = core[0] + -(-(x - core[0]) // site_width) * site_width
+    east_margin = core[2] - max(s["x"] + s["width"] for s in slots)
+    if east_margin < nm(macros["east_margin_min_um"]):
+        fail(f"the macro rows leave {um(east_margin)} um at the east edge, under the"
+             f" {macros['east_margin_min_um']} um that the east pins need")
     tallest = max(height for _, height in macro_size.values())
     if 2 * (tallest + halo) >= core_height:
         fail("the two macro rows meet in the centre band")
 
     # Pins: centres on the routing tracks, widths from the LEF
-    tracks = read_tracks(args.tracks)
     length = nm(pins["length_um"])
     placed = []
 
@@ -169,20 +246,19 @@ def main():
     for offset, name in zip((2, 1, 0, -1, -2), ("reg_rst_n", "reg_clk", "clk", "rst_n", "scan_en")):
         add(name, "west", centre_y + offset * pitch)
 
-    # East: decisions and samples out of each reader in its half, packed
-    # closer where the macro rows leave little of the edge
+    # East: decisions and samples out of each reader in its half, from the
+    # centre line outward beside the margin east of the macro rows
     names = {reader: bus_bits(f"dec_{reader}_bits", 4) + bus_bits(f"out_{reader}_erase", 4)
              + bus_bits(f"out_{reader}_data", 40) for reader in "ab"}
-    clear = min(s["y"] for s in slots if s["reader"] == "a") - halo - centre_y
-    pitch = track_pitch("east", min(pins["east_pitch_um"], clear / 1000 / (len(names["a"]) + 1)))
-    pitch = max(pitch, track_pitch("east", pins["east_pitch_min_um"]))
-    add("out_valid", "east", centre_y + pitch)
-    add("dec_valid", "east", centre_y - pitch)
+    east_pitch = track_pitch("east", pins["east_pitch_um"])
+    east_span = (len(names["a"]) + 1) * east_pitch
+    if east_span > centre_y - core[1] - nm(pins["east_end_um"]):
+        fail(f"{len(names['a'])} east pins at {um(east_pitch)} um do not fit in half of the east edge")
+    add("out_valid", "east", centre_y + east_pitch)
+    add("dec_valid", "east", centre_y - east_pitch)
     for reader, sign in (("a", 1), ("b", -1)):
         for index, name in enumerate(names[reader]):
-            add(name, "east", centre_y + sign * (2 + index) * pitch)
-    east_span = (len(names["a"]) + 1) * pitch
-    pitch_east = pitch
+            add(name, "east", centre_y + sign * (2 + index) * east_pitch)
 
     # North and south: chain and scan twins at equal offsets in the west band
     chain = (["req", "write"] + [f"hop[{b}]" for b in range(2)] + [f"addr[{b}]" for b in range(10)]
@@ -205,7 +281,7 @@ def main():
         tcl.write(f"set plan_site          {outline['site']}\n")
         layers = settings["layers"]
         tcl.write(f"set plan_signal_layers {layers['signal_bottom']}-{layers['signal_top']}\n")
-        tcl.write(f"set plan_clock_layers  {layers['clock_bottom']}-{layers['signal_top']}\n")
+        tcl.write(f"set plan_clock_layers  {layers['clock_bottom']}-{layers['clock_top']}\n")
         tcl.write(f"set plan_macro_halo    {macros['halo_um']}\n")
         tcl.write("set plan_macro_slots {\n")
         for slot in slots:
@@ -231,7 +307,7 @@ def main():
     json.dump(record, open(args.json, "w"), indent=2)
     print(f"cells {cell_count}, cell area {cell_area / 1e6:.1f} um2, macro area {macro_area / 1e6:.1f} um2")
     print(f"east pins of a reader reach {east_span / 1000:.3f} um from the centre line at a pitch of"
-          f" {pitch_east / 1000:.3f} um; the macro rows begin {clear / 1000:.3f} um from it")
+          f" {east_pitch / 1000:.3f} um, beside an east margin of {east_margin / 1000:.3f} um")
     print(f"die {die_width / 1000:.3f} x {die_height / 1000:.3f} um, core {core_width / 1000:.3f} x "
           f"{core_height / 1000:.3f} um, utilisation {100 * utilisation:.2f}%, aspect {die_width / die_height:.3f}")
 

@@ -23,13 +23,28 @@ sdc  = ["constraints/shift.sdc"]
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+# The typical view is a run-time copy without the macros' own power (made
+# by scripts/macro_power_liberty.py), so the 3 mW given for each is its whole
+# power in the drop analysis.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lib   = { typical = "build/flow/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
+lib   = { typical = "build/flow/macros/fakeregfile_64x64.lib" }
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Activity of the sustained traffic alone, between the figures that the
+# workload run prints. The supplies are fed over the M7 straps, which are the
+# block's pins.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -55,3 +70,11 @@ reason = "asynchronous assertion, release through the reset synchronisers"
 top      = "chain_tb"
 files    = ["tb/chain_tb.sv"]
 plusargs = ["+test=chain"]
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "nlc_regs"
+text   = ["default: begin"]
+reason = "the access sequence state holds one of its five coded values from reset on, so no input reaches the default arm"
