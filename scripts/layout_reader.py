@@ -105,7 +105,8 @@ class Design:
     row_sites: dict = field(default_factory=dict)
 
 
-SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS")
+SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "GROUPS", "REGIONS",
+            "NONDEFAULTRULES", "PROPERTYDEFINITIONS", "STYLES", "FILLS", "SLOTS", "SCANCHAINS", "PINPROPERTIES")
 
 
 def _statements(path):
@@ -118,7 +119,9 @@ def _statements(path):
         for word in line.split():
             if word != ";":
                 words.append(word)
-                if len(words) == 2 and words[0] == "END" and words[1] in SECTIONS:
+                # Every section ends with END and its name, and no statement
+                # inside one starts with END, so unknown sections close too.
+                if len(words) == 2 and words[0] == "END" and words[1] != "DESIGN":
                     section = None
                     words = []
                 continue
