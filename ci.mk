@@ -6,7 +6,7 @@ SIGNOFF_JOBS  ?= 8
 SIM_DIR        = build/sim
 BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
 
-.PHONY: ci model-test function-checks chain-bench early
+.PHONY: ci model-test function-checks chain-bench early placed-checks
 
 # ---------------------------------------------------------------------------
 # Model and benches
@@ -14,9 +14,9 @@ BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# The sign-off command's own function checks; coverage joins at RTL freeze
+# The sign-off command's own function checks, coverage included since RTL freeze
 function-checks:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 
 chain-bench:
@@ -35,11 +35,17 @@ early: $(PNR_DIR)/6_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_detail_place.def \
 	    --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 
+# The project's own checks that need no routing, on the placed design
+placed-checks:
+	$(MAKE) --no-print-directory pin-match scan-shift test-scan-shift \
+	    CHECK_DEF=$(PNR_DIR)/6_detail_place.def CHECK_NETLIST=$(PNR_DIR)/6_detail_place.v
+
 # ---------------------------------------------------------------------------
 # All steps, each run even when an earlier one fails
 # ---------------------------------------------------------------------------
-CI_STEPS = model-test function-checks chain-bench place timing eqcheck early \
-           check-floorplan test-check-floorplan
+CI_STEPS = model-test function-checks chain-bench latency test-latency xcheck test-xcheck \
+           place timing eqcheck early check-floorplan test-check-floorplan \
+           placed-checks test-pin-match
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -63,6 +63,23 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 reason = "asynchronous assertion, release through the reset synchronisers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "the register handshake's request and acknowledge levels and the core-ready level, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.request_write", "u_regport.request_wdata", "u_regport.request_address"]
+to     = ["u_regs.command_write", "u_regs.command_wdata", "u_regs.command_address"]
+reason = "held from before the request level rises until the acknowledge is seen; the core loads them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_rdata", "u_regs.response_error"]
+to     = ["u_regport.own_rdata", "u_regport.rdata_stage", "u_regport.err_stage", "u_regport.own_error"]
+reason = "held from before the acknowledge level rises until the request falls; the port takes them on the synchronised acknowledge"
+
 # ---------------------------------------------------------------------------
 # Benches
 # ---------------------------------------------------------------------------
