@@ -1,8 +1,8 @@
-run,commit,stage,sample_w,cells,outline_um,utilisation_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps,overflow,drc,cell_area_um2,slvt_pct
-r01-trial-w12,cac42f1,detail_place,12,22208,127.2x90.7,53.0,4.0,0.0,-21.1,-355.8,n/a,n/a,3155.5,7.3
-r02-trial-w13,42832da,detail_place,13,23448,128.9x92.3,53.0,-6.0,-6.0,-20.9,-341.2,n/a,n/a,3341.6,5.3
-r03-east-margin,uncommitted,detail_place,13,24636,128.9x92.3,53.0,-2.3,-2.3,-21.0,-317.3,n/a,n/a,n/a,7.3
-r04a-route,uncommitted,detail_route,13,26436,128.9x92.3,58.5,20.5,0.0,8.1,0.0,0,1241,3970.2,6.0
-r04b-route,uncommitted,final,13,26550,128.9x92.3,58.6,38.6,0.0,3.5,0.0,0,0,3978.6,7.2
-r05-port-buffers,uncommitted,final,13,26298,128.9x92.3,58.4,33.3,0.0,-1.7,-6.5,0,0,3957.8,8.0
-r06-hold-margins,uncommitted,final,13,26647,128.9x92.3,58.6,33.3,0.0,13.3,0.0,0,0,3983.8,7.1
+run,commit,stage,sample_w,cells,outline_um,util_floorplan_pct,util_final_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps,overflow,drc,cell_area_um2,slvt_pct
+r01-trial-w12,cac42f1,detail_place,12,22208,127.2x90.7,53.0,,4.0,0.0,-21.1,-355.8,,,3155.5,7.3
+r02-trial-w13,42832da,detail_place,13,23448,128.9x92.3,53.0,,-6.0,-6.0,-20.9,-341.2,,,3341.6,5.3
+r03-east-margin,uncommitted,detail_place,13,24636,128.9x92.3,53.0,,-2.3,-2.3,-21.0,-317.3,,,,7.3
+r04a-route,uncommitted,detail_route,13,26436,128.9x92.3,53.0,58.5,20.5,0.0,8.1,0.0,0,1241,3970.2,6.0
+r04b-route,uncommitted,final,13,26550,128.9x92.3,53.0,58.6,38.6,0.0,3.5,0.0,0,0,3978.6,7.2
+r05-port-buffers,uncommitted,final,13,26298,128.9x92.3,53.0,58.4,33.3,0.0,-1.7,-6.5,0,0,3957.8,8.0
+r06-hold-margins,d092277,final,13,26647,128.9x92.3,53.0,58.6,33.3,0.0,13.3,0.0,0,0,3983.8,7.1
