@@ -18,6 +18,7 @@ include tools/tools.mk
 include ci.mk
 include checks.mk
 include project.mk
+include views.mk
 
 # ---------------------------------------------------------------------------
 # Four-state reset check and latency measurement
