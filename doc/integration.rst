@@ -84,5 +84,7 @@ limit, with 3 mW assumed for each of the ten register files.
 The hand-off holds the GDS, the LEF abstract, the gate netlist, SPEF, the SDC
 for both modes and Liberty timing models at SS, TT and FF for both modes. The
 Liberty arcs are compared with the macro's own routed timing, and each must
-agree within 5 ps or 2%. The README lists which of these views the current
-build produces.
+agree within 5 ps or 2%. The models leave the 5% on-chip variation out of
+the clock-to-output arcs and keep it in setup and hold, so the chip's timing
+must apply its 5% derate to the block's arcs. The LEF abstract obstructs
+every used layer over the outline apart from the pins.

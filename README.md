@@ -42,7 +42,7 @@ Each figure names the run and the commit that measured it.
 | DRC, LVS, routing, crossings | clean | clean | s02, f276743 |
 | North and south pin match | equal offset, layer, width | 89 of 89 pairs | `make pin-match`, r06 |
 | Scan chains | every chain shifts | 9 chains, 660 bits each, no mismatch | `make scan-shift`, r06 |
-| Liberty models against routed timing | within 5 ps or 2% | not built yet | open |
+| Liberty models against routed timing | within 5 ps or 2% | 1,364 arcs per corner and mode, largest 3.26 ps | `make liberty-check`, v01, d4f5bcc |
 
 The planned 47,000 cells was an estimate made before synthesis. Both legal
 sample widths near the top of the range come out near half of it (22,208
@@ -79,6 +79,6 @@ results go to `build/`.
 | `tb/`, `tests/` | benches, model tests, generated cases and their generator |
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/` | layout stages and the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
