@@ -31,7 +31,9 @@ chain-bench:
 # ---------------------------------------------------------------------------
 # Constraints on the placed design
 # ---------------------------------------------------------------------------
-early: $(PNR_DIR)/6_detail_place.def
+# The sign-off configuration names the register files' power-free Liberty
+# copies, so they are made first.
+early: $(PNR_DIR)/6_detail_place.def $(MACRO_POWER_LIBS)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_detail_place.def \
 	    --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
 
