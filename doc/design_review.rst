@@ -65,7 +65,7 @@ The serious findings are listed first.
      - After reset, updates and register writes raced serious the 256-entry clear, and outputs looked up uncleared entries.
      -
      - Core ready rises after the clear, the valid bit enters with the first group after the last clear write, and the fill count starts there (spec section 4).
-     - bench ``test=core_reset`` (aligned restarts); the sign-off gate simulation from random and all-ones starts (open until the first routed run)
+     - bench ``test=core_reset`` (aligned restarts); the sign-off gate simulation from random and all-ones starts (run s02, 20 of 20 passed)
    * - 8
      - Synchronous resets behind clock gates that are closed during reset left gated registers at their old values.
      - serious
@@ -80,12 +80,12 @@ The serious findings are listed first.
      - Port registers at the west edge 48 ps early and at the east edge late, beyond the 47 ps that sign-off allows around the mean arrival.
      - serious
      - The clock tree places port registers near the mean arrival, and the clock report lists their spread at every corner.
-     - clock tree run record in ``runs/`` (open until the first routed run)
+     - ``make clock-report`` on run r06: port registers within 17.3 ps of the mean at SS; sign-off clocks check in run s02
    * - 11
      - The macro Liberty's own clock energy (about 5.7 mW each) plus the specified 3 mW counted each macro twice in the drop analysis.
      - serious
      - The drop analysis reads a run-time copy of the macro Liberty without internal power, so the specified 3 mW is the whole figure.
-     - power and drop report (open until the first routed run)
+     - sign-off power and drop in run s02: 30.1 mW for the ten register files, drop 0.74%
    * - 12
      - Decision latency 0 or above the buffer depth read an entry on its write or overwrite edge, and a change in mid-traffic mispaired decisions.
      - minor
@@ -115,7 +115,7 @@ The serious findings are listed first.
      - The plan placed the macros near the clock root while its floorplan put them 68 to 150 um away.
      - minor
      - A trunk along the centre band with balanced taps.
-     - clock tree run record (open)
+     - ``make clock-report`` on run r06: 192 ps insertion and 37 ps skew at SS over every sink. The tree builder's root buffer stands on the centre line; no trunk was placed by hand
    * - 18
      - Mapping both tables directly needed the whole 10-bit address.
      - minor
