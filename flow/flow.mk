@@ -62,7 +62,7 @@ endef
 # ---------------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------------
-.PHONY: synth floorplan power scan place cts groute route eco final gds clock-report timing picture check-floorplan test-check-floorplan runtimes clean-flow
+.PHONY: synth floorplan power scan place cts groute route eco final gds clock-report test-clock-report timing picture check-floorplan test-check-floorplan runtimes clean-flow
 
 synth:     $(SYNTH_NETLIST)
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -176,6 +176,15 @@ clock-report: $(PNR_DIR)/final.odb scripts/clock_report.tcl
 	@cat $(foreach corner,$(CLOCK_CORNERS),$(PNR_DIR)/reports/clock_$(corner).txt) > $(PNR_DIR)/reports/clock_tree.rpt
 	@cat $(PNR_DIR)/reports/clock_tree.rpt
 	@! grep -q "^clock report .*FAIL" $(PNR_DIR)/reports/clock_tree.rpt
+
+# The SS report must fail against a skew bound of 10 ps, below the tree's own
+test-clock-report: $(PNR_DIR)/final.odb scripts/clock_report.tcl
+	@mkdir -p $(BUILD)/clock_bad
+	@CORNER=ss STAGE=final SPEF=$(PNR_DIR)/final.spef REPORT=$(BUILD)/clock_bad/clock_ss.txt SKEW_LIMIT_PS=10 \
+	    $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/14_clock_bad.log 2>&1; \
+	if grep -q "^clock report ss: FAIL .*skew" $(BUILD)/clock_bad/clock_ss.txt; \
+	then echo "test-clock-report: a 10 ps skew bound was refused, as it must"; \
+	else echo "test-clock-report: a 10 ps skew bound was not refused"; exit 1; fi
 
 runtimes:
 	@for f in $(BUILD)/logs/*.seconds; do printf '%-18s %8s s\n' $$(basename $$f .seconds) $$(cat $$f); done

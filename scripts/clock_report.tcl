@@ -18,6 +18,11 @@ set slew_limit_ps      60.0
 set port_share         0.05
 set port_limit_ps      30.0
 
+# A tighter skew bound, for the test that the report can fail
+if {[info exists ::env(SKEW_LIMIT_PS)]} {
+    set skew_limit_ps $::env(SKEW_LIMIT_PS)
+}
+
 # ---------------------------------------------------------------------------
 # Design at one corner, clocks propagated through the built tree
 # ---------------------------------------------------------------------------
