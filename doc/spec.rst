@@ -368,6 +368,43 @@ flows west to east in each half. The register bank and port sit at the west end
 of the centre band beside the clock pins, and the register chain and scan pins
 in the west part of the north and south edges.
 
+The sizes follow from the synthesized netlist at W = 13. The table gives the
+derivation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Standard-cell area
+     - 3,342 um2
+     - synthesized, 23,182 cells
+   * - Macro area
+     - 2,715 um2
+     - 8 x (8.36 x 33.6) + 2 x (8.36 x 28.0)
+   * - Core
+     - 11,429 um2
+     - (3,342 + 2,715) / 0.53
+   * - Die
+     - 128.9 x 92.3 um
+     - core at 1.4 to 1, plus 20 sites and 4 rows of margin
+   * - Pair channel
+     - 10 um
+     - address, data and read registers of two macros
+   * - Delay-buffer gap
+     - 6 um
+     - the registers of one macro
+   * - East margin
+     - 13 um
+     - 49 east pins per reader at 0.672 um spread over 33 um of its
+       half-edge, with room for the output registers
+   * - North and south pin band
+     - 45 um
+     - 80 register chain and 9 scan pins on each edge
+
+The outline is fixed from RTL freeze on.
+
 8 Latency summary
 =================
 
