@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------------------
-.. s01_s02_signoff.rst : first whole sign-off runs of the routed macro
+.. s01_s02_signoff.rst : whole sign-off runs of the routed macro
 .. ---------------------------------------------------------------------------
 
-=====================================
-Runs s01 and s02: whole sign-off
-=====================================
+==========================================
+Runs s01 to s03: whole sign-off
+==========================================
 
 1 Purpose
 =========
@@ -54,7 +54,21 @@ The whole run with ``--record`` took 11 minutes at 10 cores.
     SIGNOFF PASS laredo_nlc: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-4 Not checked or estimated
+4 Run s03 (commit 948b542), from a clean checkout
+=================================================
+
+``make signoff`` in a fresh clone with an empty build folder rebuilt the
+layout (its final DEF equals that of run r06), ran the project's own checks
+and then the whole sign-off, now with the record in place.
+
+.. code-block:: text
+
+    0 of 13 checks failed or could not run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS laredo_nlc: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+5 Not checked or estimated
 ==========================
 
 The command's own notes, in short:

@@ -15,7 +15,9 @@ north to south by abutment. The specification is in `doc/spec.rst` and
 
 The RTL is frozen at sample width 13. The routed design of run r06 gave
 **SIGNOFF PASS** in the whole sign-off run s02 (commit f276743), and the
-project's own checks pass on it (`make own-checks`; run records in `runs/`). The hand-off Liberty models and their comparison with the routed
+project's own checks pass on it (`make own-checks`; run records in `runs/`).
+`make signoff` from a clean checkout (run s03, commit 948b542) rebuilt the
+same layout and gave SIGNOFF PASS with all 13 own checks passing. The hand-off Liberty models and their comparison with the routed
 timing are not built yet, so the block is not yet ready for hand-off; that
 item stands in `signoff/pending`. The design is flat, so flat timing across a
 hierarchy does not apply.
