@@ -53,7 +53,9 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
-.PHONY: eqcheck
+.PHONY: equivalence eqcheck tools-present
+equivalence: eqcheck
+
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) scripts/netlist_drop_ports.py
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(file > $(BUILD)/eqcheck.yaml,$(EQ_JOB))
@@ -78,3 +80,13 @@ sim_bench = poppy verilate --binary --timing -Wno-fatal -j $(THREADS) --top-modu
 # $(call sim_gates,TOP,FILE_LIST) runs at once, in four states, from X. The
 # netlist has no timescale of its own, so one is given.
 sim_gates = $(SIM) -nospecify --timescale 1ns/1ps --threads 1 --build-threads 1 --top $(1) -f $(2)
+
+# ---------------------------------------------------------------------------
+# Presence of the tools
+# ---------------------------------------------------------------------------
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+tools-present:
+	@for command in $(TOOL_COMMANDS); do \
+	    command -v $$command >/dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
