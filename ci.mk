@@ -46,7 +46,7 @@ placed-checks:
 # All steps, each run even when an earlier one fails
 # ---------------------------------------------------------------------------
 CI_STEPS = model-test function-checks chain-bench latency test-latency xcheck test-xcheck \
-           place timing eqcheck early check-floorplan test-check-floorplan \
+           place timing equivalence early check-floorplan test-check-floorplan \
            placed-checks test-pin-match
 
 ci:

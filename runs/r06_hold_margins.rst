@@ -105,7 +105,7 @@ slew at TT is 36.5 ps (limit 60 ps).
      - 16.8 ps
 
 The routed netlist before fill was proved equal to the RTL by the project's
-equivalence check (make eqcheck with the ECO stage's netlist). The layout
+equivalence check (make equivalence with the ECO stage's netlist). The layout
 checks and the power analysis were run once on the same layout.
 Placement, grid, macros and routing passed, the last with no marker from the
 router's checker, and the kit has no antenna rules. The workload's power came
