@@ -151,3 +151,41 @@ The following findings were considered and not adopted.
    * - 23
      - Choosing the sample width for the cell count adds logic to reach a size.
      - The requirements name the sample width as the sizing parameter within 10 to 13 bits, so no logic is added.
+
+4 Second review
+===============
+
+A second review of the plan worked three more cases through the design as it
+then stood. Each held and was fixed at its cause. Working the third case
+through the model showed a fourth fault, in the reset gains. The table gives
+each case, the fix and the checks that now cover it.
+
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - ``reg_rst_n`` asserted at the ``reg_clk`` edge that takes a write: the synchroniser's clear reaches the registers' synchronous-reset logic at different times, so the request level rises while some held address bits clear. The core performs the write at a wrong address. RTL simulation resets every register on one edge and timing sees the synchroniser output only from its clock, so neither shows it.
+     - serious
+     - A retiming stage without asynchronous reset follows each reset synchroniser, and every synchronous reset and clock-gate enable takes its output. Only the forcing of ``out_valid`` and the ``rs_`` pins uses the unretimed reset (spec sections 4 and 6).
+     - ``make resets`` (reset alignment and access checks, resets swept across the handshake) and its planted-fault test; bench ``test=reg_reset``
+   * - 25
+     - ``rst_n`` asserted about one ``reg_clk`` period after the core acknowledged a read: the reset clears the response while the port still sees the acknowledge and core-ready levels high, so the port takes cleared or partly cleared data. The error flag reset to 1 hid this in simulation, but a capture while the response changes can pair a clear error flag with wrong data.
+     - serious
+     - The handshake's payload registers (held request, response data and error) have no reset and change only when an access loads them, so a level seen across a reset always comes with its own payload (spec section 6, interface section 4.1).
+     - ``make resets`` (payload stability while a level or its synchronised copy is high); bench ``test=core_reset`` (reset swept across a read, answers are the true value or an error)
+   * - 26
+     - Repeated thermal asperities of one polarity: the tables are frozen while the estimate follows the shift, and the decay after the flag drops is shared by both loops. The tables' common offset and the estimate drift together without bound, and the slicer and squarer see the drift.
+     - serious
+     - A leak of one step toward zero on one table update in ``2^KL`` (``LEAK_EN``, ``KL``), so the baseline loop takes the common offset back (spec sections 3.4 and 3.5).
+     - ``tests/model/test_drift.py`` (drift with the leak off and on), ``tests/model/test_leak.py`` and ``tests/model/test_table_order.py`` (exact leak rule, forwarding); bench ``test=table_order``, ``test=window``
+   * - 27
+     - The baseline loop delays its correction by ``L + 6`` cycles. At the reset latency of 24 the reset fast gain (``KB_FAST`` = 4) lies outside the stability bound, so the estimate rings while a flag holds the fast gain, by up to 130 ADC codes after a step.
+     - serious
+     - The reset ``KB_FAST`` is 5, inside the bound up to L = 43, and the specification gives the bound for every L (spec section 3.4).
+     - ``tests/model/test_baseline_loop.py`` (decay inside the bound, ringing outside it, at L = 18 to 63); bench ``test=asperity``

@@ -298,7 +298,7 @@ apply after a core reset. Fields not listed read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4E4C, [15:8] version 0x01, [7:0] ``SAMPLE_W``
+     - [31:16] 0x4E4C, [15:8] version 0x02, [7:0] ``SAMPLE_W``
    * - 0x001
      - ``STATUS``
      - RO
@@ -320,13 +320,13 @@ apply after a core reset. Fields not listed read 0 and ignore writes.
    * - 0x00
      - ``CONTROL``
      - RW
-     - [0] ``BASE_EN``, [1] ``ASYM_EN``, [2] ``TABLE_EN``, [3] ``TA_EN``
-     - 0xF
+     - [0] ``BASE_EN``, [1] ``ASYM_EN``, [2] ``TABLE_EN``, [3] ``TA_EN``, [4] ``LEAK_EN``
+     - 0x1F
    * - 0x01
      - ``GAINS``
      - RW
-     - [3:0] ``KB_NORM``, [7:4] ``KB_FAST``, [11:8] ``KC``, [15:12] ``KT`` (right shifts)
-     - 0x8646
+     - [3:0] ``KB_NORM``, [7:4] ``KB_FAST``, [11:8] ``KC``, [15:12] ``KT`` (right shifts), [19:16] ``KL`` (one table update in ``2^KL`` leaks)
+     - 0x48656
    * - 0x02
      - ``TARGET``
      - RW
@@ -393,9 +393,12 @@ accessible.
 4 Resets
 ========
 
-Each clock domain has its own active-low reset, asserted asynchronously and
-released through a synchroniser into its clock. All other registers reset
-synchronously, so a reset is effective only while its clock runs.
+Each clock domain has its own active-low reset. Its assertion clears the
+domain's reset synchroniser at once, and a retiming stage passes it on, so the
+registers reset together on the second rising edge of the domain's clock after
+the assertion. The release passes the synchroniser and the retiming stage.
+All registers outside the synchroniser reset synchronously, so a reset is
+effective only while its clock runs.
 
 
 .. list-table:: Minimum reset lengths
@@ -416,8 +419,11 @@ values and the table control, and starts the table clear on release. ``out_valid
 falls with the reset and rises once the clear has ended (spec section 4). The
 decision pins are ignored while ``out_valid`` is low. The register chain keeps
 forwarding requests and passing responses. A request for this macro is
-answered with ``rs_err`` while the core is not ready, and a handshake in
-progress when the core reset arrives is answered with ``rs_err``. After
+answered with ``rs_err`` while the core is not ready. A handshake in progress
+when the core reset arrives is answered either with its true result, when the
+core had answered before the reset took effect (a read then returns the value
+read before the reset), or with ``rs_err``. It is never answered with other
+data. After
 release the core takes a request only once it has seen the request level low,
 so no access is repeated. A request in the first cycle after ready is seen is
 served normally.
@@ -426,9 +432,13 @@ served normally.
 ------------------------
 
 ``reg_rst_n`` resets the chain stage and the register port's side of the
-handshake. While it is low the ``rs_`` outputs are 0, and requests and
-responses that arrive are lost. The datapath and the register bank are not
-affected. An access in progress is performed once or not at all, and is not
-answered. The release passes a two-stage synchroniser, so requests on the
-first two rising edges of ``reg_clk`` after ``reg_rst_n`` rises are lost, and a
-request on the third edge, the first cycle out of reset, is taken normally.
+handshake. While it is low the ``rs_`` outputs are 0, and responses that
+arrive are lost. The port's registers reset on the second rising edge of
+``reg_clk`` after the assertion, so a request for this macro on the first edge
+may still be taken and performed, and requests on later edges are lost. The
+datapath and the register bank are not affected. An access in progress is
+performed once or not at all, at its own address and with its own data, and is
+not answered. The release passes a two-stage synchroniser and a retiming stage,
+so requests on the first three rising edges of ``reg_clk`` after ``reg_rst_n``
+rises are lost, and a request on the fourth edge, the first cycle out of reset,
+is taken normally.

@@ -233,7 +233,7 @@ captured at edge D0 = n+12+L. The flag condition
      - ``cacc = sat_20(cacc + rnd(S, KC))`` at edge d+4, with ``S = sum of s_i * e_i`` and ``s_i = sign(|ideal_i| - LEVEL * 2^(W-8))``; every lane copy ``c = sat_12(rnd(cacc, 8))`` at every edge
      - U and ASYM_EN and not F
    * - table
-     - entry ``P``, each lane: ``o_i = sat_16(o_i - rnd(e_i * 16, KT))``, written to both copies at edge d+5
+     - entry ``P``, each lane: ``o_i = sat_16(o_i - rnd(e_i * 16, KT) - l_i)``, written to both copies at edge d+5, with ``l_i = sign(o_i)`` in a leak update and 0 otherwise (section 3.5)
      - U and TABLE_EN and not F
 
 The enables, gains, target and ``LEVEL`` that a decision cycle uses are those
@@ -258,6 +258,24 @@ remains.
 of W. Raising ``KC`` by one for each bit of W above 10 keeps the loop speed.
 The baseline and table loop gains do not depend on W.
 
+The baseline loop moves ``b`` by ``2^-k`` of its error each cycle, and a change
+of ``b`` returns as error after a loop delay of ``D = L + 6`` cycles (one edge to
+the outgoing samples, L to their decisions, four to the accumulator and one to
+``b``). Such a loop is stable only while ``2^-k < 2 sin(pi / (4D + 2))``, which
+allows ``k`` = 4 up to L = 18, ``k`` = 5 up to L = 43 and ``k`` = 6 at every
+legal L. The reset gains (``KB_NORM`` = 6, ``KB_FAST`` = 5) are stable at the
+reset latency of 24, and software must raise ``KB_FAST`` to 6 for L above 43.
+
+The tables' common offset and the estimate ``b`` act on the output alike, since
+the output is ``x - b`` plus the entry. Both integrate the same error, so the
+error cannot tell them apart. A thermal asperity moves ``b`` while the tables
+are frozen, and the shift that remains when the flag drops decays with both
+loops active, so the tables keep a part of it. Asperities of one polarity add
+these parts, and ``b`` follows them. The slicer and the squarer see ``x - b``
+and would drift with it. The table leak of section 3.5 pulls every entry toward
+zero, and the baseline loop holds the mean error at zero meanwhile, so the
+common offset returns to the estimate.
+
 3.5 Table update order
 ----------------------
 
@@ -268,6 +286,22 @@ write at edge d+5), and every pending update of the same entry at distance 1, 2
 or 3 is forwarded. A lookup whose read edge (stage 8) is t sees every write of
 an edge up to and including t; a write on edge t to the looked-up entry is
 passed to the lookup by bypass.
+
+Each reader counts its table updates (decision cycles with U, ``TABLE_EN`` and
+not F) from core reset, modulo 2^15. A write of ``DEC_LATENCY`` leaves the count
+as it is, and window writes are not counted. An update is a leak update when
+``LEAK_EN`` is 1 and the low ``KL`` bits of the count before it are all 0, so
+one update in ``2^KL`` leaks, the first after reset included. In a leak update
+every nonzero lane moves one step (1/16 internal code) toward zero besides its
+normal step. The sign is taken of the value after every earlier update, the same
+forwarded value that the update uses. At ``KT`` = 8 and ``KL`` = 4 the leak
+stands against a mean error of ``2^(KT-4-KL)`` = 1 internal code in an entry,
+and it removes a common offset at 1/16 internal code for every 16 updates of
+each entry. An asperity that leaves a shift ``s`` (internal codes) when its flag
+drops needs a quiet stretch of about ``s * 2^(KB_NORM - KT + KL + 4)`` cycles for
+the leak to take back its part. At W = 13 and the reset gains, a shift of 40 ADC
+codes (1,280 internal codes) needs about 82,000 cycles. Denser asperities call
+for a smaller ``KL``, at the cost of a larger mean error in each entry.
 
 3.6 Register access to the table
 --------------------------------
@@ -288,15 +322,20 @@ write, and ``out_valid`` carries it to the east edge. The fill count of section
 3.4 restarts at the same point. The core is ready for register access when the
 clear has ended.
 
-The release of ``rst_n`` passes a two-stage synchroniser. Counting the first
-rising edge of ``clk`` that samples ``rst_n`` high as edge 1, the core leaves
-reset after edge 2 and the clear writes at edges 3 to 130. ``out_valid`` rises
-with edge 135 and is first high in the cycle after it. A release within the
-setup window of an edge may be taken one edge later. ``out_valid`` is low from
-the assertion of ``rst_n`` until then, and stays high while ``rst_n`` is high.
+The release of ``rst_n`` passes a two-stage synchroniser and a retiming
+stage. Counting the first rising edge of ``clk`` that samples ``rst_n`` high as
+edge 1, the core leaves reset after edge 3 and the clear writes at edges 4 to
+131. ``out_valid`` rises with edge 136 and is first high in the cycle after it.
+A release within the setup window of an edge may be taken one edge later.
+``out_valid`` is low from the assertion of ``rst_n`` until then, and stays high
+while ``rst_n`` is high.
 
-Every register of the sample path resets to 0, so no sample taken before the
-assertion of ``rst_n`` reaches the outputs after it.
+The assertion of ``rst_n`` clears the synchroniser at once, and the retiming
+stage passes it to the registers on the next rising edge of ``clk``. The
+registers therefore reset together on the second rising edge after the
+assertion. ``out_valid`` is forced low from the assertion itself. Every
+register of the sample path resets to 0, so ``out_*_data`` and ``out_*_erase``
+are 0 from the second edge after the assertion.
 
 5 Memories
 ==========
@@ -355,6 +394,16 @@ clock, with 5% on-chip variation, at the SS, TT and FF corners.
 The adaptation logic of each reader and the register bank are clock-gated. Each
 gate's enable is ORed with its domain's reset, so gated registers reset too, and
 its test enable is ``scan_en``.
+
+Every synchronous reset and every gate enable takes the reset from the
+retiming stage of its domain, never straight from the synchroniser. The
+synchroniser's clear arrives at any time, and taken raw it would reach the
+registers' inputs at different times around an edge, so that only part of a
+register set would reset on that edge. Only the forcing of ``out_valid`` and
+of the ``rs_`` pins uses the synchroniser output itself. The payload registers
+of the handshake (the held request and the response) have no reset and change
+only when an access loads them, so a level seen across a reset in the other
+domain always comes with the payload that it stood for.
 
 7 Floorplan
 ===========
