@@ -46,9 +46,10 @@ def signed(v, n):
 # Register map
 # ---------------------------------------------------------------------------
 
-ID_VALUE = 0x4E4C0100
+ID_VALUE = 0x4E4C0200
 LATENCY_RESET = 24
 FILL_LIMIT = 127
+COUNT_BITS = 15
 
 ADDR_ID = 0x000
 ADDR_STATUS = 0x001
@@ -67,8 +68,8 @@ TABLE_LO = 0x09
 TABLE_HI = 0x0A
 
 RESET_VALUES = {
-    CONTROL:     0xF,
-    GAINS:       0x8646,
+    CONTROL:     0x1F,
+    GAINS:       0x48656,
     TARGET:      0x10202010,
     TARGET_TAIL: 0x3000,
     TA_THRESH:   0x03000400,
@@ -76,8 +77,8 @@ RESET_VALUES = {
 }
 
 FIELD_MASKS = {
-    CONTROL:     0x0000000F,
-    GAINS:       0x0000FFFF,
+    CONTROL:     0x0000001F,
+    GAINS:       0x000FFFFF,
     TARGET:      0xFFFFFFFF,
     TARGET_TAIL: 0x0000FFFF,
     TA_THRESH:   0x0FFF0FFF,
@@ -154,6 +155,7 @@ class Reader:
         idle = Group.idle()
         self.delay = [idle] * 64
         self.fill = 0
+        self.update_count = 0
         self.prev_bits = 0
         self.prev_valid = 0
         self.acc_steps = deque([None] * 4)
@@ -168,11 +170,13 @@ class Reader:
         self.asym_en = (control >> 1) & 1
         self.table_en = (control >> 2) & 1
         self.ta_en = (control >> 3) & 1
+        self.leak_en = (control >> 4) & 1
         gains = regs[GAINS]
         self.kb_norm = gains & 0xF
         self.kb_fast = (gains >> 4) & 0xF
         self.kc = (gains >> 8) & 0xF
         self.kt = (gains >> 12) & 0xF
+        self.kl = (gains >> 16) & 0xF
         target = regs[TARGET]
         tail = regs[TARGET_TAIL]
         self.h = tuple(signed(target >> (8 * k), 8) for k in range(4)) + (signed(tail, 8),)
@@ -270,7 +274,9 @@ class Reader:
             coef_step = rnd(total, self.kc)
         if update and self.table_en and not flagged:
             kt = self.kt
-            table_update = (entry.index, [rnd(e * 16, kt) for e in errors])
+            leak = self.leak_en == 1 and (self.update_count & ((1 << self.kl) - 1)) == 0
+            self.update_count = (self.update_count + 1) & ((1 << COUNT_BITS) - 1)
+            table_update = (entry.index, [rnd(e * 16, kt) for e in errors], leak)
 
         self.decision = (update, flagged, entry, ideal, errors)
         return acc_step, coef_step, table_update
@@ -304,8 +310,11 @@ class Reader:
         # table update written on this edge, seen by this edge's lookup
         update = self.table_updates.popleft()
         if update is not None:
-            index, deltas = update
+            index, deltas, leak = update
             old = self.table[index]
+            if leak:
+                # the leak takes its sign from the value after every earlier update
+                deltas = [d + sign(o) for o, d in zip(old, deltas)]
             self.table[index] = (sat(old[0] - deltas[0], 16), sat(old[1] - deltas[1], 16),
                                  sat(old[2] - deltas[2], 16), sat(old[3] - deltas[3], 16))
 

@@ -47,8 +47,8 @@ def test_response_timing_and_unanswered_hop():
     responses, south = run(chain, {0: Request(True, 3, 0x101, 0x55)}, 70)
     assert responses == {}
     assert south == {2: Request(True, 1, 0x101, 0x55)}
-    assert cores[0].reg_read(0x101) == (0x8646, False)
-    assert cores[1].reg_read(0x101) == (0x8646, False)
+    assert cores[0].reg_read(0x101) == (0x48656, False)
+    assert cores[1].reg_read(0x101) == (0x48656, False)
 
 
 def test_busy_refusal_has_no_effect():
@@ -64,7 +64,7 @@ def test_not_ready_is_refused_at_once():
     cores[1].core_ready = False
     responses, _ = run(chain, {0: Request(True, 1, 0x101, 0x1234)}, 20)
     assert responses == {2: Response(True, 0)}
-    assert cores[1].reg_read(0x101) == (0x8646, False)
+    assert cores[1].reg_read(0x101) == (0x48656, False)
 
 
 def test_passing_response_leaves_first():
@@ -73,7 +73,7 @@ def test_passing_response_leaves_first():
     responses, _ = run(chain, requests, 20)
 
     # both responses are ready at the south stage on edge 7
-    assert responses == {8: Response(False, 24), 9: Response(False, 0x4E4C010C)}
+    assert responses == {8: Response(False, 24), 9: Response(False, 0x4E4C020C)}
 
 
 def test_refusal_dropped_while_own_response_waits():

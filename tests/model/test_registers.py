@@ -9,8 +9,8 @@ from model.nlc_model import LaredoModel
 READERS = (0x100, 0x200)
 
 RESET = {
-    0x00: 0xF,
-    0x01: 0x8646,
+    0x00: 0x1F,
+    0x01: 0x48656,
     0x02: 0x10202010,
     0x03: 0x3000,
     0x04: 0x03000400,
@@ -20,8 +20,8 @@ RESET = {
 }
 
 RW_MASKS = {
-    0x00: 0x0000000F,
-    0x01: 0x0000FFFF,
+    0x00: 0x0000001F,
+    0x01: 0x000FFFFF,
     0x02: 0xFFFFFFFF,
     0x03: 0x0000FFFF,
     0x04: 0x0FFF0FFF,
@@ -39,7 +39,7 @@ def idle(model, cycles):
 @pytest.mark.parametrize("width", [10, 11, 12, 13])
 def test_common_reset_values(width):
     model = LaredoModel(width)
-    assert model.reg_read(0x000) == (0x4E4C0100 | width, False)
+    assert model.reg_read(0x000) == (0x4E4C0200 | width, False)
     assert model.reg_read(0x001) == (0x1, False)
     assert model.reg_read(0x002) == (24, False)
 
@@ -83,7 +83,7 @@ def test_readers_are_independent():
     model = LaredoModel(12)
     assert model.reg_write(0x101, 0x1234) is False
     assert model.reg_read(0x101) == (0x1234, False)
-    assert model.reg_read(0x201) == (0x8646, False)
+    assert model.reg_read(0x201) == (0x48656, False)
     assert model.reader_a.kb_norm == 4 and model.reader_b.kb_norm == 6
 
 

@@ -10,7 +10,6 @@ from channel import DEFAULT_TARGET, ideal, pack_adc, unpack_out
 from model.nlc_model import LaredoModel
 
 WIDTH = 10
-KT = 4
 
 
 def clamp(v, bits):
@@ -42,16 +41,25 @@ def pattern_index(groups, n):
     return index
 
 
-def reference(groups, decision_bits, decision_valid, written_before, latency, forward=True):
+def sign(v):
+    return (v > 0) - (v < 0)
+
+
+def reference(groups, decision_bits, decision_valid, written_before, latency, kt, forward=True, leak=None,
+              stale_distance=None):
     """Outputs and table from updates applied one at a time in decision order.
 
-    With forward=False an update reads its entry as written up to edge d+1, as an update pipeline without
-    forwarding would, so that the check is seen to fail on lost updates.
+    leak is (LEAK_EN, KL), or None with the leak off. With forward=False an update reads its entry as written
+    up to edge d+1, as an update pipeline without forwarding would. With stale_distance=k a leak update that
+    follows another update of its entry at distance k takes its sign from the value before that update. Both
+    are there so that the checks are seen to fail.
     """
     table = [[0, 0, 0, 0] for _ in range(256)]
     writes = {index: [] for index in range(256)}
     outputs = {}
     update_indexes = []
+    count = 0
+    sign_changes = {1: 0, 2: 0, 3: 0, 4: 0}
     for edge in range(len(groups)):
         # table write of decision cycle edge-5
         d = edge - 5
@@ -64,14 +72,30 @@ def reference(groups, decision_bits, decision_valid, written_before, latency, fo
                 a = [2 * history[4 + i - k] - 1 for k in range(5)]
                 level = clamp(4 * sum(h * a[k] for k, h in enumerate(DEFAULT_TARGET)), WIDTH)
                 errors.append(outputs[n][i] - level)
+            leaking = leak is not None and leak[0] == 1 and count % 2 ** leak[1] == 0
+            count += 1
+
             if forward:
                 old = table[index]
             else:
-                older = [value for when, value in writes[index] if when <= d + 1]
+                older = [after for when, _, after in writes[index] if when <= d + 1]
                 old = older[-1] if older else [0, 0, 0, 0]
-            new = [clamp(old[i] - round_half_up(errors[i] * 16, KT), 16) for i in range(4)]
+            source = old
+
+            # leak updates that follow, at distance 1 to 4, an update that changed the sign of a lane
+            if leaking and writes[index]:
+                when, before, after = writes[index][-1]
+                distance = edge - when
+                if distance in sign_changes and any(sign(u) != sign(v) for u, v in zip(before, after)):
+                    sign_changes[distance] += 1
+                if distance == stale_distance:
+                    source = before
+
+            steps = [sign(v) if leaking else 0 for v in source]
+            new = [clamp(old[i] - round_half_up(errors[i] * 16, kt) - steps[i], 16) for i in range(4)]
+
+            writes[index].append((edge, old, new))
             table[index] = new
-            writes[index].append((edge, new))
             update_indexes.append(index)
 
         # lookup of group edge-8 sees this edge's write
@@ -79,7 +103,7 @@ def reference(groups, decision_bits, decision_valid, written_before, latency, fo
         if g >= 0:
             offsets = table[pattern_index(groups, g)]
             outputs[g] = [clamp(4 * x + round_half_up(o, 4), WIDTH) for x, o in zip(groups[g], offsets)]
-    return outputs, table, update_indexes
+    return outputs, table, update_indexes, sign_changes
 
 
 def distances(indexes):
@@ -93,17 +117,20 @@ def distances(indexes):
     return counts
 
 
+# With the leak on, a slow table keeps the offsets near zero, so that their signs often change.
+@pytest.mark.parametrize("kt, leak", [(4, None), (12, (1, 0)), (13, (1, 1))], ids=["leak_off", "kl0", "kl1"])
 @pytest.mark.parametrize("latency", [1, 24, 63])
-def test_updates_at_every_distance_take_effect(latency):
+def test_updates_at_every_distance_take_effect(latency, kt, leak):
     rng = random.Random(latency)
     groups = periodic_stimulus(rng, (1, 2, 3, 4, 5), repeats=2, length=40)
     groups += [[0, 0, 0, 0]] * (12 + latency + 8)
     decision_bits = [[rng.randint(0, 1) for _ in range(4)] for _ in groups]
     cycles = len(groups)
 
+    leak_en, kl = leak or (0, 0)
     model = LaredoModel(WIDTH)
-    assert model.reg_write(0x100, 0x4) is False
-    assert model.reg_write(0x101, 0x0626 | KT << 12) is False
+    assert model.reg_write(0x100, 0x4 | leak_en << 4) is False
+    assert model.reg_write(0x101, 0x0626 | kt << 12 | kl << 16) is False
     assert model.reg_write(0x002, latency) is False
     observed = []
     # decisions exist only for the stimulus groups
@@ -120,7 +147,8 @@ def test_updates_at_every_distance_take_effect(latency):
         written += valid
         observed.append(out_a)
 
-    expected, table, update_indexes = reference(groups, decision_bits, decision_valid, written_before, latency)
+    inputs = (groups, decision_bits, decision_valid, written_before, latency, kt)
+    expected, table, update_indexes, sign_changes = reference(*inputs, leak=leak)
     checked = 0
     for g, lanes in expected.items():
         if g + 12 < cycles:
@@ -135,5 +163,12 @@ def test_updates_at_every_distance_take_effect(latency):
     assert sum(any(entry) for entry in table) >= 10
 
     # a pipeline that loses forwarded updates gives other results
-    _, broken_table, _ = reference(groups, decision_bits, decision_valid, written_before, latency, forward=False)
+    _, broken_table, _, _ = reference(*inputs, leak=leak, forward=False)
     assert broken_table != table
+
+    # so does a leak that takes its sign from the entry before an update at distance 1 to 4
+    if leak is not None:
+        assert min(sign_changes.values()) >= 5, f"leak updates after a sign change, by distance: {sign_changes}"
+        for distance in sign_changes:
+            _, stale_table, _, _ = reference(*inputs, leak=leak, stale_distance=distance)
+            assert stale_table != table, distance
