@@ -8,8 +8,9 @@ set db         [ord::get_db]
 set block      [ord::get_db_block]
 set scan_net   [[$block findBTerm scan_en] getNet]
 
-# Synchroniser stages (meta, sync) keep their plain flops and stay off the
-# chains. The reset synchronisers use the asynchronous flop, which no pattern
+# Synchroniser stages (meta, sync) and the reset synchronisers' retiming
+# stage (aligned) keep their plain flops and stay off the chains. The reset
+# synchronisers' first two stages use the asynchronous flop, which no pattern
 # here matches.
 set swapped 0
 set kept {}
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
     if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(.+)$} $master -> edge size flavour]} {
         continue
     }
-    if {[regexp {\.(meta|sync)(\$|$)} [$inst getName]]} {
+    if {[regexp {\.(meta|sync|aligned)(\$|$)} [$inst getName]]} {
         lappend kept [$inst getName]
         continue
     }

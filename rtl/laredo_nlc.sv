@@ -52,18 +52,22 @@ module laredo_nlc #(
   // -------------------------------------------------------------------------
 
   logic rst;
+  logic rst_now;
   logic reg_rst;
+  logic reg_rst_now;
 
   nlc_rst_sync u_rst_sync_core (
     .clk     (clk),
     .reset_n (rst_n),
-    .rst     (rst)
+    .rst     (rst),
+    .rst_now (rst_now)
   );
 
   nlc_rst_sync u_rst_sync_reg (
     .clk     (reg_clk),
     .reset_n (reg_rst_n),
-    .rst     (reg_rst)
+    .rst     (reg_rst),
+    .rst_now (reg_rst_now)
   );
 
   // -------------------------------------------------------------------------
@@ -82,6 +86,7 @@ module laredo_nlc #(
   nlc_regport u_regport (
     .reg_clk         (reg_clk),
     .reg_rst         (reg_rst),
+    .reg_rst_now     (reg_rst_now),
     .rn_req          (rn_req),
     .rn_write        (rn_write),
     .rn_hop          (rn_hop),
@@ -116,8 +121,8 @@ module laredo_nlc #(
   logic         fill_restart;
   logic [11:0]  coef_wdata;
 
-  logic [3:0]   cfg_control_a;
-  logic [15:0]  cfg_gains_a;
+  logic [4:0]   cfg_control_a;
+  logic [19:0]  cfg_gains_a;
   logic [39:0]  cfg_target_a;
   logic [7:0]   cfg_level_a;
   logic [11:0]  cfg_ta_on_a;
@@ -135,8 +140,8 @@ module laredo_nlc #(
   logic         win_open_a;
   logic         clear_done_a;
 
-  logic [3:0]   cfg_control_b;
-  logic [15:0]  cfg_gains_b;
+  logic [4:0]   cfg_control_b;
+  logic [19:0]  cfg_gains_b;
   logic [39:0]  cfg_target_b;
   logic [7:0]   cfg_level_b;
   logic [11:0]  cfg_ta_on_b;
@@ -286,7 +291,7 @@ module laredo_nlc #(
     .clear_done   (clear_done_b)
   );
 
-  // The reset is asserted without a clock, so it pulls out_valid low at once
-  assign out_valid = valid_a && valid_b && !rst;
+  // The unretimed reset pulls out_valid low as soon as rst_n is asserted
+  assign out_valid = valid_a && valid_b && !rst_now;
 
 endmodule

@@ -23,14 +23,16 @@ module nlc_baseline #(
   input  logic                base_en,
   input  logic                asym_en,
   input  logic                table_en,
-  input  logic [15:0]         cfg_gains,
+  input  logic                leak_en,
+  input  logic [19:0]         cfg_gains,
   input  logic [39:0]         cfg_target,
   input  logic [7:0]          cfg_level,
   output logic signed [W+3:0] coef_step,
   output logic                coef_step_enable,
   output logic                upd_valid,
   output logic [7:0]          upd_index,
-  output logic [71:0]         upd_delta
+  output logic [71:0]         upd_delta,
+  output logic                upd_leak
 );
 
   localparam int ACC_W  = W + 8;
@@ -143,7 +145,8 @@ module nlc_baseline #(
   logic        base_en_0;
   logic        asym_en_0;
   logic        table_en_0;
-  logic [15:0] gains_0;
+  logic        leak_en_0;
+  logic [19:0] gains_0;
   logic [39:0] target_0;
   logic [7:0]  level_0;
 
@@ -156,6 +159,7 @@ module nlc_baseline #(
       base_en_0 <= 1'b0;
       asym_en_0 <= 1'b0;
       table_en_0 <= 1'b0;
+      leak_en_0 <= 1'b0;
       gains_0 <= '0;
       target_0 <= '0;
       level_0 <= '0;
@@ -167,6 +171,7 @@ module nlc_baseline #(
       base_en_0 <= base_en;
       asym_en_0 <= asym_en;
       table_en_0 <= table_en;
+      leak_en_0 <= leak_en;
       gains_0 <= cfg_gains;
       target_0 <= cfg_target;
       level_0 <= cfg_level;
@@ -231,6 +236,27 @@ module nlc_baseline #(
   assign update = valid_now & valid_prev & fill_ok;
   assign flagged = |entry_flags;
 
+  // Table updates are counted, and one in 2^KL also leaks the entry one step
+  // toward zero.
+  logic        table_update;
+  logic [14:0] table_count;
+  logic [14:0] leak_mask;
+
+  assign table_update = update & table_en_0 & ~flagged;
+  assign leak_mask    = ~(15'h7FFF << gains_0[19:16]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_count <= '0;
+      upd_leak <= 1'b0;
+    end else begin
+      if (table_update) begin
+        table_count <= table_count + 15'd1;
+      end
+      upd_leak <= table_update & leak_en_0 & ((table_count & leak_mask) == '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < 4; i++) begin
@@ -252,7 +278,7 @@ module nlc_baseline #(
       end
       base_1 <= update & base_en_0;
       asym_1 <= update & asym_en_0 & ~flagged;
-      upd_valid <= update & table_en_0 & ~flagged;
+      upd_valid <= table_update;
       upd_index <= entry_index;
       level_1 <= level_0;
       kb_1 <= flagged ? gains_0[7:4] : gains_0[3:0];

@@ -14,8 +14,8 @@ module nlc_reader #(
   output logic           out_valid,
   input  logic [3:0]     dec_bits,
   input  logic           dec_valid,
-  input  logic [3:0]     cfg_control,
-  input  logic [15:0]    cfg_gains,
+  input  logic [4:0]     cfg_control,
+  input  logic [19:0]    cfg_gains,
   input  logic [39:0]    cfg_target,
   input  logic [7:0]     cfg_level,
   input  logic [11:0]    cfg_ta_on,
@@ -41,11 +41,13 @@ module nlc_reader #(
   logic                asym_en;
   logic                table_en;
   logic                ta_en;
+  logic                leak_en;
 
   assign base_en  = cfg_control[0];
   assign asym_en  = cfg_control[1];
   assign table_en = cfg_control[2];
   assign ta_en    = cfg_control[3];
+  assign leak_en  = cfg_control[4];
 
   logic [31:0]         x0;
   logic [4*W-1:0]      r1;
@@ -61,6 +63,7 @@ module nlc_reader #(
   logic                upd_valid;
   logic [7:0]          upd_index;
   logic [71:0]         upd_delta;
+  logic                upd_leak;
   logic [4*W+11:0]     write_entry;
   logic [4*W+11:0]     read_entry;
   logic                fill_ok;
@@ -111,6 +114,7 @@ module nlc_reader #(
     .base_en          (base_en),
     .asym_en          (asym_en),
     .table_en         (table_en),
+    .leak_en          (leak_en),
     .cfg_gains        (cfg_gains),
     .cfg_target       (cfg_target),
     .cfg_level        (cfg_level),
@@ -118,7 +122,8 @@ module nlc_reader #(
     .coef_step_enable (coef_step_enable),
     .upd_valid        (upd_valid),
     .upd_index        (upd_index),
-    .upd_delta        (upd_delta)
+    .upd_delta        (upd_delta),
+    .upd_leak         (upd_leak)
   );
 
   nlc_asym #(.W(W)) u_asym (
@@ -153,6 +158,7 @@ module nlc_reader #(
     .upd_valid   (upd_valid),
     .upd_index   (upd_index),
     .upd_delta   (upd_delta),
+    .upd_leak    (upd_leak),
     .win_read    (win_read),
     .win_write   (win_write),
     .win_index   (win_index),

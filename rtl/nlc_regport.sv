@@ -5,6 +5,7 @@
 module nlc_regport (
   input  logic        reg_clk,
   input  logic        reg_rst,
+  input  logic        reg_rst_now,
 
   // Chain from the north
   input  logic        rn_req,
@@ -108,13 +109,10 @@ module nlc_regport (
     end
   end
 
-  // Held request, loaded only while idle
+  // Held request, loaded only while idle. It has no reset, because the core
+  // may still load it on a request level that it saw before the reset.
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_wdata   <= '0;
-    end else if (take) begin
+    if (take) begin
       request_write   <= rn_write;
       request_address <= rn_addr;
       request_wdata   <= rn_wdata;
@@ -207,15 +205,15 @@ module nlc_regport (
   // Outputs
   // -------------------------------------------------------------------------
 
-  // The reset is asserted without a clock, so it also clears the outputs at
-  // once rather than at the next edge.
-  assign rs_req   = req_stage && !reg_rst;
-  assign rs_write = write_stage && !reg_rst;
-  assign rs_hop   = hop_stage & {2{!reg_rst}};
-  assign rs_addr  = addr_stage & {10{!reg_rst}};
-  assign rs_wdata = wdata_stage & {32{!reg_rst}};
-  assign rs_ack   = ack_stage && !reg_rst;
-  assign rs_err   = err_stage && !reg_rst;
-  assign rs_rdata = rdata_stage & {32{!reg_rst}};
+  // The unretimed reset clears the outputs as soon as reg_rst_n is asserted,
+  // since the registers behind them reset only on the second edge after it.
+  assign rs_req   = req_stage && !reg_rst_now;
+  assign rs_write = write_stage && !reg_rst_now;
+  assign rs_hop   = hop_stage & {2{!reg_rst_now}};
+  assign rs_addr  = addr_stage & {10{!reg_rst_now}};
+  assign rs_wdata = wdata_stage & {32{!reg_rst_now}};
+  assign rs_ack   = ack_stage && !reg_rst_now;
+  assign rs_err   = err_stage && !reg_rst_now;
+  assign rs_rdata = rdata_stage & {32{!reg_rst_now}};
 
 endmodule

@@ -25,8 +25,8 @@ module nlc_regs #(
   output logic [11:0]  coef_wdata,
 
   // Reader A
-  output logic [3:0]   cfg_control_a,
-  output logic [15:0]  cfg_gains_a,
+  output logic [4:0]   cfg_control_a,
+  output logic [19:0]  cfg_gains_a,
   output logic [39:0]  cfg_target_a,
   output logic [7:0]   cfg_level_a,
   output logic [11:0]  cfg_ta_on_a,
@@ -45,8 +45,8 @@ module nlc_regs #(
   input  logic         clear_done_a,
 
   // Reader B
-  output logic [3:0]   cfg_control_b,
-  output logic [15:0]  cfg_gains_b,
+  output logic [4:0]   cfg_control_b,
+  output logic [19:0]  cfg_gains_b,
   output logic [39:0]  cfg_target_b,
   output logic [7:0]   cfg_level_b,
   output logic [11:0]  cfg_ta_on_b,
@@ -84,11 +84,11 @@ module nlc_regs #(
   localparam logic [7:0] ADDR_TABLE_LO    = 8'h09;
   localparam logic [7:0] ADDR_TABLE_HI    = 8'h0A;
 
-  localparam logic [31:0] ID_VALUE        = {16'h4E4C, 8'h01, 8'(W)};
+  localparam logic [31:0] ID_VALUE        = {16'h4E4C, 8'h02, 8'(W)};
 
   localparam logic [5:0]  RESET_LATENCY   = 6'd24;
-  localparam logic [3:0]  RESET_CONTROL   = 4'hF;
-  localparam logic [15:0] RESET_GAINS     = 16'h8646;
+  localparam logic [4:0]  RESET_CONTROL   = 5'h1F;
+  localparam logic [19:0] RESET_GAINS     = 20'h48656;
   localparam logic [31:0] RESET_TARGET    = 32'h1020_2010;
   localparam logic [15:0] RESET_TAIL      = 16'h3000;
   localparam logic [11:0] RESET_TA_ON     = 12'h400;
@@ -181,16 +181,16 @@ module nlc_regs #(
   assign reader_b    = command_address[9];
 
   // Storage
-  logic [3:0]  control_a;
-  logic [15:0] gains_a;
+  logic [4:0]  control_a;
+  logic [19:0] gains_a;
   logic [31:0] target_a;
   logic [15:0] tail_a;
   logic [11:0] ta_on_a;
   logic [11:0] ta_off_a;
   logic [7:0]  index_a;
   logic [31:0] staged_a;
-  logic [3:0]  control_b;
-  logic [15:0] gains_b;
+  logic [4:0]  control_b;
+  logic [19:0] gains_b;
   logic [31:0] target_b;
   logic [15:0] tail_b;
   logic [11:0] ta_on_b;
@@ -199,8 +199,8 @@ module nlc_regs #(
   logic [31:0] staged_b;
 
   // Selected reader
-  logic [3:0]   control_sel;
-  logic [15:0]  gains_sel;
+  logic [4:0]   control_sel;
+  logic [19:0]  gains_sel;
   logic [31:0]  target_sel;
   logic [15:0]  tail_sel;
   logic [11:0]  ta_on_sel;
@@ -253,11 +253,11 @@ module nlc_regs #(
       case (offset)
         ADDR_CONTROL: begin
           mapped     = 1'b1;
-          read_value = {28'd0, control_sel};
+          read_value = {27'd0, control_sel};
         end
         ADDR_GAINS: begin
           mapped     = 1'b1;
-          read_value = {16'd0, gains_sel};
+          read_value = {12'd0, gains_sel};
         end
         ADDR_TARGET: begin
           mapped     = 1'b1;
@@ -382,24 +382,20 @@ module nlc_regs #(
   assign window_done = reader_b ? win_done_b : win_done_a;
   assign window_high = offset == ADDR_TABLE_HI;
 
-  // The error flag resets to 1, so a response taken across a core reset is
-  // an error.
+  logic answer;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state          <= IDLE;
-      acknowledge    <= 1'b0;
-      response_error <= 1'b1;
-      response_rdata <= '0;
+      state       <= IDLE;
+      acknowledge <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (accept) begin
             state <= DECODE;
           end else if (stale) begin
-            state          <= ANSWER;
-            acknowledge    <= 1'b1;
-            response_error <= 1'b1;
-            response_rdata <= '0;
+            state       <= ANSWER;
+            acknowledge <= 1'b1;
           end
         end
         DECODE: begin
@@ -409,24 +405,14 @@ module nlc_regs #(
           if (window_access) begin
             state <= WINDOW;
           end else begin
-            state          <= ANSWER;
-            acknowledge    <= 1'b1;
-            response_error <= refused_q;
-            response_rdata <= read_value_q;
+            state       <= ANSWER;
+            acknowledge <= 1'b1;
           end
         end
         WINDOW: begin
           if (window_done) begin
-            state          <= ANSWER;
-            acknowledge    <= 1'b1;
-            response_error <= 1'b0;
-            if (command_write) begin
-              response_rdata <= '0;
-            end else if (reader_b) begin
-              response_rdata <= window_high ? win_rdata_b[63:32] : win_rdata_b[31:0];
-            end else begin
-              response_rdata <= window_high ? win_rdata_a[63:32] : win_rdata_a[31:0];
-            end
+            state       <= ANSWER;
+            acknowledge <= 1'b1;
           end
         end
         ANSWER: begin
@@ -439,6 +425,34 @@ module nlc_regs #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Response, loaded only with each answer. It has no reset, because the port
+  // may take it on an acknowledge that it saw before a core reset, and must
+  // then get the value of that answer.
+  assign answer = !rst && ((state == IDLE && stale)
+                           || (state == EXECUTE && !window_access)
+                           || (state == WINDOW && window_done));
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      if (state == IDLE) begin
+        response_error <= 1'b1;
+        response_rdata <= '0;
+      end else if (state == EXECUTE) begin
+        response_error <= refused_q;
+        response_rdata <= read_value_q;
+      end else begin
+        response_error <= 1'b0;
+        if (command_write) begin
+          response_rdata <= '0;
+        end else if (reader_b) begin
+          response_rdata <= window_high ? win_rdata_b[63:32] : win_rdata_b[31:0];
+        end else begin
+          response_rdata <= window_high ? win_rdata_a[63:32] : win_rdata_a[31:0];
+        end
+      end
     end
   end
 
@@ -507,10 +521,10 @@ module nlc_regs #(
       staged_a  <= '0;
     end else begin
       if (write_a[T_CONTROL]) begin
-        control_a <= command_wdata[3:0];
+        control_a <= command_wdata[4:0];
       end
       if (write_a[T_GAINS]) begin
-        gains_a <= command_wdata[15:0];
+        gains_a <= command_wdata[19:0];
       end
       if (write_a[T_TARGET]) begin
         target_a <= command_wdata;
@@ -543,10 +557,10 @@ module nlc_regs #(
       staged_b  <= '0;
     end else begin
       if (write_b[T_CONTROL]) begin
-        control_b <= command_wdata[3:0];
+        control_b <= command_wdata[4:0];
       end
       if (write_b[T_GAINS]) begin
-        gains_b <= command_wdata[15:0];
+        gains_b <= command_wdata[19:0];
       end
       if (write_b[T_TARGET]) begin
         target_b <= command_wdata;

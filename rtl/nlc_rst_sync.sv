@@ -1,15 +1,17 @@
 // ---------------------------------------------------------------------------
-// nlc_rst_sync.sv : reset synchroniser, asynchronous assert
+// nlc_rst_sync.sv : reset synchroniser with clock-aligned output
 // ---------------------------------------------------------------------------
 
 module nlc_rst_sync (
   input  logic clk,
   input  logic reset_n,
-  output logic rst
+  output logic rst,
+  output logic rst_now
 );
 
   logic meta;
   logic sync;
+  logic aligned;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -21,6 +23,15 @@ module nlc_rst_sync (
     end
   end
 
-  assign rst = !sync;
+  // The clear of sync arrives at any time, so it is retimed here before it
+  // reaches synchronous resets and clock-gate enables. Taken raw, it would
+  // reach their D pins at different times around an edge and reset only part
+  // of a register set on that edge.
+  always_ff @(posedge clk) begin
+    aligned <= !sync;
+  end
+
+  assign rst     = aligned;
+  assign rst_now = !sync;
 
 endmodule

@@ -12,6 +12,7 @@ module nlc_table (
   input  logic        upd_valid,
   input  logic [7:0]  upd_index,
   input  logic [71:0] upd_delta,
+  input  logic        upd_leak,
   input  logic        win_read,
   input  logic        win_write,
   input  logic [7:0]  win_index,
@@ -109,6 +110,8 @@ module nlc_table (
   assign adapt_read    = upd_valid || win_read;
 
   logic [7:0]  index_d2;
+  logic        leak_d2;
+  logic        leak_d3;
   logic        adapt_half;
   logic [7:0]  index_d3;
   logic [7:0]  index_d4;
@@ -127,6 +130,8 @@ module nlc_table (
   always_ff @(posedge update_clk) begin
     if (rst) begin
       index_d2   <= '0;
+      leak_d2    <= 1'b0;
+      leak_d3    <= 1'b0;
       adapt_half <= 1'b0;
       index_d3   <= '0;
       replace_d3 <= 1'b0;
@@ -138,6 +143,8 @@ module nlc_table (
       index_d5   <= '0;
     end else begin
       index_d2   <= upd_index;
+      leak_d2    <= upd_leak;
+      leak_d3    <= leak_d2;
       adapt_half <= adapt_address[7];
       index_d3   <= win_write ? win_index : index_d2;
       replace_d3 <= win_write;
@@ -163,6 +170,7 @@ module nlc_table (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic signed [15:0] offset;
     logic signed [17:0] delta;
+    logic signed [1:0]  leak;
     logic signed [18:0] difference;
 
     always_comb begin
@@ -177,8 +185,19 @@ module nlc_table (
       end
     end
 
+    // Leak step, the sign of the forwarded offset
+    always_comb begin
+      if (!leak_d3 || offset == '0) begin
+        leak = 2'sd0;
+      end else if (offset[15]) begin
+        leak = -2'sd1;
+      end else begin
+        leak = 2'sd1;
+      end
+    end
+
     assign delta      = upd_delta[18*lane +: 18];
-    assign difference = 19'(offset) - 19'(delta);
+    assign difference = 19'(offset) - 19'(delta) - 19'(leak);
 
     // The replacement is chosen last, so that the wide fan-out of replace_d3
     // settles beside the subtraction instead of ahead of it.
