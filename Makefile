@@ -19,6 +19,7 @@ include ci.mk
 include checks.mk
 include project.mk
 include views.mk
+include resets.mk
 
 # ---------------------------------------------------------------------------
 # Four-state reset check and latency measurement

@@ -14,7 +14,8 @@ MACRO_MODELS       = macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
 check_comma       := ,
 
 OWN_CHECKS = scan-shift test-scan-shift pin-match test-pin-match slvt-share test-slvt-share \
-             utilisation test-utilisation clock-report test-clock-report xcheck latency liberty-check test-liberty-check
+             utilisation test-utilisation clock-report test-clock-report xcheck latency resets test-resets \
+             liberty-check test-liberty-check
 
 .PHONY: own-checks scan-shift test-scan-shift pin-match test-pin-match pin-case \
         slvt-share test-slvt-share utilisation test-utilisation

@@ -16,8 +16,8 @@ module chain_tb;
   localparam int  PORT_RESET_CYCLES = 6;
   localparam int  ACCESS_TIMEOUT    = 64;
   // first reg_clk edge after reg_rst_n rises on which a request must be taken
-  // (the two before it meet the reset synchroniser)
-  localparam int  FIRST_TAKEN_EDGE  = 3;
+  // (the three before it meet the reset synchroniser and its retiming stage)
+  localparam int  FIRST_TAKEN_EDGE  = 4;
   localparam int  MAX_REPORTS       = 25;
   localparam int  DEADLINE_CYCLES   = 30000;
 
@@ -430,7 +430,7 @@ module chain_tb;
     expect_access(1'b0, 2'd1, ADDR_TARGET, 32'd0, SOUTH_TARGET, 1'b0, "read south");
     access(1'b0, 2'd0, ADDR_ID, 32'd0, got, a);
     id = a.rdata;
-    if (!got || a.err !== 1'b0 || id[31:8] !== 24'h4E4C01 || id[7:0] < 8'd10 || id[7:0] > 8'd13)
+    if (!got || a.err !== 1'b0 || id[31:8] !== 24'h4E4C02 || id[7:0] < 8'd10 || id[7:0] > 8'd13)
       fail($sformatf("north ID: got %b err %b rdata %h", got, a.err, a.rdata));
     expect_access(1'b0, 2'd1, ADDR_ID, 32'd0, id, 1'b0, "south ID");
     expect_access(1'b1, 2'd1, ADDR_STATUS, 32'd1, 32'd0, 1'b1, "write of a read-only register in south");
@@ -602,7 +602,7 @@ module chain_tb;
     expect_access(1'b0, 2'd1, ADDR_TARGET, 32'd0, SOUTH_TARGET, 1'b0, "south after the reset");
     if (!north_side)
       expect_access(1'b1, 2'd0, ADDR_TARGET, NORTH_TARGET, 32'd0, 1'b0, "north restore");
-    expect_access(1'b0, 2'd1, ADDR_GAINS, 32'd0, 32'h0000_8646, 1'b0, "south untouched");
+    expect_access(1'b0, 2'd1, ADDR_GAINS, 32'd0, 32'h0004_8656, 1'b0, "south untouched");
   endtask
 
   // =========================================================================

@@ -18,14 +18,16 @@ module laredo_nlc_tb;
   localparam int  ACCESS_TIMEOUT    = 64;
   localparam int  LOST_TIMEOUT      = 32;
   // rst_n rises on a falling clk edge, half a cycle ahead of the rising edge
-  // that the synchroniser takes it on. Two synchroniser edges, the 128 clear
-  // writes and stages 7 to 11 then put the rise of out_valid exactly here.
-  localparam int  VALID_RISE        = 135;
+  // that the synchroniser takes it on. Two synchroniser edges, the retiming
+  // edge, the 128 clear writes and stages 7 to 11 then put the rise of
+  // out_valid exactly here.
+  localparam int  VALID_RISE        = 136;
   localparam int  MAX_REPORTS       = 25;
   localparam int  MAX_ERRORS        = 300;
-  // Requests sampled on the first two reg_clk edges after reg_rst_n rises meet the
-  // chain stage still held by the two-stage reset synchroniser, so they may be lost.
-  localparam int  PORT_SYNC_EDGES   = 2;
+  // Requests sampled on the first three reg_clk edges after reg_rst_n rises meet
+  // the chain stage still held by the reset synchroniser and its retiming stage,
+  // so they are lost.
+  localparam int  PORT_SYNC_EDGES   = 3;
   // Ready reaches the port two or three reg_clk cycles after the clear ends, a
   // refused poll returns within four, and a served one takes about six, so the
   // first served poll is answered well within this many cycles of out_valid.
@@ -135,9 +137,9 @@ module laredo_nlc_tb;
 
   real clk_period_ns = 0.941;
   bit  clocks_started = 1'b0;
+  int  period_ps;
 
   initial begin
-    int period_ps;
     int high_ps;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 0.941;
@@ -175,11 +177,11 @@ module laredo_nlc_tb;
   longint      first_valid = -1;
   longint      last_valid = -1;
 
-  // core registers reset on the first clk edge with rst_n low
-  bit core_reset_edge = 1'b0;
+  // core registers reset on the second clk edge with rst_n low
+  logic [1:0] core_reset_edges = '0;
 
   always @(posedge clk)
-    core_reset_edge <= !rst_n;
+    core_reset_edges <= rst_n ? 2'b00 : {core_reset_edges[0], 1'b1};
 
   always @(negedge clk) begin
     core_cycle++;
@@ -192,7 +194,7 @@ module laredo_nlc_tb;
       fail("out_valid fell while rst_n was high");
     if (!rst_n && out_valid !== 1'b0)
       fail("out_valid high while rst_n is low");
-    if (!rst_n && core_reset_edge && {out_a_data, out_a_erase, out_b_data, out_b_erase} !== '0)
+    if (!rst_n && core_reset_edges[1] && {out_a_data, out_a_erase, out_b_data, out_b_erase} !== '0)
       fail($sformatf("output registers not 0 in core reset: a %h erase %b, b %h erase %b", out_a_data, out_a_erase,
                      out_b_data, out_b_erase));
     if (valid_armed && out_valid === 1'b1) begin
@@ -753,6 +755,8 @@ module laredo_nlc_tb;
 
     // the first request after release
     wait_ack(asked, LOST_TIMEOUT, got, a);
+    if (got && edge_number <= PORT_SYNC_EDGES)
+      fail($sformatf("%s: request on reg_clk edge %0d after release taken, expected lost", what, edge_number));
     if (!got) begin
       lost_after_release++;
       if (edge_number > PORT_SYNC_EDGES)
@@ -774,6 +778,223 @@ module laredo_nlc_tb;
     // restore
     expect_access(1'b1, addr, old_value, 32'd0, 1'b0, {what, ", restore"});
     expect_access(1'b0, addr, 32'd0, old_value, 1'b0, {what, ", read back"});
+  endtask
+
+  // =========================================================================
+  // Resets swept across one handshake
+  // =========================================================================
+
+  // The assertion moves in steps of SWEEP_STEP_PS relative to the rising
+  // reg_clk edge that takes the request, up to a little after the answer. The
+  // step shares no factor with either clock period, so the trials meet new
+  // phases of both clocks.
+  localparam longint SWEEP_STEP_PS      = 97;
+  localparam longint CORE_SWEEP_FROM_PS = -2000;
+  localparam longint PORT_SWEEP_FROM_PS = -4500;
+  localparam longint SWEEP_TO_PS        = 22000;
+  localparam int     TRIAL_CYCLES       = 1000;
+  localparam logic [9:0] CORE_SWEEP_ADDR = 10'h202;
+  localparam logic [9:0] PORT_SWEEP_ADDR = 10'h102;
+
+  // Writable registers outside the table window, with their fields
+  localparam int WRITABLE = 15;
+  localparam logic [9:0]  WRITABLE_ADDR [WRITABLE] = '{
+    10'h002, 10'h100, 10'h101, 10'h102, 10'h103, 10'h104, 10'h105, 10'h108,
+    10'h200, 10'h201, 10'h202, 10'h203, 10'h204, 10'h205, 10'h208};
+  localparam logic [31:0] WRITABLE_MASK [WRITABLE] = '{
+    32'h0000_003F, 32'h0000_001F, 32'h000F_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0FFF_0FFF, 32'h0000_0FFF,
+    32'h0000_00FF, 32'h0000_001F, 32'h000F_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0FFF_0FFF, 32'h0000_0FFF,
+    32'h0000_00FF};
+
+  int read_sweep_served = 0;
+  int read_sweep_refused = 0;
+  int write_sweep_answered = 0;
+  int write_sweep_performed = 0;
+  int write_sweep_dropped = 0;
+
+  function automatic longint edge_phase(input longint t, input longint first, input longint period);
+    return ((t - first) % period + period) % period;
+  endfunction
+
+  function automatic longint reg_rise_ps();
+    return longint'(REG_PHASE_NS * 1000.0);
+  endfunction
+
+  function automatic longint reg_period_ps();
+    return longint'(REG_PERIOD_NS * 1000.0);
+  endfunction
+
+  // Time of the present rtick, counted from the reg_clk cycles, because
+  // some simulators resolve $realtime to 1 ns only
+  function automatic longint rtick_ps();
+    return reg_rise_ps() + reg_period_ps() / 2 + longint'(reg_cycle - 1) * reg_period_ps();
+  endfunction
+
+  // A reset edge in the time step of a clock edge may be seen by that edge or
+  // not, so such a time is moved by 1 ps.
+  function automatic longint off_edges(input longint t);
+    longint moved;
+    moved = t;
+    while (edge_phase(moved, period_ps - period_ps / 2, period_ps) == 0
+           || edge_phase(moved, reg_rise_ps(), reg_period_ps()) == 0)
+      moved++;
+    return moved;
+  endfunction
+
+  // A read of a register that holds a value other than its reset value, with
+  // rst_n asserted at an offset from the edge that takes it. The answer is
+  // the value read before the reset or rs_err.
+  task automatic core_reset_across_read(input longint offset, input logic [31:0] value);
+    int unsigned start;
+    int unsigned released;
+    longint      assert_at;
+    bit          got;
+    ack_t        a;
+    string       what;
+    what = $sformatf("rst_n %0d ps from the edge that takes a read of %h", offset, CORE_SWEEP_ADDR);
+    expect_access(1'b1, CORE_SWEEP_ADDR, value, 32'd0, 1'b0, {what, ", write before the read"});
+    @(rtick);
+    start = reg_cycle + 1;
+    assert_at = off_edges(rtick_ps() + reg_period_ps() + reg_period_ps() / 2 + offset);
+    plan_request(start, 1'b0, 2'd0, CORE_SWEEP_ADDR, 32'd0);
+    fork
+      begin
+        #(real'(assert_at - rtick_ps()) / 1000.0);
+        rst_n = 1'b0;
+        valid_armed = 1'b0;
+        #(real'(CORE_RESET_CYCLES) * clk_period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        wait_reg_cycle(start);
+        wait_ack(start, ACCESS_TIMEOUT, got, a);
+      end
+    join
+    if (!got)
+      fail({what, ": not answered"});
+    else if (a.err === 1'b1 && a.rdata === '0)
+      read_sweep_refused++;
+    else if (a.err === 1'b0 && a.rdata === value)
+      read_sweep_served++;
+    else
+      fail($sformatf("%s: answered with err %b rdata %h, expected rs_err or the value %h read before the reset", what,
+                     a.err, a.rdata, value));
+    check_quiet(what);
+
+    released = core_cycle;
+    while (out_valid !== 1'b1 && core_cycle < released + VALID_RISE + 40)
+      @(ctick);
+    if (out_valid !== 1'b1)
+      fail({what, ": out_valid still low after the reset"});
+    valid_armed = 1'b1;
+    wait_port_ready(what);
+  endtask
+
+  // A write with reg_rst_n asserted at an offset from the edge that takes
+  // it, then reads on the third and fourth reg_clk edges after the release.
+  // The third is lost, the fourth finds the write performed once or not at
+  // all, and performed if it was answered. A write taken on the second edge
+  // after the assertion or later is lost.
+  task automatic port_reset_across_write(input longint offset, input logic [31:0] value, inout logic [31:0] current);
+    int unsigned start;
+    int unsigned third;
+    longint      take_at;
+    longint      assert_at;
+    longint      release_at;
+    longint      third_at;
+    bit          answered;
+    bit          late;
+    bit          got;
+    ack_t        a;
+    string       what;
+    what = $sformatf("reg_rst_n %0d ps from the edge that takes a write of %h", offset, PORT_SWEEP_ADDR);
+    @(rtick);
+    start = reg_cycle + 1;
+    take_at = rtick_ps() + reg_period_ps() + reg_period_ps() / 2;
+    assert_at = off_edges(take_at + offset);
+    release_at = off_edges(assert_at + PORT_RESET_CYCLES * reg_period_ps());
+    late = take_at > assert_at + reg_period_ps() - edge_phase(assert_at, reg_rise_ps(), reg_period_ps());
+    plan_request(start, 1'b1, 2'd0, PORT_SWEEP_ADDR, value);
+    fork
+      begin
+        #(real'(assert_at - rtick_ps()) / 1000.0);
+        reg_rst_n = 1'b0;
+        #(real'(release_at - assert_at) / 1000.0);
+        reg_rst_n = 1'b1;
+      end
+    join_none
+    while (rtick_ps() < release_at)
+      @(rtick);
+
+    // the rs_ pins are 0 from the assertion on, so an answer came before it
+    answered = 1'b0;
+    if (acks.size() != 0) begin
+      a = acks.pop_front();
+      answered = 1'b1;
+      if (a.err !== 1'b0 || a.rdata !== '0)
+        fail({what, ": answered before the reset with ", ack_text(a)});
+    end
+    check_quiet(what);
+
+    third_at = release_at + 3 * reg_period_ps() - edge_phase(release_at, reg_rise_ps(), reg_period_ps());
+    third = reg_cycle + int'((third_at - reg_period_ps() / 2 - rtick_ps()) / reg_period_ps());
+    plan_request(third, 1'b0, 2'd0, PORT_SWEEP_ADDR, 32'd0);
+    plan_request(third + 1, 1'b0, 2'd0, PORT_SWEEP_ADDR, 32'd0);
+    wait_reg_cycle(third + 1);
+    wait_ack(third + 1, ACCESS_TIMEOUT, got, a);
+    repeat (4) @(rtick);
+    if (!got) begin
+      fail({what, ": neither read after the release answered"});
+      return;
+    end
+    if (a.err !== 1'b0)
+      fail({what, ": the read on the third reg_clk edge after the release was taken, ", ack_text(a)});
+    else if (a.rdata !== current && a.rdata !== value)
+      fail($sformatf("%s: %h holds %h, expected %h or %h", what, PORT_SWEEP_ADDR, a.rdata, current, value));
+    else if (answered && a.rdata !== value)
+      fail($sformatf("%s: answered but not performed, %h holds %h", what, PORT_SWEEP_ADDR, a.rdata));
+    else if (late && a.rdata === value)
+      fail({what, ": taken on the second reg_clk edge after the assertion or later and performed"});
+    else if (answered)
+      write_sweep_answered++;
+    else if (a.rdata === value)
+      write_sweep_performed++;
+    else
+      write_sweep_dropped++;
+    check_quiet(what);
+    current = a.rdata;
+  endtask
+
+  task automatic core_reset_sweep();
+    int trials;
+    trials = 0;
+    for (longint offset = CORE_SWEEP_FROM_PS; offset <= SWEEP_TO_PS; offset += SWEEP_STEP_PS)
+      trials++;
+    deadline = core_cycle + trials * TRIAL_CYCLES;
+    for (longint offset = CORE_SWEEP_FROM_PS; offset <= SWEEP_TO_PS; offset += SWEEP_STEP_PS)
+      core_reset_across_read(offset, 32'h6B00_0000 ^ (32'(offset) * 32'h0001_0003));
+  endtask
+
+  // Every other writable register holds a value of its own throughout, so a
+  // write at a wrong address shows at the end.
+  task automatic port_reset_sweep();
+    logic [31:0] current;
+    logic [31:0] marks [WRITABLE];
+    int          trials;
+    trials = 0;
+    for (longint offset = PORT_SWEEP_FROM_PS; offset <= SWEEP_TO_PS; offset += SWEEP_STEP_PS)
+      trials++;
+    deadline = core_cycle + trials * TRIAL_CYCLES;
+    for (int i = 0; i < WRITABLE; i++) begin
+      marks[i] = WRITABLE_ADDR[i] == 10'h002 ? 32'd33 : (32'h2545_F491 * (i + 1)) & WRITABLE_MASK[i] & ~32'h800;
+      expect_access(1'b1, WRITABLE_ADDR[i], marks[i], 32'd0, 1'b0, "port reset sweep, marks");
+    end
+    current = marks[3];
+    for (longint offset = PORT_SWEEP_FROM_PS; offset <= SWEEP_TO_PS; offset += SWEEP_STEP_PS)
+      port_reset_across_write(offset, 32'h3C00_0000 ^ (32'(offset) * 32'h0003_0001), current);
+    marks[3] = current;
+    for (int i = 0; i < WRITABLE; i++)
+      expect_access(1'b0, WRITABLE_ADDR[i], 32'd0, marks[i], 1'b0, "port reset sweep, registers after it");
   endtask
 
   // =========================================================================
@@ -1180,6 +1401,12 @@ module laredo_nlc_tb;
     repeat (20) @(rtick);
     check_quiet("end of case");
 
+    // The two reset runs end with a reset swept across a handshake
+    if (test_name == "core_reset")
+      core_reset_sweep();
+    if (test_name == "reg_reset")
+      port_reset_sweep();
+
     $display("summary: %0d case lines, %0d compared cycles, %0d register transactions, %0d resets, %0d clk cycles",
              line_number, sample_cycles, register_accesses, resets, core_cycle);
     $display("NOTE out_valid rose %0d to %0d clk cycles after rst_n rose", rise_min, rise_max);
@@ -1194,6 +1421,18 @@ module laredo_nlc_tb;
                port_sweep_answered);
       if (port_sweep_cut == 0 || port_sweep_answered == 0)
         fail("port reset sweep did not span the handshake");
+    end
+    if (read_sweep_served + read_sweep_refused != 0) begin
+      $display("NOTE core reset swept across a read: %0d answered with the value before the reset, %0d with rs_err",
+               read_sweep_served, read_sweep_refused);
+      if (read_sweep_served == 0 || read_sweep_refused == 0)
+        fail("core reset sweep across a read did not span the handshake");
+    end
+    if (write_sweep_answered + write_sweep_performed + write_sweep_dropped != 0) begin
+      $display("NOTE port reset swept across a write: %0d answered, %0d performed without an answer, %0d dropped",
+               write_sweep_answered, write_sweep_performed, write_sweep_dropped);
+      if (write_sweep_answered == 0 || write_sweep_performed == 0 || write_sweep_dropped == 0)
+        fail("port reset sweep across a write did not span the handshake");
     end
     if (lost_after_release != 0)
       $display("NOTE %0d requests sampled within %0d reg_clk edges of reg_rst_n release were not taken", lost_after_release,

@@ -20,7 +20,7 @@ module xcheck_tb;
   localparam int  TRAFFIC_CYCLES    = 400;
   localparam int  MAX_REPORTS       = 20;
 
-  localparam logic [31:0] ID_VALUE  = 32'h4E4C_010D;
+  localparam logic [31:0] ID_VALUE  = 32'h4E4C_020D;
 
   // =========================================================================
   // Design under test
@@ -135,20 +135,20 @@ module xcheck_tb;
   endtask
 
   // Each side is judged from the first edge of its clock that the reset has
-  // acted on, and from then on in every cycle.
-  bit core_armed = 1'b0;
-  bit port_armed = 1'b0;
+  // acted on, the second with the reset low, and from then on in every cycle.
+  logic [1:0] core_armed = '0;
+  logic [1:0] port_armed = '0;
 
   always @(posedge clk)
     if (!rst_n)
-      core_armed <= 1'b1;
+      core_armed <= {core_armed[0], 1'b1};
 
   always @(posedge reg_clk)
     if (!reg_rst_n)
-      port_armed <= 1'b1;
+      port_armed <= {port_armed[0], 1'b1};
 
   always @(negedge clk) begin
-    if (core_armed) begin
+    if (core_armed[1]) begin
       core_checks++;
       if ($isunknown(out_valid))
         fail($sformatf("out_valid unknown (%b)", out_valid));
@@ -165,7 +165,7 @@ module xcheck_tb;
   end
 
   always @(negedge reg_clk) begin
-    if (port_armed) begin
+    if (port_armed[1]) begin
       port_checks++;
       if ($isunknown(rs_req))
         fail($sformatf("rs_req unknown (%b)", rs_req));

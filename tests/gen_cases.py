@@ -44,8 +44,8 @@ def reg(reader, offset):
     return READER[reader] + offset
 
 
-def gains(kb_norm, kb_fast, kc, kt):
-    return kb_norm | kb_fast << 4 | kc << 8 | kt << 12
+def gains(kb_norm, kb_fast, kc, kt, kl=0):
+    return kb_norm | kb_fast << 4 | kc << 8 | kt << 12 | kl << 16
 
 
 def pack8(samples):
@@ -453,7 +453,7 @@ def case_workload(w):
     case.idle(IDLE_AFTER_CONTROL)
     identify(case)
     for r in ("a", "b"):
-        case.write(reg(r, GAINS), gains(5, 2, 3, 6))
+        case.write(reg(r, GAINS), gains(6, 5, 3, 6))
     case.write(reg("a", COEF), 120)
     case.write(DEC_LATENCY, 30)
     bursts_a = [(6000, 95.0, 110.0), (30000, 105.0, 90.0)]
@@ -472,7 +472,7 @@ def case_core_reset(w):
     case = Case("core_reset", w, 202)
     case.idle(IDLE_AFTER_CONTROL)
     identify(case)
-    case.write(reg("a", GAINS), gains(4, 2, 3, 5))
+    case.write(reg("a", GAINS), gains(5, 5, 3, 5))
     case.write(DEC_LATENCY, 20)
     source_a, source_b = channels(2000)
 
@@ -618,28 +618,33 @@ def case_asperity(w):
     case = Case("asperity", w, 505)
     case.idle(IDLE_AFTER_CONTROL)
     identify(case)
+    # The bursts decay over hundreds of cycles, so the baseline follows them with gains inside its
+    # stability bound, which at latency 50 needs KB_FAST 6.
     for r in ("a", "b"):
-        case.write(reg(r, GAINS), gains(5, 1, 4, 6))
+        case.write(reg(r, GAINS), gains(6, 5, 4, 6, kl=1))
     case.write(reg("a", TA_THRESH), 0x280 << 16 | 0x380)
     case.read(reg("a", TA_THRESH))
-    bursts_a = [(400, 100.0, 120.0), (2000, 90.0, 80.0)]
-    bursts_b = [(900, 110.0, 100.0), (2000, 85.0, 140.0)]
+    bursts_a = [(400, 90.0, 800.0), (2400, 80.0, 600.0)]
+    bursts_b = [(900, 95.0, 900.0), (2400, 85.0, 700.0)]
     source_a, source_b = channels(5000, a={"bursts": bursts_a}, b={"bursts": bursts_b})
     case.comment("asperities at the reset latency, with a dec_valid gap")
-    case.traffic(700, source_a, source_b, gaps=range(300, 303))
+    case.traffic(1000, source_a, source_b, gaps=range(300, 303))
     read_loops(case)
+    case.comment("table entries after leak updates counted around the flagged cycles")
+    read_table(case, "a", [0x3C, 0xC3, 0x00])
+    read_table(case, "b", [0x3C, 0xC3, 0xFF])
     case.write(DEC_LATENCY, 50)
-    bursts_a = [(source_a.k + 500, 95.0, 100.0)]
-    bursts_b = [(source_b.k + 800, 105.0, 120.0)]
-    source_a.bursts = bursts_a
-    source_b.bursts = bursts_b
+    for r in ("a", "b"):
+        case.write(reg(r, GAINS), gains(7, 6, 4, 6, kl=1))
+    source_a.bursts = [(source_a.k + 500, 95.0, 800.0)]
+    source_b.bursts = [(source_b.k + 800, 100.0, 900.0)]
     case.comment("asperities at latency 50, with a dec_valid gap")
-    case.traffic(700, source_a, source_b, gaps=[250, 251, 400])
+    case.traffic(800, source_a, source_b, gaps=[250, 251, 400])
     read_loops(case)
     case.comment("detector off on reader A during a burst")
     case.write(reg("a", CONTROL), 0x7)
-    source_a.bursts = [(source_a.k + 200, 110.0, 100.0)]
-    source_b.bursts = [(source_b.k + 200, 110.0, 100.0)]
+    source_a.bursts = [(source_a.k + 200, 90.0, 700.0)]
+    source_b.bursts = [(source_b.k + 200, 90.0, 700.0)]
     case.traffic(300, source_a, source_b)
     read_loops(case)
     return case
@@ -664,6 +669,9 @@ def case_latency(w):
     case.read(DEC_LATENCY)
     case.traffic(500, source_a, source_b, gaps=[200])
     read_loops(case)
+    case.comment("table entries after the reset leak, its count kept over both latency writes")
+    read_table(case, "a", [0x3C, 0xC3, 0x00])
+    read_table(case, "b", [0x3C, 0xC3, 0xFF])
     case.write(DEC_LATENCY, 64)
     case.read(DEC_LATENCY)
     return case
@@ -674,9 +682,11 @@ def case_window(w):
     case.idle(IDLE_AFTER_CONTROL)
     identify(case)
     for r in ("a", "b"):
-        case.write(reg(r, GAINS), gains(6, 2, 6, 4))
+        case.write(reg(r, GAINS), gains(6, 2, 6, 4, kl=2))
     source_a, source_b = channels(7000)
-    case.comment("window closed while the tables adapt")
+    case.comment("window closed while the tables adapt, leak off but its updates counted")
+    for r in ("a", "b"):
+        case.write(reg(r, CONTROL), 0xF)
     case.write(reg("a", TABLE_INDEX), 0x3C)
     case.traffic(150, source_a, source_b)
     case.background(True, reg("a", TABLE_HI), 0x7FFF7FFF)
@@ -691,8 +701,8 @@ def case_window(w):
     case.write(reg("a", TABLE_HI), 0x33334444)
     case.read(reg("b", TABLE_HI))
 
-    case.comment("window open on reader A only")
-    case.write(reg("a", CONTROL), 0xB)
+    case.comment("window open on reader A only, leak still enabled")
+    case.write(reg("a", CONTROL), 0x1B)
     case.read(STATUS)
     case.read(reg("b", TABLE_LO))
     for entry in (0x3C, 0xC3, 0x00, 0xFF, 0x5A, 0xA5):
@@ -727,7 +737,7 @@ def case_window(w):
     case.read(reg("a", TABLE_LO))
 
     case.comment("round trip on reader B")
-    case.write(reg("b", CONTROL), 0xB)
+    case.write(reg("b", CONTROL), 0x1B)
     case.write(reg("b", TABLE_INDEX), 0xE7)
     case.write(reg("b", TABLE_LO), 0x80017FFE)
     case.write(reg("b", TABLE_HI), 0x00FFFF00)
@@ -745,13 +755,14 @@ def case_window(w):
             case.read(reg(r, TABLE_LO))
             case.read(reg(r, TABLE_HI))
     case.traffic(300, source_a, source_b)
-    case.write(reg("b", CONTROL), 0xF)
+    case.write(reg("b", CONTROL), 0x1F)
 
-    case.comment("adaptation resumes from the written entries")
-    case.write(reg("a", CONTROL), 0xF)
+    case.comment("adaptation resumes from the written entries, the leak count not moved by window writes")
+    case.write(reg("a", CONTROL), 0x1F)
     case.read(STATUS)
     case.traffic(300, source_a, source_b)
     read_table(case, "a", [0x3C, 0x82, 0x00])
+    read_table(case, "b", [0x3C, 0xC3, 0xE7])
     return case
 
 
@@ -781,11 +792,16 @@ def case_wander(w):
     case.comment("slow wander with asymmetry, table held")
     case.traffic(1200, source_a, source_b)
     read_loops(case)
-    case.write(reg("a", CONTROL), 0xF)
-    case.write(reg("b", CONTROL), 0xF)
-    case.comment("slow wander with asymmetry, all loops")
+    # KL 8 and 3 here and the reset value 4 elsewhere set every bit of the field
+    case.write(reg("a", GAINS), gains(5, 2, 3, 7, kl=8))
+    case.write(reg("b", GAINS), gains(5, 2, 3, 7, kl=3))
+    case.write(reg("a", CONTROL), 0x1F)
+    case.write(reg("b", CONTROL), 0x1F)
+    case.comment("slow wander with asymmetry, all loops and the leak")
     case.traffic(1200, source_a, source_b)
     read_loops(case)
+    read_table(case, "a", [0x3C, 0xC3, 0x00])
+    read_table(case, "b", [0x3C, 0xC3, 0xFF])
     return case
 
 
@@ -794,8 +810,7 @@ def case_table_order(w):
     case.idle(IDLE_AFTER_CONTROL)
     identify(case)
     for r in ("a", "b"):
-        case.write(reg(r, CONTROL), 0x4)
-        case.write(reg(r, GAINS), gains(6, 2, 6, 5))
+        case.write(reg(r, CONTROL), 0x14)
     segments = [
         ("distance 1", [0xF], [0x0]),
         ("distance 2", [0xF, 0x0], [0x5, 0xA]),
@@ -804,20 +819,27 @@ def case_table_order(w):
         ("mixed distances", [0xF, 0xF, 0x0, 0xF, 0x0, 0x0, 0xF, 0x0, 0x0, 0x0],
          [0x6, 0x6, 0x9, 0x6, 0x9, 0x9, 0x6, 0x9, 0x9, 0x9]),
     ]
-    for latency in (24, 27):
+    # Every update leaks at KL = 0, so the first update of an entry is followed at the segment's
+    # distance by a leak update that takes its sign from the forwarded value. KT = 7 keeps the
+    # entries off the rails, where a difference of one step would be lost before the reads.
+    for latency, kl in ((24, 0), (27, 1)):
         case.write(DEC_LATENCY, latency)
+        for r in ("a", "b"):
+            case.write(reg(r, GAINS), gains(6, 2, 6, 7, kl=kl))
         for step, (label, nibbles_a, nibbles_b) in enumerate(segments):
-            case.comment(f"one entry updated at {label}, latency {latency}")
+            case.comment(f"one entry updated at {label}, latency {latency}, KL {kl}")
             source_a = Pattern(9000 + step + latency, nibbles_a)
             source_b = Pattern(9100 + step + latency, nibbles_b)
             case.traffic(100, source_a, source_b)
             read_table(case, "a", pattern_indexes(nibbles_a))
             read_table(case, "b", pattern_indexes(nibbles_b))
-    case.comment("all loops on a repeating pattern")
+    case.comment("all loops on a repeating pattern, leak off")
     for r in ("a", "b"):
         case.write(reg(r, CONTROL), 0x7)
     case.traffic(200, Pattern(9200, [0xF, 0x0, 0x0]), Pattern(9201, [0x3, 0xC]))
     read_loops(case)
+    read_table(case, "a", pattern_indexes([0xF, 0x0, 0x0]))
+    read_table(case, "b", pattern_indexes([0x3, 0xC]))
     return case
 
 
