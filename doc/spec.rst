@@ -417,7 +417,7 @@ flows west to east in each half. The register bank and port sit at the west end
 of the centre band beside the clock pins, and the register chain and scan pins
 in the west part of the north and south edges.
 
-The sizes follow from the synthesized netlist at W = 13. The table gives the
+The sizes follow from the netlist synthesized at W = 13 at RTL freeze. The table gives the
 derivation.
 
 .. list-table::
@@ -452,7 +452,10 @@ derivation.
      - 45 um
      - 80 register chain and 9 scan pins on each edge
 
-The outline is fixed from RTL freeze on.
+The outline is fixed from RTL freeze on. The fixes of the second design
+review raised the synthesized netlist to 24,659 cells and 3,468 um2, so the
+starting utilisation in the same outline is 54.1% (run r07), within the 2
+points that the floorplan check allows.
 
 8 Latency summary
 =================

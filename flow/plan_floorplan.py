@@ -134,22 +134,34 @@ def main():
     if set(macro_size) != expected:
         fail(f"macros missing from the netlist: {sorted(expected - set(macro_size))}")
 
-    # Outline: a die of the given aspect whose core holds the area at the target
+    # Outline: a die of the given aspect whose core holds the area at the
+    # target, or the die fixed at RTL freeze, which must still hold it
     site_width, row_height = (nm(v) for v in library.sites[outline["site"]])
     margin_x = outline["margin_sites"] * site_width
     margin_y = outline["margin_rows"] * row_height
-    core_needed = (cell_area + macro_area) / outline["utilisation"]
-    aspect = outline["aspect"]
-    b = 2 * aspect * margin_y + 2 * margin_x
-    c = 4 * margin_x * margin_y - core_needed
-    die_height = (b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
-    rows = 2 * round((die_height - 2 * margin_y) / row_height / 2)
-    core_height = rows * row_height
-    core_width = round(core_needed / core_height / site_width) * site_width
-    die_width = core_width + 2 * margin_x
-    die_height = core_height + 2 * margin_y
+    if "die_um" in outline:
+        die_width, die_height = (nm(v) for v in outline["die_um"])
+        core_width = die_width - 2 * margin_x
+        core_height = die_height - 2 * margin_y
+        rows = core_height // row_height
+        if core_width % site_width or core_height % row_height or rows % 2:
+            fail(f"fixed die {outline['die_um']} leaves no whole sites or no even row count inside the margins")
+    else:
+        core_needed = (cell_area + macro_area) / outline["utilisation"]
+        aspect = outline["aspect"]
+        b = 2 * aspect * margin_y + 2 * margin_x
+        c = 4 * margin_x * margin_y - core_needed
+        die_height = (b + math.sqrt(b * b - 4 * aspect * c)) / (2 * aspect)
+        rows = 2 * round((die_height - 2 * margin_y) / row_height / 2)
+        core_height = rows * row_height
+        core_width = round(core_needed / core_height / site_width) * site_width
+        die_width = core_width + 2 * margin_x
+        die_height = core_height + 2 * margin_y
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     utilisation = (cell_area + macro_area) / (core_width * core_height)
+    if abs(utilisation - outline["utilisation"]) > outline["tolerance"]:
+        fail(f"utilisation {100 * utilisation:.2f}% is not within {100 * outline['tolerance']:.0f} points"
+             f" of {100 * outline['utilisation']:.0f}%")
     centre_y = die_height // 2
 
     # Macro pins: each centre on a track of the pin layer, and midway between
