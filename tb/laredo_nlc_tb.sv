@@ -392,10 +392,12 @@ module laredo_nlc_tb;
   endtask
 
   // Polls STATUS until the port serves it; refusals are expected until then.
-  task automatic wait_port_ready(input string what);
+  task automatic poll_status(input string what, output bit served, output logic [31:0] status);
     bit got;
     logic err;
     logic [31:0] rdata;
+    served = 1'b0;
+    status = '0;
     for (int attempt = 0; attempt < 200; attempt++) begin
       access(1'b0, ADDR_STATUS, 32'd0, got, err, rdata);
       if (!got) begin
@@ -405,6 +407,8 @@ module laredo_nlc_tb;
       if (err === 1'b0) begin
         if (rdata[0] !== 1'b1)
           fail($sformatf("%s: STATUS served with core ready 0 (%h)", what, rdata));
+        served = 1'b1;
+        status = rdata;
         check_quiet(what);
         return;
       end
@@ -414,12 +418,23 @@ module laredo_nlc_tb;
     fail({what, ": port still refusing after 200 STATUS polls"});
   endtask
 
+  task automatic wait_port_ready(input string what);
+    bit served;
+    logic [31:0] status;
+    poll_status(what, served, status);
+  endtask
+
   // =========================================================================
   // Core reset
   // =========================================================================
 
   logic [31:0] lfsr_core = 32'h6A09_E667;
   bit          noise_drive = 1'b0;
+  bit          schedule_drive = 1'b0;
+  int unsigned schedule_origin = 0;
+  logic [31:0] schedule_hold [2];
+  logic [31:0] schedule_a [4];
+  logic [31:0] schedule_b [4];
   int unsigned ready_reg_cycle = 0;
   int unsigned rise_min = 1000;
   int unsigned rise_max = 0;
@@ -435,7 +450,25 @@ module laredo_nlc_tb;
       dec_b_bits = lfsr_core[7:4];
       dec_valid = lfsr_core[8] | lfsr_core[9];
     end
+    if (schedule_drive)
+      drive_schedule();
   end
+
+  // The hold words until the cycle before schedule_origin, then the period
+  function automatic void drive_schedule();
+    int unsigned position;
+    if (core_cycle < schedule_origin) begin
+      adc_a_data = schedule_hold[0];
+      adc_b_data = schedule_hold[1];
+    end else begin
+      position = (core_cycle - schedule_origin) % 4;
+      adc_a_data = schedule_a[position];
+      adc_b_data = schedule_b[position];
+    end
+    dec_a_bits = '0;
+    dec_b_bits = '0;
+    dec_valid = 1'b0;
+  endfunction
 
   task automatic drive_idle();
     adc_a_data = '0;
@@ -477,7 +510,8 @@ module laredo_nlc_tb;
     end
     rise = core_cycle - released;
     noise_drive = 1'b0;
-    drive_idle();
+    if (!schedule_drive)
+      drive_idle();
     if (out_valid !== 1'b1) begin
       fail($sformatf("%s: out_valid still low %0d cycles after rst_n rose", what, rise));
       return;
@@ -538,6 +572,38 @@ module laredo_nlc_tb;
       core_reset_pulse(1'b0, "core reset");
     end
     check_quiet("core reset");
+  endtask
+
+  // The hold words stand on the pins for hold_cycles cycles, in the cycle of
+  // the assertion, through the reset and on the three edges after release that
+  // the core does not take. The first word of the period is taken on edge 4
+  // after the release, and the period runs until STATUS has been served.
+  task automatic reset_with_schedule(input int hold_cycles, input logic [31:0] hold_a, input logic [31:0] hold_b,
+                                     input logic [31:0] period_a [4], input logic [31:0] period_b [4],
+                                     input logic [31:0] status_expected, input int limit);
+    bit served;
+    logic [31:0] status;
+    string what;
+    what = "core reset between scheduled samples";
+    @(ctick);
+    schedule_hold = '{hold_a, hold_b};
+    schedule_a = period_a;
+    schedule_b = period_b;
+    schedule_origin = core_cycle + hold_cycles + CORE_RESET_CYCLES + 3;
+    schedule_drive = 1'b1;
+    drive_schedule();
+    repeat (hold_cycles) @(ctick);
+    core_reset_pulse(1'b0, what);
+    poll_status(what, served, status);
+    if (served && core_cycle > schedule_origin + limit)
+      fail($sformatf("%s: STATUS served %0d cycles into the period, after the %0d that the case covers", what,
+                     core_cycle - schedule_origin, limit));
+    else if (served && status !== status_expected)
+      fail($sformatf("%s: STATUS expected %h got %h", what, status_expected, status));
+    @(ctick);
+    schedule_drive = 1'b0;
+    drive_idle();
+    check_quiet(what);
   endtask
 
   int sweep_refused = 0;
@@ -1188,7 +1254,9 @@ module laredo_nlc_tb;
   endtask
 
   task automatic run_line(input string line);
-    logic [63:0] f[12];
+    logic [63:0] f[13];
+    logic [31:0] period_a [4];
+    logic [31:0] period_b [4];
     int n;
     byte command;
     command = line.getc(0);
@@ -1241,6 +1309,19 @@ module laredo_nlc_tb;
         if (n != 1) f[0] = 0;
         wait_background();
         run_core_reset(int'(f[0]));
+        resets++;
+      end
+
+      "Z": begin
+        n = $sscanf(line, "Z %d %h %h %h %h %h %h %h %h %h %h %h %d", f[0], f[1], f[2], f[3], f[4], f[5], f[6], f[7],
+                    f[8], f[9], f[10], f[11], f[12]);
+        if (n != 13) bad_line(line);
+        for (int i = 0; i < 4; i++) begin
+          period_a[i] = f[3 + i][31:0];
+          period_b[i] = f[7 + i][31:0];
+        end
+        wait_background();
+        reset_with_schedule(int'(f[0]), f[1][31:0], f[2][31:0], period_a, period_b, f[11][31:0], int'(f[12]));
         resets++;
       end
 

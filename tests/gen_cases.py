@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -38,6 +39,9 @@ IDLE_BEFORE_ACCESS = 16
 IDLE_AFTER_CONTROL = 150
 IDLE_BETWEEN_ACCESSES = 4
 PR_TARGET = (16, 32, 32, 16, 0)
+SCHEDULE_HOLD = 4       # cycles of hold words before the assertion
+SCHEDULE_LIMIT = 300    # cycles of the period within which STATUS is served
+TA_LENGTH = 16          # samples in the moving sum
 
 
 def reg(reader, offset):
@@ -258,6 +262,38 @@ class Case:
         self.m.core_reset()
         self.emit("T 3")
         self.control_event(400)
+
+    def reset_with_schedule(self, hold, period_a, period_b):
+        """Core reset with hold samples on the pins until the core takes samples again,
+        then a repeating period of four groups, and STATUS read after ready. The model
+        takes the first group of the period as its first step, since samples before
+        release count as 0. The flag states must be the same for every read time the
+        bench allows, and must change if a single hold sample were counted."""
+        self.before_access()
+        self.m.core_reset()
+        early = copy.deepcopy(self.m)
+        for reader, samples in zip(early.readers, hold):
+            reader.detect(samples[-1:])
+        states = set()
+        early_states = set()
+        for n in range(SCHEDULE_LIMIT + PIPELINE):
+            words = (pack8(period_a[n % 4]), pack8(period_b[n % 4]))
+            self.m.step(*words, 0, 0, 0)
+            early.step(*words, 0, 0, 0)
+            self.cycle += 1
+            if n >= TA_LENGTH:
+                states.add(self.m.reg_read(STATUS)[0])
+                early_states.add(early.reg_read(STATUS)[0])
+        if len(states) != 1:
+            raise RuntimeError(f"{self.name}: STATUS changes while the period runs")
+        if states == early_states:
+            raise RuntimeError(f"{self.name}: the period does not show a hold sample taken after release")
+        status = states.pop()
+        words = [pack8(hold[0]), pack8(hold[1])]
+        words += [pack8(g) for g in period_a] + [pack8(g) for g in period_b]
+        self.emit(f"Z {SCHEDULE_HOLD} " + " ".join(f"{w:08x}" for w in words) + f" {status:08x} {SCHEDULE_LIMIT}")
+        self.control_event(400 + SCHEDULE_LIMIT)
+        self.since_traffic = 0
 
     def figure(self):
         self.emit("F")
@@ -509,6 +545,13 @@ def case_core_reset(w):
     case.comment("write held in progress over a core reset by passing responses")
     case.write(reg("a", GAINS), 0x00005A5A)
     case.held_across_reset(64, reg("a", GAINS), 0x00001357)
+
+    case.comment("core reset between the largest samples, moving sums then held at the edge of the band")
+    # Eight samples at -128 bring |M| to exactly TA_ON and the idle half of the period keeps it there, so a
+    # sample counted from before the release raises a flag that the band then holds. The negative rail is
+    # used on both readers because six samples at +127 stay below TA_OFF and would drop a flag raised early.
+    period = [[-128] * 4, [-128] * 4, [0] * 4, [0] * 4]
+    case.reset_with_schedule(([-128] * 4, [-128] * 4), period, period)
 
     case.comment("traffic from the first valid cycle, decisions valid before the fill condition holds")
     case.traffic(200, source_a, source_b)
