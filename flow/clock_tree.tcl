@@ -156,6 +156,27 @@ foreach {inst name} $macro_pins {
 puts "clock tree: $hung register files hung on the register tree"
 
 # ---------------------------------------------------------------------------
+# Tree roots beside the clock pins
+# ---------------------------------------------------------------------------
+# The builder stands each root buffer at the centre of its sinks, up to 60 um
+# east of the west pin, and that wire then loads the chip's clock driver. The
+# macro's timing models and its own timing count that driver differently, so
+# the roots are moved beside their pins, and each pin drives one input.
+foreach clock {clk reg_clk} {
+    set root [$block findInst clkbuf_0_$clock]
+    if {$root eq "NULL"} {
+        error "no root buffer on $clock"
+    }
+    set pin_box [[$block findBTerm $clock] getBBox]
+    set core_box [$block getCoreArea]
+    set x [expr {[$core_box xMin] + 2 * $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    puts "clock tree: root of $clock moved beside its pin, to [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+}
+
+# ---------------------------------------------------------------------------
 # Legal placement and checks
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
