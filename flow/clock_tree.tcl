@@ -156,12 +156,14 @@ foreach {inst name} $macro_pins {
 puts "clock tree: $hung register files hung on the register tree"
 
 # ---------------------------------------------------------------------------
-# Tree roots beside the clock pins
+# Pin buffers ahead of the tree roots
 # ---------------------------------------------------------------------------
 # The builder stands each root buffer at the centre of its sinks, up to 60 um
-# east of the west pin, and that wire then loads the chip's clock driver. The
+# east of the west pin, and that wire would load the chip's clock driver. The
 # macro's timing models and its own timing count that driver differently, so
-# the roots are moved beside their pins, and each pin drives one input.
+# a buffer beside each pin drives the wire to the root, and the pin sees one
+# input. The root stays where the tree was balanced from.
+set pin_buffer BUFx16f_ASAP7_75t_L
 foreach clock {clk reg_clk} {
     set root [$block findInst clkbuf_0_$clock]
     if {$root eq "NULL"} {
@@ -169,11 +171,13 @@ foreach clock {clk reg_clk} {
     }
     set pin_box [[$block findBTerm $clock] getBBox]
     set core_box [$block getCoreArea]
-    set x [expr {[$core_box xMin] + 2 * $dbu}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    $root setLocation $x $y
-    $root setPlacementStatus PLACED
-    puts "clock tree: root of $clock moved beside its pin, to [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um"
+    set x [expr {double([$core_box xMin]) / $dbu + 2.0}]
+    set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+    insert_buffer -buffer_cell $pin_buffer \
+        -load_pins [get_pins clkbuf_0_$clock/A] \
+        -location [list $x $y] \
+        -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin
+    puts "clock tree: pin buffer of $clock at $x $y um"
 }
 
 # ---------------------------------------------------------------------------
