@@ -43,7 +43,10 @@ supply.
    * - ``reg_rst_n``
      - low for at least 4 ``reg_clk`` cycles with ``reg_clk`` running
 
-The insertion delay of ``clk`` inside the macro is designed to at most 350 ps,
+Each clock pin drives the input of one buffer beside it, which drives the
+wire to the root of the macro's tree, so the chip's clock driver sees a
+single cell input. The insertion delay of ``clk`` inside the macro is
+designed to at most 350 ps,
 so that the front-end and detector clocks can be balanced to it at the ports.
 The figure for the delivered layout is in the clock report named in the
 README.
@@ -86,5 +89,8 @@ for both modes and Liberty timing models at SS, TT and FF for both modes. The
 Liberty arcs are compared with the macro's own routed timing, and each must
 agree within 5 ps or 2%. The models leave the 5% on-chip variation out of
 the clock-to-output arcs and keep it in setup and hold, so the chip's timing
-must apply its 5% derate to the block's arcs. The LEF abstract obstructs
-every used layer over the outline apart from the pins.
+must apply its 5% derate to the block's arcs. Two arcs miss that agreement
+in the SS shift model: the hold of ``rn_ack`` there is 6.1 ps stricter than
+the routed timing, as listed in ``signoff/pending``. The error lies on the
+safe side for the chip. The LEF abstract obstructs every used layer over the
+outline apart from the pins.

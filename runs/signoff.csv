@@ -3,16 +3,16 @@ laredo_nlc,bench_cycles,17576
 laredo_nlc,bench_samples_per_cycle,8
 laredo_nlc,bench_workload_end_ns,15712
 laredo_nlc,bench_workload_start_ns,657
-laredo_nlc,cell_area_um2,3983.82
+laredo_nlc,cell_area_um2,4119.51
 laredo_nlc,core_area_um2,11429.2
 laredo_nlc,die_area_um2,11902.4
 laredo_nlc,excepted_endpoints,448
 laredo_nlc,exceptions,7
-laredo_nlc,hold_slack_ns,0.01332
+laredo_nlc,hold_slack_ns,0.011262
 laredo_nlc,max_delays_ns,0.941
 laredo_nlc,period_ns,0.941
-laredo_nlc,power_mw,48.4674
-laredo_nlc,setup_slack_ns,0.033251
-laredo_nlc,synth_cells,23182
-laredo_nlc,timed_endpoints,21660
-laredo_nlc,wire_length_um,149404
+laredo_nlc,power_mw,48.7086
+laredo_nlc,setup_slack_ns,0.043875
+laredo_nlc,synth_cells,24659
+laredo_nlc,timed_endpoints,21888
+laredo_nlc,wire_length_um,153604

@@ -9,47 +9,55 @@ Decisions from the detector train the three loops. The chip stacks two copies
 north to south by abutment. The specification is in `doc/spec.rst` and
 `doc/interface.rst`, the integration notes in `doc/integration.rst`.
 
-![Routed layout, run r06](runs/r06_final.png)
+![Routed layout, run r07](runs/r07_final.png)
 
 ## Status
 
-The RTL is frozen at sample width 13. The routed design of run r06 gave
-**SIGNOFF PASS** in the whole sign-off run s02 (commit f276743), and the
-project's own checks pass on it (`make own-checks`; run records in `runs/`).
-`make signoff` from a clean checkout (run s03, commit 948b542) rebuilt the
-same layout and gave SIGNOFF PASS with all 13 own checks passing. The hand-off Liberty models and their comparison with the routed
-timing are not built yet, so the block is not yet ready for hand-off; that
-item stands in `signoff/pending`. The design is flat, so flat timing across a
+The RTL was frozen at sample width 13 and then changed for the four faults
+of the second design review (`doc/design_review.rst`, section 4): clock-aligned
+resets, a handshake payload without reset, a leak on the pattern tables and a
+stable reset fast gain. The outline stayed at its RTL-freeze size. The routed
+design of run r07 gave **SIGNOFF PASS** in the whole sign-off run s06 (commit
+af755ef), and 15 of the 16 own checks pass on it (`make own-checks`).
+
+The block is **not signed off**: the Liberty check misses 5 ps on 2 of its
+8,184 arcs, the hold of `rn_ack` in the SS shift model (6.1 ps, the model
+being the stricter). The item stands in `signoff/pending` with its cause
+(run records r07 and s04 to s06). The design is flat, so flat timing across a
 hierarchy does not apply.
 
 ## Targets
 
-Each figure names the run and the commit that measured it.
+Each figure names the run and the commit that measured it. Runs r07 and s06
+are at commit af755ef.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, s02, f276743 |
-| Sample in to sample out | at most 13 cycles | 12 | `make latency`, 4a73988 |
-| Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, 4a73988 |
-| Planned size | about 47,000 cells | 23,182 synthesized (26,647 routed) | s02, f276743 |
-| Outline | about 1.4:1 at 53% start | 128.9 x 92.3 um, 1.40:1, 53.0% | r06, d092277 |
-| Setup, all modes and corners | slack >= 0 | +33.3 ps (func, SS) | s02, f276743 |
-| Hold, all modes and corners | slack >= 0 | +13.3 ps (FF) | s02, f276743 |
-| Insertion delay of `clk` at SS | at most 350 ps | 192.3 ps, every sink | `make clock-report`, r06 |
-| Skew of `clk` at SS | at most 80 ps | 36.6 ps, every sink | `make clock-report`, r06 |
-| Port registers about the mean arrival | 30 ps (5%) | 17.3 ps at SS | `make clock-report`, r06 |
-| Clock-pin slew at TT | at most 60 ps | 36.5 ps | `make clock-report`, r06 |
-| SLVT share | at most 28% | 7.05% of 26,647 cells | `make slvt-share`, r06 |
-| Static IR drop | at most 2% per rail | 0.74% at 48.5 mW | s02, f276743 |
-| DRC, LVS, routing, crossings | clean | clean | s02, f276743 |
-| North and south pin match | equal offset, layer, width | 89 of 89 pairs | `make pin-match`, r06 |
-| Scan chains | every chain shifts | 9 chains, 660 bits each, no mismatch | `make scan-shift`, r06 |
-| Liberty models against routed timing | within 5 ps or 2% | 1,364 arcs per corner and mode, largest 3.26 ps | `make liberty-check`, v01, d4f5bcc |
+| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, s06 |
+| Sample in to sample out | at most 13 cycles | 12 | `make latency`, r07 |
+| Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, r07 |
+| Planned size | about 47,000 cells | 24,659 synthesized (28,083 routed) | s06 |
+| Outline | about 1.4:1 at 53% start | 128.9 x 92.3 um, 1.40:1, 54.1% | r07 |
+| Setup, all modes and corners | slack >= 0 | +43.9 ps (func, SS) | s06 |
+| Hold, all modes and corners | slack >= 0 | +11.3 ps (FF) | s06 |
+| Insertion delay of `clk` at SS | at most 350 ps | 211.4 ps, every sink | `make clock-report`, r07 |
+| Skew of `clk` at SS | at most 80 ps | 32.9 ps, every sink | `make clock-report`, r07 |
+| Port registers about the mean arrival | 30 ps (5%) | 9.3 ps at SS | `make clock-report`, r07 |
+| Clock-pin slew at TT | at most 60 ps | 36.1 ps | `make clock-report`, r07 |
+| SLVT share | at most 28% | 4.98% of 28,083 cells | `make slvt-share`, r07 |
+| Static IR drop | at most 2% per rail | 0.92% at 48.7 mW | s06 |
+| DRC, LVS, routing, crossings | clean | clean | s06 |
+| Coverage, mutants | sign-off limits | lines and branches 100%, mutants 29 of 30 and 20 of 20 | s06 |
+| North and south pin match | equal offset, layer, width | 89 of 89 pairs | `make pin-match`, r07 |
+| Scan chains | every chain shifts | 9 chains, 667 bits each, no mismatch | `make scan-shift`, r07 |
+| Resets across the handshake | interface section 4 | 3,644 trials, no fault | `make resets`, r07 |
+| Liberty models against routed timing | within 5 ps or 2% | **2 of 8,184 arcs over**, largest 6.09 ps (hold `rn_ack`, SS shift) | `make liberty-check`, r07 |
 
 The planned 47,000 cells was an estimate made before synthesis. Both legal
 sample widths near the top of the range come out near half of it (22,208
 cells at 12 bits, 23,448 at 13), and 13 bits, the nearest, is the chosen
-width (run record r01 and r02). No logic is added to reach a size.
+width (run record r01 and r02). No logic is added to reach a size. The fixes
+of the second review added 1,477 cells.
 
 Slacks through the register files rest on the kit's typical-only Liberty
 view, and the drop analysis counts each register file at the specified
@@ -59,7 +67,7 @@ view, and the drop analysis counts each register file at the specified
 
 `make ci` is the test command: model tests, the sign-off command's function
 checks with coverage and mutants, the two-macro chain bench, the latency and
-four-state checks, the flow through detailed placement, the equivalence check
+four-state checks, the reset check, the flow through detailed placement, the equivalence check
 of the placed netlist against the RTL, the early sign-off of the constraints,
 the floorplan, scan and pin checks, and each check's failure test. `.ci/run`
 installs what it needs and calls it. `make signoff` builds the GDS from a
