@@ -454,7 +454,7 @@ module laredo_nlc_tb;
       drive_schedule();
   end
 
-  // The hold words until the cycle before schedule_origin, then the period
+  // Hold words until the cycle before schedule_origin, the period from then on
   function automatic void drive_schedule();
     int unsigned position;
     if (core_cycle < schedule_origin) begin
