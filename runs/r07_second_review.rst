@@ -134,7 +134,7 @@ The table gives run r07 by stage.
 Global routing ended without overflow. The router left 6 markers, which the
 ECO stage cleared (0 left). The table compares the final figures with run
 r06. The run table gives sign-off slacks for the runs that went through the
-whole sign-off (r07a, r07c and r07, record s04 to s06) and the flow's own
+whole sign-off (r07a, r07c and r07, record s04 to s07) and the flow's own
 for r07b.
 
 .. list-table::

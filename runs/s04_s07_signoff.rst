@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. s04_s06_signoff.rst : whole sign-off of the second-review fixes
+.. s04_s07_signoff.rst : whole sign-off of the second-review fixes
 .. ---------------------------------------------------------------------------
 
 ==========================================
-Runs s04 to s06: whole sign-off
+Runs s04 to s07: whole sign-off
 ==========================================
 
 1 Runs
@@ -101,6 +101,13 @@ difference comes from the way the model writer applies the scan enable's
 case analysis. It was not resolved, and the item stands in
 ``signoff/pending``. The model is the stricter of the two, so a chip that
 uses it errs on the safe side.
+
+Run s07 was ``make signoff`` in a fresh clone at commit ff7ef8b with an
+empty build folder. It rebuilt a final DEF identical to that of run r07, gave
+the same 15 of 16 own checks, and then SIGNOFF PASS with the record in place
+(``PASS record 19 of 19 items passed``), in 30 minutes. The clone had no lock
+folder beside it, so its lock check was not applicable; run s06 compared the
+lock.
 
 3 Surviving mutant
 ==================

@@ -19,11 +19,13 @@ resets, a handshake payload without reset, a leak on the pattern tables and a
 stable reset fast gain. The outline stayed at its RTL-freeze size. The routed
 design of run r07 gave **SIGNOFF PASS** in the whole sign-off run s06 (commit
 af755ef), and 15 of the 16 own checks pass on it (`make own-checks`).
+`make signoff` from a clean checkout (run s07, commit ff7ef8b) rebuilt the
+same layout and gave SIGNOFF PASS with the record check.
 
 The block is **not signed off**: the Liberty check misses 5 ps on 2 of its
 8,184 arcs, the hold of `rn_ack` in the SS shift model (6.1 ps, the model
 being the stricter). The item stands in `signoff/pending` with its cause
-(run records r07 and s04 to s06). The design is flat, so flat timing across a
+(run records r07 and s04 to s07). The design is flat, so flat timing across a
 hierarchy does not apply.
 
 ## Targets
