@@ -140,8 +140,8 @@ The following findings were considered and not adopted.
      - Finding
      - Reason
    * - 20
-     - The size ceiling of 94,000 cells is twice the planned 47,000.
-     - The ceiling bounds the synthesized count, which synthesis settings alone move by half. The outline is held by the utilisation check instead.
+     - The size ceiling of 94,000 cells was twice the planned 47,000.
+     - The ceiling bounds the synthesized count, which synthesis settings alone move by half. The outline is held by the utilisation check instead. The ceiling was later set to 50,000 cells, twice the planned size as corrected at the first synthesis, and the RTL-freeze outline became a sign-off goal.
    * - 21
      - Insertion delay and skew have no sign-off limit.
      - The sign-off clock figures count registers only. The project's clock script measures both over every sink, macros included.

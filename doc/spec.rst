@@ -479,4 +479,14 @@ points that the floorplan check allows.
 
 The internal sample width is the parameter that moves area most. It is chosen
 within 10 to 13 bits from the first synthesis count to come nearest the planned
-47,000 cells. The throughput does not depend on it.
+size. The throughput does not depend on it.
+
+The plan estimated 47,000 cells from unit sizes taken before any synthesis.
+The first synthesis gave 22,208 cells at 12 bits and 23,448 at 13, because the
+squarers and products of the asymmetry corrector came out at about a quarter
+of their estimate. The planned size was therefore corrected at that synthesis
+to about 25,000 cells at 13 bits, the width chosen, and the sign-off ceiling
+is twice that, 50,000 cells. No logic is added to reach a size.
+
+The outline is fixed at RTL freeze at 128.898 x 92.340 um (11,902.5 um2),
+which the sign-off holds as a goal.

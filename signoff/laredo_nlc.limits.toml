@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 94000                   # ceiling: twice the planned 47,000
+cells = 50000                   # ceiling: twice the planned size, corrected to 25,000 at synthesis
 
 [limits]
 ir_drop_pct = 2
@@ -81,3 +81,9 @@ load_ff    = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min    = 8
+
+# Outline, fixed at RTL freeze: 128.898 x 92.340 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 11902.5

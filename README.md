@@ -38,8 +38,8 @@ are at commit af755ef.
 | Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, s06 |
 | Sample in to sample out | at most 13 cycles | 12 | `make latency`, r07 |
 | Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, r07 |
-| Planned size | about 47,000 cells | 24,659 synthesized (28,083 routed) | s06 |
-| Outline | about 1.4:1 at 53% start | 128.9 x 92.3 um, 1.40:1, 54.1% | r07 |
+| Planned size | about 25,000 cells at 13 bits, at most 50,000 | 24,659 synthesized (28,083 routed) | s06 |
+| Outline | fixed at RTL freeze, at most 11,902.5 um2, about 1.4:1 at 53% start | 128.898 x 92.340 um (11,902 um2), 1.40:1, 54.1% | r07; goal in l01 |
 | Setup, all modes and corners | slack >= 0 | +43.9 ps (func, SS) | s06 |
 | Hold, all modes and corners | slack >= 0 | +11.3 ps (FF) | s06 |
 | Insertion delay of `clk` at SS | at most 350 ps | 211.4 ps, every sink | `make clock-report`, r07 |
@@ -55,11 +55,13 @@ are at commit af755ef.
 | Resets across the handshake | interface section 4 | 3,644 trials, no fault | `make resets`, r07 |
 | Liberty models against routed timing | within 5 ps or 2% | **2 of 8,184 arcs over**, largest 6.09 ps (hold `rn_ack`, SS shift) | `make liberty-check`, r07 |
 
-The planned 47,000 cells was an estimate made before synthesis. Both legal
-sample widths near the top of the range come out near half of it (22,208
-cells at 12 bits, 23,448 at 13), and 13 bits, the nearest, is the chosen
-width (run record r01 and r02). No logic is added to reach a size. The fixes
-of the second review added 1,477 cells.
+The plan first estimated 47,000 cells, before any synthesis. Both legal
+sample widths near the top of the range came out near half of it (22,208
+cells at 12 bits, 23,448 at 13), because the asymmetry corrector's squarers
+and products were about a quarter of their estimate (run record r01 and r02).
+The planned size was corrected at that synthesis to about 25,000 cells at 13
+bits, the chosen width, with a ceiling of 50,000. No logic is added to reach
+a size. The fixes of the second review added 1,477 cells.
 
 Slacks through the register files rest on the kit's typical-only Liberty
 view, and the drop analysis counts each register file at the specified
