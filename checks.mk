@@ -15,7 +15,7 @@ check_comma       := ,
 
 OWN_CHECKS = scan-shift test-scan-shift pin-match test-pin-match slvt-share test-slvt-share \
              utilisation test-utilisation clock-report test-clock-report xcheck latency resets test-resets \
-             liberty-check test-liberty-check
+             liberty-check test-liberty-check check-lef test-check-lef
 
 .PHONY: own-checks scan-shift test-scan-shift pin-match test-pin-match pin-case \
         slvt-share test-slvt-share utilisation test-utilisation

@@ -26,7 +26,7 @@ define view_step
 	exit $$status
 endef
 
-.PHONY: views liberty-check test-liberty-check
+.PHONY: views liberty-check test-liberty-check check-lef test-check-lef handoff
 
 views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SDC)
 
@@ -101,3 +101,103 @@ test-liberty-check: $(VIEWS_DIR)/$(DESIGN)_ss_func.lib $(VIEWS_DIR)/reference/po
 	    && grep -q "^  over: setup dec_valid rise clk " $(PERTURBED_DIR)/liberty_check.txt; then \
 	    echo "test-liberty-check: the perturbed arc was refused, as it must"; \
 	else echo "test-liberty-check: the perturbed arc was not caught (exit $$status)"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# LEF abstract: every pin on its planned edge and layer, open to the chip
+# ---------------------------------------------------------------------------
+LEF_CHECK = $(PYTHON) scripts/check_lef.py --settings flow/floorplan.toml --power flow/power.tcl
+
+check-lef: $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/input/final.def scripts/check_lef.py
+	@$(LEF_CHECK) --lef $< --def $(VIEWS_DIR)/input/final.def | tee $(VIEWS_DIR)/lef_check.txt
+
+# A copy of the abstract with four planted faults: an obstruction over the
+# outer half of adc_a_data[3], rn_addr[3] moved 1 um in from the north edge,
+# an obstruction over a VDD strap and one on M8. It must be refused for
+# exactly these.
+LEF_BAD_DIR    = $(VIEWS_DIR)/lef_bad
+LEF_BAD_FAULTS = OBS, VDD, adc_a_data[3], rn_addr[3]
+define LEF_FAULTS
+$$1 == "PIN" { pin = $$2 }
+$$1 == "END" { pin = "" }
+pin == "adc_a_data[3]" && $$1 == "RECT" { access = sprintf("RECT %s %s %.3f %s ;", $$2, $$3, ($$2 + $$4) / 2, $$5) }
+pin == "VDD" && $$1 == "RECT" && strap == "" { strap = sprintf("RECT %s 40 %s 50 ;", $$2, $$4) }
+pin == "rn_addr[3]" && $$1 == "RECT" { $$3 -= 1; $$5 -= 1 }
+$$1 == "OBS" { print; print "LAYER M4 ;"; print access; print "LAYER M7 ;"; print strap; print "LAYER M8 ;"; print "RECT 10 10 20 20 ;"; next }
+{ print }
+endef
+export LEF_FAULTS
+
+test-check-lef: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
+	@mkdir -p $(LEF_BAD_DIR)
+	@awk "$$LEF_FAULTS" $< > $(LEF_BAD_DIR)/$(DESIGN).lef
+	@$(LEF_CHECK) --lef $(LEF_BAD_DIR)/$(DESIGN).lef > $(LEF_BAD_DIR)/lef_check.txt; status=$$?; \
+	cat $(LEF_BAD_DIR)/lef_check.txt; \
+	$(call refused,test-check-lef,$(LEF_BAD_DIR)/lef_check.txt,$$status,check_lef: FAILED $(LEF_BAD_FAULTS))
+
+# ---------------------------------------------------------------------------
+# Hand-off folder
+# ---------------------------------------------------------------------------
+# Rebuilt whole on every call from the views above, so that it never holds a
+# file of an earlier layout. It is completed even when a check fails, and the
+# target then fails after writing the manifest. The mode SDC files get the
+# shared constraints inline, so that they read without the project.
+HANDOFF_DIR ?= $(VIEWS_DIR)/handoff
+HANDOFF_RUN ?= unnamed
+
+# File, make target and source of each hand-off file
+HANDOFF_FILES = \
+    $(DESIGN).gds:gds:flow/stream_gds.py \
+    $(DESIGN).lef:views:flow/abstract.tcl \
+    $(DESIGN).v:handoff:flow/handoff.tcl \
+    $(DESIGN)_lvs.v:handoff:flow/handoff.tcl \
+    $(DESIGN).spef:final:flow/final.tcl \
+    $(foreach mode,$(VIEW_MODES),$(mode).sdc:handoff:constraints/$(mode).sdc) \
+    $(foreach case,$(VIEW_CASES),$(DESIGN)_$(case).lib:views:flow/timing_model.tcl) \
+    liberty_check.txt:handoff:scripts/compare_liberty.py \
+    lef_check.txt:handoff:scripts/check_lef.py
+
+handoff: THREADS = $(VIEW_THREADS)
+handoff: views $(VIEW_REFERENCE) $(VIEWS_DIR)/input/final.odb $(VIEWS_DIR)/input/final.def \
+        flow/handoff.tcl scripts/compare_liberty.py scripts/check_lef.py
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(VIEWS_DIR)/$(DESIGN).,gds lef spef) $(VIEW_MODELS) $(HANDOFF_DIR)/
+	@for mode in $(VIEW_MODES); do \
+	    { echo "# $$mode.sdc of $(DESIGN), constraints/laredo_nlc.sdc inlined by make handoff"; \
+	      sed -e '/^source constraints\/laredo_nlc\.sdc$$/{' -e 'r constraints/laredo_nlc.sdc' -e 'd' -e '}' \
+	          constraints/$$mode.sdc; } > $(HANDOFF_DIR)/$$mode.sdc; \
+	    ! grep -q '^source constraints/' $(HANDOFF_DIR)/$$mode.sdc \
+	        || { echo "$(HANDOFF_DIR)/$$mode.sdc still sources a project file"; exit 1; }; \
+	done
+	$(call view_step,handoff,HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) flow/handoff.tcl)
+	@$(PYTHON) scripts/compare_liberty.py $(call liberty_cases,$(VIEWS_DIR)) \
+	    --report $(HANDOFF_DIR)/liberty_check.txt > /dev/null; liberty=$$?; \
+	$(LEF_CHECK) --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(VIEWS_DIR)/input/final.def \
+	    > $(HANDOFF_DIR)/lef_check.txt; lef=$$?; \
+	manifest=$(HANDOFF_DIR)/MANIFEST.txt; \
+	{ echo "$(DESIGN) hand-off views"; echo; \
+	  printf '%-14s %s\n' Run "$(HANDOFF_RUN), written $$(date -u '+%Y-%m-%d %H:%M UTC') by make handoff"; \
+	  printf '%-14s %s\n' Commit "$$(git rev-parse HEAD) ($$(git describe --always --dirty))"; \
+	  changed=$$(git status --porcelain | wc -l); \
+	  printf '%-14s %s\n' Tree "$$( [ $$changed -eq 0 ] && echo clean || echo "not clean, $$changed paths differ from the commit (listed below)")"; \
+	  printf '%-14s %s\n' Layout "$(PNR_DIR)/final.{odb,def,v,spef,gds} of $$(date -u -r $(PNR_DIR)/final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  printf '%-14s %s\n' "Liberty check" "$$(tail -n 1 $(HANDOFF_DIR)/liberty_check.txt), $$(grep -c '^  over:' $(HANDOFF_DIR)/liberty_check.txt) arcs over the limit"; \
+	  printf '%-14s %s\n' "LEF check" "$$(tail -n 1 $(HANDOFF_DIR)/lef_check.txt | cut -d' ' -f1-2)"; \
+	  echo; printf '%-26s %-15s %-28s %s\n' File Target Source "SHA-256 (first 16)"; \
+	  for entry in $(HANDOFF_FILES); do \
+	      IFS=: read -r file target source <<< "$$entry"; \
+	      test -s $(HANDOFF_DIR)/$$file || { echo "$(HANDOFF_DIR)/$$file is missing or empty" >&2; exit 1; }; \
+	      printf '%-26s %-15s %-28s %s\n' $$file "make $$target" $$source \
+	          "$$(sha256sum $(HANDOFF_DIR)/$$file | cut -c1-16)"; \
+	  done; \
+	  echo; \
+	  echo "The SDC files still source the sign-off command's helper /opt/signoff/sdc.tcl, which places"; \
+	  echo "the port budgets at the mean clock arrival. The Liberty models hold no driving cells."; \
+	  if [ $$changed -ne 0 ]; then echo; echo "Paths that differ from the commit:"; git status --porcelain | sed 's/^/    /'; fi; \
+	} > $$manifest || exit 1; \
+	test $$(ls $(HANDOFF_DIR) | wc -l) -eq $$(( $(words $(HANDOFF_FILES)) + 1 )) \
+	    || { echo "$(HANDOFF_DIR) holds files the manifest does not list"; ls $(HANDOFF_DIR); exit 1; }; \
+	cat $$manifest; \
+	if [ $$liberty -ne 0 ] || [ $$lef -ne 0 ]; then \
+	    echo "handoff: $(HANDOFF_DIR) is complete, but a check failed (Liberty exit $$liberty, LEF exit $$lef)"; exit 1; \
+	fi; \
+	echo "handoff: $(HANDOFF_DIR) is complete and both checks pass"

@@ -1,96 +1,404 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst : notes for placing the macro on the chip
+.. integration.rst : placing and timing the macro on the chip
 .. ---------------------------------------------------------------------------
 
-============================
-Laredo-NLC integration notes
-============================
+================================
+Laredo-NLC integration datasheet
+================================
 
-1 Placement on the chip
-=======================
+``laredo_nlc`` is a flat hard macro in the ASAP7 kit. The chip holds two
+copies, one per actuator, stacked north to south by abutment between the ADC
+front end on the west and the detector on the east. The register chain and the
+scan chains pass from the north copy into the south copy through the abutted
+edge, so the pair needs no routing between its copies.
 
-The chip holds two copies of ``laredo_nlc``, one per actuator, stacked north
-to south by abutment between the ADC front end on the west and the detector on
-the east. The copies are placed in the same orientation (N). Every ``rs_`` pin
-of the north copy lies exactly above its ``rn_`` twin of the south copy, at the
-same x offset, layer (M3) and width, and so does each ``scan_out[k]`` above
-``scan_in[k]``. The chain therefore joins by abutment with no routing between
-the copies. The samples, outputs and decisions are on M4 on the west and east
-edges.
+Figures marked run h01 were measured on the final layout of commit 4193e9b
+(the DEF, SPEF, GDS and the views written from them). Other figures name the
+sign-off run that produced them.
 
-The master of the register chain drives the ``rn_`` pins of the north copy
-and takes responses from the ``rs_`` pins of the south copy. Hop count 0
-addresses the north copy and hop count 1 the south copy.
+1 Placement
+===========
 
-2 Clocks and resets
-===================
+1.1 Outline and rows
+--------------------
 
-Both clock pins are on the west edge. The table gives what the chip must
-supply.
+The outline and rows of one copy are given below (run h01, final DEF).
 
-.. list-table::
+.. list-table:: Outline
    :header-rows: 1
 
-   * - Pin
-     - Requirement
+   * - Item
+     - Value
+   * - Die
+     - 128.898 x 92.340 um, origin at the south-west corner
+   * - Core
+     - 1.080 to 127.818 um (x), 1.080 to 91.260 um (y)
+   * - Rows
+     - 334 rows of 0.270 um, site ``asap7sc7p5t``, bottom row N, top row FS
+   * - Margin at the north and south edges
+     - 4 rows (1.080 um) without cells or rails
+   * - Margin at the west and east edges
+     - 20 sites (1.080 um)
+
+The die height is 342 row heights, an even number, so the rows of both copies
+lie on one row grid. VSS rails stand at even multiples of 0.270 um from the
+south edge and VDD rails at odd ones in both copies, and the outermost rail of
+each core is VSS. Across the seam the two cores are 8 rows (2.160 um) apart,
+and that band holds pins and their wires only.
+
+1.2 Stacking
+------------
+
+Both copies are placed in orientation N at the same x. The south edge of the
+north copy abuts the north edge of the south copy. Each ``rs_`` pin of the
+north copy then lands on its ``rn_`` twin of the south copy, and each
+``scan_out[k]`` on ``scan_in[k]``, because twins have the same x offset, layer
+and width (89 of 89 pairs, ``make pin-match``, run h01). The chip's register
+master drives the ``rn_`` pins of the north copy and takes responses from the
+``rs_`` pins of the south copy. Hop count 0 addresses the north copy and hop
+count 1 the south copy. Scan chain k runs through the north copy and then the
+south copy.
+
+1.3 Pins
+--------
+
+Every signal pin is a rectangle that touches its edge, on the layer given
+below (run h01, LEF abstract).
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+     - Shape
+   * - West
+     - M4
+     - 64 samples at 1.008 um pitch, ``scan_en``, ``rst_n``, ``clk``,
+       ``reg_clk``, ``reg_rst_n`` at 2.016 um pitch about the centre
+     - y 8.940 to 83.436 um (``clk`` 46.188, ``reg_clk`` 48.204)
+     - 0.400 x 0.024 um
+   * - East
+     - M4
+     - 89 outputs and 9 decision inputs at 0.672 um pitch
+     - y 13.260 to 79.116 um
+     - 0.400 x 0.024 um
+   * - North
+     - M3
+     - 80 ``rn_`` and 9 ``scan_in`` at 0.468 um pitch
+     - x 1.989 to 43.173 um
+     - 0.018 x 0.400 um
+   * - South
+     - M3
+     - 80 ``rs_`` and 9 ``scan_out``, at the x of their twins
+     - x 1.989 to 43.173 um
+     - 0.018 x 0.400 um
+
+The LEF abstract obstructs M1 to M7 over the whole outline, with an opening
+around each pin and each supply strap. An opening is the pin shape grown by
+the spacing that the layer asks for at the pin's width (0.018 um on M3,
+0.024 um on M4, 0.072 um around the M7 straps), so the chip reaches a pin on
+its own layer from outside the edge. ``make check-lef`` shows for every pin
+that it touches its planned edge on its planned layer with no obstruction
+between the pin and the edge, and that no obstruction lies on M8 or M9
+(run h01, 345 signal pins and 24 strap shapes).
+
+1.4 Power straps and upper layers
+---------------------------------
+
+The grid of one copy is listed below (run h01, final DEF). Positions count
+from the die's south-west corner.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+     - Extent
+   * - M1, M2
+     - east-west
+     - rails of 0.018 um on every row boundary
+     - the core
+   * - M5
+     - north-south
+     - 0.120 um at 5.4 um pitch, VSS at x = 1.380 um and VDD at 1.572 um
+       plus multiples of 5.4 um, and 0.120 um at 2.7 um pitch over the
+       register files
+     - within y 1.057 to 91.283 um
+   * - M6
+     - east-west
+     - 0.288 um at 5.4 um pitch, VSS at y = 1.593 um and VDD at 1.977 um
+       plus multiples of 5.4 um
+     - x 1.320 to 125.832 um
+   * - M7
+     - north-south
+     - 0.544 um at 10.8 um pitch, VSS at x = 3.080 um and VDD at 3.880 um
+       plus multiples of 10.8 um, 12 of each
+     - y 1.071 to 91.269 um
+
+With both copies at the same x, their M5 and M7 straps line up, but they stop
+more than 1 um short of each edge, so they do not touch across the seam. The M6
+straps of the south copy continue at a 0.540 um offset in the north copy,
+because the die height is not a multiple of 5.4 um. They lie inside each copy
+and need no alignment. The chip's grid joins each copy from M8, through V7 onto
+the M7 straps. Nothing is drawn on V7, M8, V8 or M9 in the DEF or the GDS (run
+h01), and these layers are free for the chip over the whole outline.
+
+2 Clocks
+========
+
+Both clock pins are on the west edge. Each drives only the input of one
+``BUFx16f_ASAP7_75t_L`` beside it, which drives the wire to the root of the
+macro's tree. The buffer stands 2.5 um from the ``clk`` pin and 3.0 um from
+the ``reg_clk`` pin (run h01). The table gives the arrivals of the rising edge
+at every sink, register-file clock pins included, with the pin driven by
+``BUFx4_ASAP7_75t_R``. The latest sink is taken with the late derate, and the
+mean and the skew on the mid-point of the early and late arrivals. The pin
+capacitance is that of the Liberty model (run h01, ``scripts/clock_report.tcl``
+and the models).
+
+.. list-table:: Clock insertion delay
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Latest sink
+     - Mean at registers
+     - Skew
+     - Pin capacitance
    * - ``clk``
-     - 941 ps in functional mode, 10 ns in scan shift, driven by a cell no
-       stronger than ``BUFx4_ASAP7_75t_R``
+     - SS
+     - 211.4 ps
+     - 171.7 ps
+     - 32.9 ps
+     - 2.55 fF
+   * - ``clk``
+     - TT
+     - 157.1 ps
+     - 127.6 ps
+     - 24.8 ps
+     - 2.73 fF
+   * - ``clk``
+     - FF
+     - 126.7 ps
+     - 103.3 ps
+     - 21.0 ps
+     - 3.01 fF
    * - ``reg_clk``
-     - 4 ns in functional mode, 10 ns in scan shift, asynchronous to ``clk``
-   * - ``rst_n``
-     - low for at least 4 ``clk`` cycles with ``clk`` running
-   * - ``reg_rst_n``
-     - low for at least 4 ``reg_clk`` cycles with ``reg_clk`` running
+     - SS
+     - 88.9 ps
+     - 81.0 ps
+     - 1.3 ps
+     - 2.61 fF
+   * - ``reg_clk``
+     - TT
+     - 66.1 ps
+     - 60.3 ps
+     - 1.3 ps
+     - 2.79 fF
+   * - ``reg_clk``
+     - FF
+     - 53.6 ps
+     - 49.0 ps
+     - 1.3 ps
+     - 3.06 fF
 
-Each clock pin drives the input of one buffer beside it, which drives the
-wire to the root of the macro's tree, so the chip's clock driver sees a
-single cell input. The insertion delay of ``clk`` inside the macro is
-designed to at most 350 ps,
-so that the front-end and detector clocks can be balanced to it at the ports.
-The figure for the delivered layout is in the clock report named in the
-README.
+The port budgets of the interface (*Laredo-NLC interface*, section 1) count
+from the mean arrival at the registers, so the chip balances the front-end
+and detector clocks to that figure. The specified limits of 350 ps insertion
+delay and 80 ps skew apply to ``clk`` at SS.
 
-3 Port timing
-=============
+3 Timing models
+===============
 
-Port budgets are the share of the period used outside the macro, counted from
-the mean clock arrival at the macro's registers.
+3.1 Corners and modes
+---------------------
 
-.. list-table::
+The hand-off holds one Liberty model for each corner and mode, written from
+the routed layout and its extracted parasitics, one corner a session. The
+file names are ``laredo_nlc_CORNER_MODE.lib``.
+
+.. list-table:: Models
    :header-rows: 1
 
-   * - Ports
-     - Outside the macro
-   * - ``adc_*``
-     - input delay up to 380 ps
-   * - ``dec_*``
-     - input delay up to 470 ps
-   * - ``out_*``
-     - output delay up to 420 ps
-   * - ``rn_*``, ``rs_*``
-     - 1.8 ns of the 4 ns ``reg_clk`` period
-   * - every other port, and every port in scan shift
-     - 45% of the period
+   * - Mode
+     - Clocks
+     - Scan enable
+     - Corners
+   * - ``func``
+     - ``clk`` 941 ps, ``reg_clk`` 4 ns
+     - 0
+     - SS, TT, FF
+   * - ``shift``
+     - both 10 ns
+     - 1
+     - SS, TT, FF
+
+3.2 On-chip variation
+---------------------
+
+The macro is timed with a 5% derate, early and late, on cells and nets. The
+setup and hold arcs of the models already hold it. The clock-to-output arcs
+are written without it, so the chip's timing must apply its 5% cell derate to
+this macro as to any cell. A derate on the setup and hold arcs would count the
+variation twice. The register files inside have a typical view only and carry
+10% in the macro's own timing.
+
+3.3 Drivers and loads
+---------------------
+
+The models are written without driving cells, so each arc is indexed by the
+transition at the pin and the load on the output as the chip applies them.
+The macro itself was closed with ``BUFx2_ASAP7_75t_R`` on every data input,
+``BUFx4_ASAP7_75t_R`` on both clocks and 5 fF on every output. The hand-off
+SDC files keep these settings, with the shared constraints inline, and read
+the sign-off helper that places each budget at the mean clock arrival.
+
+3.4 Accuracy
+------------
+
+Every arc of a model is compared with the macro's own routed timing in the
+same corner and mode, and must agree within 5 ps or 2%. The table gives the
+result of run h01 (``make liberty-check``).
+
+.. list-table:: Model against routed timing, run h01
+   :header-rows: 1
+
+   * - Model
+     - Arcs compared
+     - Over the limit
+     - Largest difference
+     - Least margin
+   * - SS func
+     - 1364
+     - 0
+     - +1.30 ps, hold ``rn_wdata[4]``
+     - 3.70 ps
+   * - SS shift
+     - 1364
+     - 2
+     - +6.09 ps, hold ``rn_ack``
+     - -1.09 ps
+   * - TT func
+     - 1364
+     - 0
+     - +1.50 ps, hold ``rn_wdata[3]``
+     - 3.50 ps
+   * - TT shift
+     - 1364
+     - 0
+     - +4.16 ps, hold ``rn_ack``
+     - 0.84 ps
+   * - FF func
+     - 1364
+     - 0
+     - +0.67 ps, clock-to-output ``rs_rdata[2]``
+     - 4.36 ps
+   * - FF shift
+     - 1364
+     - 0
+     - +3.07 ps, hold ``rn_ack``
+     - 1.93 ps
+
+The hold of ``rn_ack`` in the SS shift model is 6.1 ps stricter than the
+routed timing for both edges, which misses the 5 ps agreement by 1.1 ps. The
+routed hold of ``rn_ack`` is the same in both modes, and the shift models
+give it 2.5 ps (FF) to 5.7 ps (SS) more than the functional ones. The error
+lies on the safe side for the chip, and the miss stands in
+``signoff/pending``.
+
+3.5 Arcs not modelled or not compared
+-------------------------------------
+
+Each model has 8 arcs that no port path of the routed timing can confirm, and
+which are therefore not compared: the high and low pulse width and the
+minimum period of each clock pin, and the earliest and latest clock-tree path
+of each clock. The chip's timing checks the first two against its clocks.
+``scan_en`` has no arc in either mode, because each mode holds it constant,
+so its change between shift and capture is not timed by the models. The paths
+between registers inside the macro and the crossings between ``clk`` and
+``reg_clk`` are closed inside and not modelled.
 
 4 Power
 =======
 
-The macro's supply pins are its M7 straps for VDD and VSS. M8 and M9 are left
-free for the chip's grid, which joins the straps from above. Signals use M1 to
-M7. The static drop inside the macro is held to its share of the chip's drop
-limit, with 3 mW assumed for each of the ten register files.
+The supply pins are the 24 M7 straps of section 1.4, 12 on VDD and 12 on VSS.
+The macro's own static drop was 0.92% on VSS and 0.88% on VDD at 48.7 mW in
+sign-off run s06, against the specified 2% per rail. These figures are from
+the r07 layout and run s08 replaces them. The analysis counts 3 mW for each of
+the ten register files and feeds each supply over its 12 strap shapes as ideal
+sources. The drops of the macro and of the chip's grid add, so the chip's grid
+may drop at most 1.08% from its bumps to the M7 straps.
 
-5 Views
-=======
+5 Register chain and resets
+===========================
 
-The hand-off holds the GDS, the LEF abstract, the gate netlist, SPEF, the SDC
-for both modes and Liberty timing models at SS, TT and FF for both modes. The
-Liberty arcs are compared with the macro's own routed timing, and each must
-agree within 5 ps or 2%. The models leave the 5% on-chip variation out of
-the clock-to-output arcs and keep it in setup and hold, so the chip's timing
-must apply its 5% derate to the block's arcs. Two arcs miss that agreement
-in the SS shift model: the hold of ``rn_ack`` there is 6.1 ps stricter than
-the routed timing, as listed in ``signoff/pending``. The error lies on the
-safe side for the chip. The LEF abstract obstructs every used layer over the
-outline apart from the pins.
+5.1 Hop timing across the pair
+------------------------------
+
+A request or response passes each copy through one ``reg_clk`` register
+stage, and the abutted pins join the outputs of the north copy to the inputs
+of the south copy with no wire between them. The table gives the worst twin
+pair at the macro's own port conditions with equal clock arrival at both
+copies (run h01, routed timing). Setup counts the 4 ns period less 28 ps of
+uncertainty, and hold counts 8 ps.
+
+.. list-table:: One hop between the copies
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Worst pair
+     - Slack
+   * - Setup, register chain
+     - SS
+     - ``rs_ack`` to ``rn_ack`` (587.0 ps clock to output, 403.1 ps setup)
+     - 2982 ps
+   * - Hold, register chain
+     - FF
+     - ``rs_wdata[19]`` to ``rn_wdata[19]``
+     - 89.3 ps
+   * - Hold, scan shift
+     - FF
+     - ``scan_out[0]`` to ``scan_in[0]`` on ``clk``
+     - 74.8 ps
+
+The chip must hold the skew between the ``reg_clk`` pins of the two copies
+under 89 ps, and between their ``clk`` pins under 75 ps in scan shift. The
+abutted input sees the twin output's buffer and no wire, which is a lighter
+load than the 5 fF that the figures assume.
+
+5.2 Resets
+----------
+
+Each clock domain has its own reset, and a reset acts only while its clock
+runs. A core reset (``rst_n``) leaves the register chain forwarding, and
+requests for the copy are answered with ``rs_err`` until the table clear has
+ended. The first request after the copy is ready is served normally. A
+register reset (``reg_rst_n``) leaves the datapath and register bank running
+and loses the chain's traffic while it is low. Requests on the first three
+rising edges of ``reg_clk`` after the release are lost, and one on the fourth
+edge is taken normally. Requests reach the south copy through the north copy
+and every response leaves through the south copy, so a register reset of the
+north copy also stops requests for the south copy, and one of the south copy
+stops the responses of the north copy. The minimum reset lengths and the
+outcome of an access in flight are specified in *Laredo-NLC interface*,
+sections 2 and 4.
+
+6 Not checked
+=============
+
+The following were not checked, or rest on estimates:
+
+* The register files have a typical Liberty view only, so every slack and
+  model arc through them is an estimate.
+* DRC ran on 36 of the 130 windows of the layout (run s06), and 17,564 markers
+  in 14 rules that stock blocks also break were not judged.
+* The kit has no antenna rules and no device-level LVS, so antennas were not
+  checked and LVS did not reach the devices inside the cells.
+* The pin openings of the abstract were checked as geometry. No chip-level
+  router was run on the abstract, so chip-level pin access was not tried.
+* The hop timing of section 5.1 comes from one copy's routed timing, not from
+  a flat timing run of the abutted pair.

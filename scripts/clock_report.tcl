@@ -189,6 +189,27 @@ foreach clock [all_clocks] {
             "port registers from the mean" $spread $port_limit \
             [judge "$name port spread" $spread $port_limit] $counted $spread_cell]
     }
+    # What the chip's clock driver sees at the pin
+    set port_name [get_full_name [lindex [get_property $clock sources] 0]]
+    set bterm [[ord::get_db_block] findBTerm $port_name]
+    set pin_box [$bterm getBBox]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 1} {
+        set load [lindex $loads 0]
+        set load_box [$load getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set distance [expr {(abs([$load_box xCenter] - [$pin_box xCenter])
+                             + abs([$load_box yCenter] - [$pin_box yCenter])) / double($dbu)}]
+        lappend lines [format "  %-34s %s (%s), %.1f um from the pin" "pin load" \
+            [[$load getInst] getName] [[[$load getInst] getMaster] getName] $distance]
+    } else {
+        lappend lines [format "  %-34s %d cell inputs" "pin load" [llength $loads]]
+    }
     if {$corner eq "tt"} {
         lappend lines [format "  %-34s %8.1f ps  limit %5.0f  %s  (%s)" "clock-pin slew" $slew \
             $slew_limit_ps [judge "$name slew" $slew $slew_limit_ps] $slew_pin]

@@ -14,6 +14,15 @@ RELATIVE = 0.02
 CONSTRAINT_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
 DELAY_TYPES = {"rising_edge"}
 
+# Arcs that no port path of the routed timing can confirm. Any other kind
+# that the model holds fails the case, since nothing accounts for it.
+NOT_COMPARED = {
+    "min_pulse_width": "high and low time limits of the clock pin, which no port path holds",
+    "minimum_period": "least period of the clock pin, which no port path holds",
+    "min_clock_tree_path": "insertion delay from the clock pin to the registers, which no port path holds alone",
+    "max_clock_tree_path": "insertion delay from the clock pin to the registers, which no port path holds alone",
+}
+
 
 class ParseError(Exception):
     pass
@@ -177,6 +186,8 @@ def model_arcs(library):
     skipped = {}
     for pin in pins:
         name = pin.args[0]
+        if not pin.find("timing"):
+            skipped.setdefault("no arc", []).append(name)
         for timing in pin.find("timing"):
             timing_type = timing.attributes.get("timing_type", "combinational")
             clock = timing.attributes.get("related_pin", "")
@@ -187,7 +198,7 @@ def model_arcs(library):
                 kind = "early" if "sdf_cond" in timing.attributes else "late"
                 tables = {"rise": "cell_rise", "fall": "cell_fall"}
             else:
-                skipped[timing_type] = skipped.get(timing_type, 0) + 1
+                skipped.setdefault(timing_type, []).append(name if clock in ("", name) else f"{name} by {clock}")
                 continue
             if not any(timing.find(table_kind) for table_kind in tables.values()):
                 raise ParseError(f"{name} {timing_type} has no tables")
@@ -298,7 +309,8 @@ def read_reference(path):
         if any("No paths found" in line for line in lines):
             continue
         paths[key] = parse_path(lines, key[0], key[1])
-    return paths, len(blocks)
+    unpathed = {key[1] for key in blocks} - {key[1] for key in paths}
+    return paths, len(blocks), unpathed
 
 
 # ---------------------------------------------------------------------------
@@ -325,12 +337,20 @@ def sdc_conditions(path):
     return derate, float(loads[0])
 
 
+# Names on the SDC's set_case_analysis lines, for the report only
+def held_names(path):
+    names = set()
+    for line in re.findall(r"^\s*set_case_analysis\s+(.*)$", sdc_text(path), re.M):
+        names.update(re.findall(r"[A-Za-z_]\w*(?:\[\d+\])?", line))
+    return names
+
+
 # ---------------------------------------------------------------------------
 # Comparison
 # ---------------------------------------------------------------------------
 def compare(liberty, reference, sdc, label):
     arcs, skipped = model_arcs(read_liberty(liberty))
-    paths, reports = read_reference(reference)
+    paths, reports, unpathed = read_reference(reference)
     derate, load = sdc_conditions(sdc)
     rows = []
     missing = []
@@ -355,21 +375,41 @@ def compare(liberty, reference, sdc, label):
         rows.append((key, modelled, routed, difference, limit))
     for key in sorted(set(paths) - set(arcs)):
         missing.append(f"routed path without a model arc: {' '.join(key)}")
+    unexplained = sorted(kind for kind in skipped if kind not in NOT_COMPARED and kind != "no arc")
+    for kind in unexplained:
+        missing.append(f"model arcs of a kind the check does not know: {len(skipped[kind])} {kind} "
+                       f"({', '.join(skipped[kind][:4])})")
     failures = [row for row in rows if abs(row[3]) > row[4]]
     passed = bool(rows) and not failures and not missing
     lines = [f"{label}: {len(rows)} arcs compared, {len(failures)} over the limit, "
              f"{len(missing)} unmatched, {'PASS' if passed else 'FAIL'}"]
     if rows:
+        kinds = {}
+        for row in rows:
+            kinds[row[0][0]] = kinds.get(row[0][0], 0) + 1
+        lines.append("  compared: " + ", ".join(f"{kinds[kind]} {kind}" for kind in ("setup", "hold", "late", "early")
+                                                if kind in kinds))
         largest = max(rows, key=lambda row: abs(row[3]))
         tightest = max(rows, key=lambda row: abs(row[3]) - row[4])
-        for title, row in (("largest difference", largest), ("least margin", tightest)):
-            key, modelled, routed, difference, limit = row
-            lines.append(f"  {title} {difference:+.2f} ps (limit {limit:.2f}) at {' '.join(key)}: "
-                         f"model {modelled:.2f}, routed {routed:.2f}")
+        key, modelled, routed, difference, limit = largest
+        lines.append(f"  largest difference {difference:+.2f} ps (limit {limit:.2f}) at {' '.join(key)}: "
+                     f"model {modelled:.2f}, routed {routed:.2f}")
+        key, modelled, routed, difference, limit = tightest
+        lines.append(f"  least margin {limit - abs(difference):.2f} ps (difference {difference:+.2f}, limit {limit:.2f}) "
+                     f"at {' '.join(key)}: model {modelled:.2f}, routed {routed:.2f}")
     lines.append(f"  derate early {derate['early']} late {derate['late']}, load {load} fF, "
                  f"{reports} routed reports, {len(paths)} with a path")
-    if skipped:
-        lines.append("  not compared: " + ", ".join(f"{count} {kind}" for kind, count in sorted(skipped.items())))
+    known = [kind for kind in NOT_COMPARED if kind in skipped]
+    if known:
+        lines.append(f"  not compared: {sum(len(skipped[kind]) for kind in known)} model arcs without a port path")
+        for kind in known:
+            lines.append(f"    {len(skipped[kind])} {kind} ({', '.join(skipped[kind])}): {NOT_COMPARED[kind]}")
+    if "no arc" in skipped:
+        held = held_names(sdc)
+        for name in skipped["no arc"]:
+            reason = "held by set_case_analysis in the mode" if name in held else "no reason found in the SDC"
+            routed = "no routed path either" if name in unpathed else "but the routed timing has a path"
+            lines.append(f"  no arc in the model: {name} ({reason}, {routed})")
     for key, modelled, routed, difference, limit in failures:
         lines.append(f"  over: {' '.join(key)} model {modelled:.2f} routed {routed:.2f} "
                      f"difference {difference:+.2f} limit {limit:.2f}")
