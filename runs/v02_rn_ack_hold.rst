@@ -1,0 +1,141 @@
+.. ---------------------------------------------------------------------------
+.. v02_rn_ack_hold.rst : cause of the rn_ack hold miss in the shift models
+.. ---------------------------------------------------------------------------
+
+===========================================================
+Run v02: hold of ``rn_ack`` in the SS shift model
+===========================================================
+
+1 Miss
+======
+
+The Liberty check of run r07 failed on 2 of its 8,184 arcs, both in the SS
+shift model (``make liberty-check``, rebuilt layout of run r07 at commit
+4193e9b, identical final DEF):
+
+.. code-block:: text
+
+    ss_shift: 1364 arcs compared, 2 over the limit, 0 unmatched, FAIL
+      over: hold rn_ack fall reg_clk model 4.30 routed -1.77 difference +6.07 limit 5.00
+      over: hold rn_ack rise reg_clk model -16.34 routed -22.43 difference +6.09 limit 5.00
+
+Every probe below ran at SS on the routed DEF and SPEF, one session each, and
+wrote a model with the same commands as the views. The scripts were scratch
+scripts and are not kept.
+
+2 Endpoints and the term that differs
+=====================================
+
+``rn_ack`` reaches 70 registers through its input buffer, all of them scan
+flops (``SDFHx1``) of the register port's response stage: ``err_stage``,
+``ack_stage``, ``own_pending``, ``own_error``, ``busy``, ``request``,
+``rdata_stage[31:0]`` and ``own_rdata[31:0]``. The timer lists the same 70
+endpoints with the same slacks in both modes. The worst is ``err_stage/D``
+through one ``AO32x1``, with a minimum data delay of 92.3 ps from the port,
+a capture clock of 88.2 ps and a library hold of -11.95 ps in both modes. The
+full clock-expanded reports of the two modes are identical line by line.
+
+The models differ in this port alone. Between the SS func and shift models,
+every arc is equal except the hold of ``rn_ack`` (+5.25 ps rise, +5.73 ps
+fall, the same at every point of the tables) and the hold of ``rn_err`` and
+``rn_rdata`` (at most 0.26 ps).
+
+.. list-table:: Probes of the model writer, hold of ``rn_ack`` at the second table row
+   :header-rows: 1
+
+   * - Probe
+     - Rise (ps)
+     - Fall (ps)
+   * - func constraints
+     - -23.27
+     - -3.38
+   * - shift constraints
+     - -18.02
+     - +2.34
+   * - func constraints, scan enable held at 1 on the register port's flops only
+     - -18.02
+     - +2.34
+   * - func constraints, scan enable held at 1 on the 12 clock gates only
+     - -23.27
+     - -3.38
+   * - shift constraints, scan enable held at 0 on the register port's flops
+     - -23.27
+     - -3.38
+   * - func constraints, every load of ``rn_ack`` cut but the path to ``err_stage``
+     - -23.27
+     - -3.38
+   * - shift constraints, every load of ``rn_ack`` cut but the path to ``err_stage``
+     - -18.02
+     - +2.34
+
+So the difference lies in the check at ``err_stage/D`` alone, and only
+appears when the scan enable of that flop is held at 1. The clock gates play
+no part, and no other endpoint is worst. The data delay and the capture
+clock are the same in both modes in the timer's own report, and the timer
+applies the same library hold of -11.95 ps in both. The term that differs is
+therefore the hold that the model writer applies at the scan flop's data pin
+under the scan enable's case analysis. The kit's scan flop has two hold arcs
+on ``D`` conditioned on ``!SE`` and one without a condition; with the scan
+enable at 1 only the last remains. A one-flop design showed the timer's hold
+at ``D`` moving with the scan enable as well (2.33 ps at 0, 0.45 ps at 1, 20 ps
+slews), so the writer and the timer agree on a single flop, but in the
+macro the writer's hold under the shift case analysis is 5.25 to 5.73 ps above
+the timer's. Where inside the writer the extra hold comes from could not be
+seen, because the writer reports only its result.
+
+A hold check at the data pin of a scan flop whose scan enable is held at 1
+guards nothing, because the flop then takes ``SI``. Both figures are
+therefore safe for the chip: the model asks ``rn_ack`` for 6.1 ps more hold
+than the routed timing needs, in a mode where the flop does not take it.
+
+3 Attempts
+==========
+
+.. list-table:: Attempts and their result, SS, hold of ``rn_ack`` (shift minus func)
+   :header-rows: 1
+
+   * - Attempt
+     - Rise (ps)
+     - Fall (ps)
+     - Result
+   * - Before: ``SDFHx1`` in the response stage
+     - +5.25
+     - +5.73
+     - miss by 1.09 ps
+   * - 1: response stage as ``SDFHx2`` (scratch session, 159 flops swapped)
+     - +5.25
+     - +5.70
+     - no change
+   * - 1: response stage as ``SDFHx4``
+     - +5.24
+     - +5.72
+     - no change
+   * - 2: the port's hold check removed in shift
+     - n/a
+     - n/a
+     - not allowed
+
+Attempt 1 took the scan flop's own tables out of the question: the port's
+flops were swapped to the two larger scan flops, whose hold tables differ,
+in a scratch session on the routed database. The timer's hold moved with the
+cell (-13.37 ps and -16.44 ps at ``err_stage``, equal in both modes), but the
+writer's difference between the modes stayed at 5.24 to 5.73 ps. No other
+change of the first register stage behind ``rn_ack`` was tried. The
+specification's one register stage per hop makes these 70 flops the port's
+only endpoints, and each of them is on a scan chain, so in shift every check
+of the port sits behind a scan enable held at 1.
+
+Attempt 2 would have cut the port's hold in shift by a false path, since the
+check guards nothing there. The sign-off rules keep the hold check of every
+clocked port, so that constraint was not written. A third attempt was not
+made: with the timer and the writer fed the same design, constraints and
+case analysis, what remains lies inside the model writer, which the project
+does not change.
+
+4 Result
+========
+
+The miss stays listed in ``signoff/pending`` with the figure of run r07
+(+6.09 ps against 5 ps) and this cause. The shift models keep the shift
+mode's own case analysis. The func models and every other arc of the shift
+models agree with the routed timing (largest difference in run r07: 3.3 ps).
