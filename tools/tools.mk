@@ -74,6 +74,10 @@ eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) scripts/netlist_drop_ports.py
 # $(call sim_bench,TOP,FOLDER,FILES) builds FOLDER/TOP from FILES.
 sim_bench = poppy verilate --binary --timing -Wno-fatal -j $(THREADS) --top-module $(1) -Mdir $(2) -o $(1) $(3)
 
+# Run-time options of such a bench for random start values; the seed number
+# follows the last one directly.
+SIM_RANDOM_START = +verilator+rand+reset+2 +verilator+seed+
+
 # ---------------------------------------------------------------------------
 # Simulation of a gate netlist with the kit's cell models
 # ---------------------------------------------------------------------------
