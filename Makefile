@@ -20,6 +20,7 @@ include checks.mk
 include project.mk
 include views.mk
 include resets.mk
+include formal.mk
 
 # ---------------------------------------------------------------------------
 # Four-state reset check and latency measurement

@@ -15,7 +15,8 @@ check_comma       := ,
 
 OWN_CHECKS = scan-shift test-scan-shift pin-match test-pin-match slvt-share test-slvt-share \
              utilisation test-utilisation clock-report test-clock-report xcheck latency resets test-resets \
-             liberty-check test-liberty-check check-lef test-check-lef
+             liberty-check test-liberty-check check-lef test-check-lef \
+             mutant-proof test-mutant-proof window-checks test-window-checks
 
 .PHONY: own-checks scan-shift test-scan-shift pin-match test-pin-match pin-case \
         slvt-share test-slvt-share utilisation test-utilisation

@@ -326,8 +326,19 @@ module nlc_table (
   // Checks
   // -------------------------------------------------------------------------
 
+  // The checks are armed by the first reset, because their inputs hold
+  // random start values until then. Only the checks read the flag, so
+  // synthesis drops it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       window_only_when_open : assert (!(win_read || win_write) || win_open);
       window_one_at_a_time  : assert (!(win_read && win_write));
     end

@@ -123,8 +123,9 @@ at or under 1,024 and never passes ``TA_ON`` (reset 0x400), which no register
 write can change before the clear has ended. A formal equivalence run of the
 detector against a copy with one lane unreset (each lane in turn, registers
 rewritable from 4 cycles after release where the design allows 128 at the
-least) found no difference; it ran in a scratch folder and is not part of
-the repository. The earlier record's argument for this survivor looked only
+least) found no difference; it ran in a scratch folder and was not part of
+the repository then. The proof is now ``make mutant-proof`` (run record p01),
+with its assumptions and a failing variant. The earlier record's argument for this survivor looked only
 at the first edge after release; the bound above covers the second.
 
 4 Not checked or estimated
