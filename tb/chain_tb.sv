@@ -29,92 +29,32 @@ module chain_tb;
   localparam logic [31:0] NORTH_TARGET = 32'h0C1C_2C3C;
   localparam logic [31:0] SOUTH_TARGET = 32'h0D1D_2D3D;
 
+  `include "nlc_bench_common.svh"
+
   // =========================================================================
   // Two macros, north feeding south
   // =========================================================================
 
-  logic        clk = 1'b0;
-  logic        reg_clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        north_reg_rst_n = 1'b1;
+  // North takes the common pins, and its rs_ pins feed south's rn_ pins
   logic        south_reg_rst_n = 1'b1;
 
-  logic        rn_req = 1'b0;
-  logic        rn_write = 1'b0;
-  logic [1:0]  rn_hop = '0;
-  logic [9:0]  rn_addr = '0;
-  logic [31:0] rn_wdata = '0;
-  logic        rn_ack = 1'b0;
-  logic        rn_err = 1'b0;
-  logic [31:0] rn_rdata = '0;
+  logic        south_rs_req;
+  logic        south_rs_write;
+  logic [1:0]  south_rs_hop;
+  logic [9:0]  south_rs_addr;
+  logic [31:0] south_rs_wdata;
+  logic        south_rs_ack;
+  logic        south_rs_err;
+  logic [31:0] south_rs_rdata;
 
-  // north rs_ to south rn_
-  logic        mid_req;
-  logic        mid_write;
-  logic [1:0]  mid_hop;
-  logic [9:0]  mid_addr;
-  logic [31:0] mid_wdata;
-  logic        mid_ack;
-  logic        mid_err;
-  logic [31:0] mid_rdata;
-
-  logic        rs_req;
-  logic        rs_write;
-  logic [1:0]  rs_hop;
-  logic [9:0]  rs_addr;
-  logic [31:0] rs_wdata;
-  logic        rs_ack;
-  logic        rs_err;
-  logic [31:0] rs_rdata;
-
-  logic [39:0] north_out_a;
-  logic [39:0] north_out_b;
-  logic [3:0]  north_erase_a;
-  logic [3:0]  north_erase_b;
-  logic        north_valid;
   logic [39:0] south_out_a;
   logic [39:0] south_out_b;
   logic [3:0]  south_erase_a;
   logic [3:0]  south_erase_b;
   logic        south_valid;
-  logic [8:0]  north_scan_out;
   logic [8:0]  south_scan_out;
 
-  laredo_nlc north (
-    .clk         (clk),
-    .reg_clk     (reg_clk),
-    .rst_n       (rst_n),
-    .reg_rst_n   (north_reg_rst_n),
-    .scan_en     (1'b0),
-    .adc_a_data  (32'd0),
-    .adc_b_data  (32'd0),
-    .out_a_data  (north_out_a),
-    .out_a_erase (north_erase_a),
-    .out_b_data  (north_out_b),
-    .out_b_erase (north_erase_b),
-    .out_valid   (north_valid),
-    .dec_a_bits  (4'd0),
-    .dec_b_bits  (4'd0),
-    .dec_valid   (1'b0),
-    .rn_req      (rn_req),
-    .rn_write    (rn_write),
-    .rn_hop      (rn_hop),
-    .rn_addr     (rn_addr),
-    .rn_wdata    (rn_wdata),
-    .rn_ack      (rn_ack),
-    .rn_err      (rn_err),
-    .rn_rdata    (rn_rdata),
-    .rs_req      (mid_req),
-    .rs_write    (mid_write),
-    .rs_hop      (mid_hop),
-    .rs_addr     (mid_addr),
-    .rs_wdata    (mid_wdata),
-    .rs_ack      (mid_ack),
-    .rs_err      (mid_err),
-    .rs_rdata    (mid_rdata),
-    .scan_in     (9'd0),
-    .scan_out    (north_scan_out)
-  );
+  laredo_nlc north (.*);
 
   laredo_nlc south (
     .clk         (clk),
@@ -132,22 +72,22 @@ module chain_tb;
     .dec_a_bits  (4'd0),
     .dec_b_bits  (4'd0),
     .dec_valid   (1'b0),
-    .rn_req      (mid_req),
-    .rn_write    (mid_write),
-    .rn_hop      (mid_hop),
-    .rn_addr     (mid_addr),
-    .rn_wdata    (mid_wdata),
-    .rn_ack      (mid_ack),
-    .rn_err      (mid_err),
-    .rn_rdata    (mid_rdata),
-    .rs_req      (rs_req),
-    .rs_write    (rs_write),
-    .rs_hop      (rs_hop),
-    .rs_addr     (rs_addr),
-    .rs_wdata    (rs_wdata),
-    .rs_ack      (rs_ack),
-    .rs_err      (rs_err),
-    .rs_rdata    (rs_rdata),
+    .rn_req      (rs_req),
+    .rn_write    (rs_write),
+    .rn_hop      (rs_hop),
+    .rn_addr     (rs_addr),
+    .rn_wdata    (rs_wdata),
+    .rn_ack      (rs_ack),
+    .rn_err      (rs_err),
+    .rn_rdata    (rs_rdata),
+    .rs_req      (south_rs_req),
+    .rs_write    (south_rs_write),
+    .rs_hop      (south_rs_hop),
+    .rs_addr     (south_rs_addr),
+    .rs_wdata    (south_rs_wdata),
+    .rs_ack      (south_rs_ack),
+    .rs_err      (south_rs_err),
+    .rs_rdata    (south_rs_rdata),
     .scan_in     (9'd0),
     .scan_out    (south_scan_out)
   );
@@ -158,7 +98,6 @@ module chain_tb;
 
   int          errors = 0;
   int unsigned core_cycle = 0;
-  int unsigned reg_cycle = 0;
   string       phase = "power-on";
 
   task automatic fail(input string message);
@@ -178,23 +117,11 @@ module chain_tb;
     period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     clocks_started = 1'b1;
-    forever begin
-      #(real'(period_ps - high_ps) / 1000.0);
-      clk = 1'b1;
-      #(real'(high_ps) / 1000.0);
-      clk = 1'b0;
-    end
+    run_clk(real'(period_ps - high_ps) / 1000.0, real'(high_ps) / 1000.0);
   end
 
-  initial begin
-    #(REG_PHASE_NS);
-    forever begin
-      reg_clk = 1'b1;
-      #(REG_PERIOD_NS / 2.0);
-      reg_clk = 1'b0;
-      #(REG_PERIOD_NS / 2.0);
-    end
-  end
+  initial
+    run_reg_clk(REG_PHASE_NS, REG_PERIOD_NS);
 
   event ctick;
   bit   valid_armed = 1'b0;
@@ -206,8 +133,8 @@ module chain_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (valid_armed && (north_valid !== 1'b1 || south_valid !== 1'b1))
-      fail($sformatf("out_valid fell (north %b, south %b) with rst_n high", north_valid, south_valid));
+    if (valid_armed && (out_valid !== 1'b1 || south_valid !== 1'b1))
+      fail($sformatf("out_valid fell (north %b, south %b) with rst_n high", out_valid, south_valid));
     -> ctick;
   end
 
@@ -215,40 +142,11 @@ module chain_tb;
   // Register side: both rs_ ports watched, scheduled master at the north end
   // =========================================================================
 
-  typedef struct {
-    int unsigned cycle;
-    logic        err;
-    logic [31:0] rdata;
-  } ack_t;
-
-  typedef struct {
-    int unsigned cycle;
-    logic        write;
-    logic [1:0]  hop;
-    logic [9:0]  addr;
-    logic [31:0] wdata;
-  } forward_t;
-
-  typedef struct {
-    logic        write;
-    logic [1:0]  hop;
-    logic [9:0]  addr;
-    logic [31:0] wdata;
-  } request_t;
-
-  typedef struct {
-    logic        err;
-    logic [31:0] rdata;
-  } response_t;
-
-  event      rtick;
-  bit        monitor_on = 1'b0;
-  ack_t      acks[$];
-  ack_t      mid_acks[$];
-  forward_t  forwards[$];
-  forward_t  mid_forwards[$];
-  request_t  request_plan[int unsigned];
-  response_t response_plan[int unsigned];
+  bit       monitor_on = 1'b0;
+  ack_t     acks[$];
+  ack_t     mid_acks[$];
+  forward_t forwards[$];
+  forward_t mid_forwards[$];
 
   function automatic bit port_idle_ok(input logic req, input logic write, input logic [1:0] hop, input logic [9:0] addr,
                                       input logic [31:0] wdata, input logic ack, input logic err, input logic [31:0] rdata,
@@ -263,68 +161,33 @@ module chain_tb;
   endfunction
 
   always @(posedge reg_clk)
-    if (!north_reg_rst_n && !south_reg_rst_n)
+    if (!reg_rst_n && !south_reg_rst_n)
       monitor_on <= 1'b1;
 
   always @(negedge reg_clk) begin
     reg_cycle++;
     if (monitor_on) begin
-      if (!port_idle_ok(mid_req, mid_write, mid_hop, mid_addr, mid_wdata, mid_ack, mid_err, mid_rdata, !north_reg_rst_n))
+      if (!port_idle_ok(rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata, !reg_rst_n))
         fail($sformatf("north rs_ pins not 0 where required: req %b ack %b hop %0d addr %h wdata %h err %b rdata %h",
-                       mid_req, mid_ack, mid_hop, mid_addr, mid_wdata, mid_err, mid_rdata));
-      if (!port_idle_ok(rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata, !south_reg_rst_n))
-        fail($sformatf("south rs_ pins not 0 where required: req %b ack %b hop %0d addr %h wdata %h err %b rdata %h",
                        rs_req, rs_ack, rs_hop, rs_addr, rs_wdata, rs_err, rs_rdata));
+      if (!port_idle_ok(south_rs_req, south_rs_write, south_rs_hop, south_rs_addr, south_rs_wdata, south_rs_ack,
+                        south_rs_err, south_rs_rdata, !south_reg_rst_n))
+        fail($sformatf("south rs_ pins not 0 where required: req %b ack %b hop %0d addr %h wdata %h err %b rdata %h",
+                       south_rs_req, south_rs_ack, south_rs_hop, south_rs_addr, south_rs_wdata, south_rs_err,
+                       south_rs_rdata));
+      if (south_rs_ack === 1'b1)
+        acks.push_back('{reg_cycle, south_rs_err, south_rs_rdata});
       if (rs_ack === 1'b1)
-        acks.push_back('{reg_cycle, rs_err, rs_rdata});
-      if (mid_ack === 1'b1)
-        mid_acks.push_back('{reg_cycle, mid_err, mid_rdata});
+        mid_acks.push_back('{reg_cycle, rs_err, rs_rdata});
+      if (south_rs_req === 1'b1)
+        forwards.push_back('{reg_cycle, south_rs_write, south_rs_hop, south_rs_addr, south_rs_wdata});
       if (rs_req === 1'b1)
-        forwards.push_back('{reg_cycle, rs_write, rs_hop, rs_addr, rs_wdata});
-      if (mid_req === 1'b1)
-        mid_forwards.push_back('{reg_cycle, mid_write, mid_hop, mid_addr, mid_wdata});
+        mid_forwards.push_back('{reg_cycle, rs_write, rs_hop, rs_addr, rs_wdata});
     end
 
-    if (request_plan.exists(reg_cycle)) begin
-      rn_req   = 1'b1;
-      rn_write = request_plan[reg_cycle].write;
-      rn_hop   = request_plan[reg_cycle].hop;
-      rn_addr  = request_plan[reg_cycle].addr;
-      rn_wdata = request_plan[reg_cycle].wdata;
-      request_plan.delete(reg_cycle);
-    end else begin
-      rn_req   = 1'b0;
-      rn_write = 1'b0;
-      rn_hop   = 2'd0;
-      rn_addr  = 10'd0;
-      rn_wdata = 32'd0;
-    end
-    if (response_plan.exists(reg_cycle)) begin
-      rn_ack   = 1'b1;
-      rn_err   = response_plan[reg_cycle].err;
-      rn_rdata = response_plan[reg_cycle].rdata;
-      response_plan.delete(reg_cycle);
-    end else begin
-      rn_ack   = 1'b0;
-      rn_err   = 1'b0;
-      rn_rdata = 32'd0;
-    end
+    drive_rn_pins(1'b0, 32'd0);
     -> rtick;
   end
-
-  function automatic string ack_text(input ack_t a);
-    return $sformatf("reg cycle %0d err %b rdata %h", a.cycle, a.err, a.rdata);
-  endfunction
-
-  task automatic wait_reg_cycle(input int unsigned cycle);
-    while (reg_cycle < cycle)
-      @(rtick);
-  endtask
-
-  task automatic plan_request(input int unsigned cycle, input logic write, input logic [1:0] hop,
-                              input logic [9:0] addr, input logic [31:0] wdata);
-    request_plan[cycle] = '{write, hop, addr, wdata};
-  endtask
 
   // Clears the watch lists; the south end must hold nothing unexpected.
   task automatic check_quiet(input string where);
@@ -402,17 +265,17 @@ module chain_tb;
     int unsigned released;
     #0.1;
     rst_n = 1'b0;
-    north_reg_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     south_reg_rst_n = 1'b0;
     repeat (PORT_RESET_CYCLES) @(rtick);
-    north_reg_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
     south_reg_rst_n = 1'b1;
     repeat (4) @(ctick);
     rst_n = 1'b1;
     released = core_cycle;
-    while ((north_valid !== 1'b1 || south_valid !== 1'b1) && core_cycle < released + 200)
+    while ((out_valid !== 1'b1 || south_valid !== 1'b1) && core_cycle < released + 200)
       @(ctick);
-    if (north_valid !== 1'b1 || south_valid !== 1'b1)
+    if (out_valid !== 1'b1 || south_valid !== 1'b1)
       fail("out_valid not high 200 cycles after rst_n rose");
     valid_armed = 1'b1;
     wait_ready(2'd0);
@@ -554,7 +417,7 @@ module chain_tb;
       at = reg_cycle + 1;
       plan_request(at, 1'b0, 2'd1, ADDR_TARGET, 32'd0);
       wait_reg_cycle(at + 2);
-      north_reg_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
       while (acks.size() == 0 && reg_cycle <= at + ACCESS_TIMEOUT)
         @(rtick);
       if (acks.size() == 0)
@@ -581,7 +444,7 @@ module chain_tb;
     at = reg_cycle + FIRST_TAKEN_EDGE - 1;
     plan_request(at, 1'b0, north_side ? 2'd1 : 2'd0, ADDR_TARGET, 32'd0);
     if (north_side)
-      north_reg_rst_n = 1'b1;
+      reg_rst_n = 1'b1;
     else
       south_reg_rst_n = 1'b1;
     wait_reg_cycle(at);

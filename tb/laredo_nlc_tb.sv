@@ -35,79 +35,13 @@ module laredo_nlc_tb;
 
   localparam logic [9:0] ADDR_STATUS = 10'h001;
 
+  `include "nlc_bench_common.svh"
+
   // =========================================================================
   // Design under test
   // =========================================================================
 
-  logic        clk = 1'b0;
-  logic        reg_clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        reg_rst_n = 1'b1;
-  logic        scan_en = 1'b0;
-  logic [31:0] adc_a_data = '0;
-  logic [31:0] adc_b_data = '0;
-  logic [39:0] out_a_data;
-  logic [3:0]  out_a_erase;
-  logic [39:0] out_b_data;
-  logic [3:0]  out_b_erase;
-  logic        out_valid;
-  logic [3:0]  dec_a_bits = '0;
-  logic [3:0]  dec_b_bits = '0;
-  logic        dec_valid = 1'b0;
-  logic        rn_req = 1'b0;
-  logic        rn_write = 1'b0;
-  logic [1:0]  rn_hop = '0;
-  logic [9:0]  rn_addr = '0;
-  logic [31:0] rn_wdata = '0;
-  logic        rn_ack = 1'b0;
-  logic        rn_err = 1'b0;
-  logic [31:0] rn_rdata = '0;
-  logic        rs_req;
-  logic        rs_write;
-  logic [1:0]  rs_hop;
-  logic [9:0]  rs_addr;
-  logic [31:0] rs_wdata;
-  logic        rs_ack;
-  logic        rs_err;
-  logic [31:0] rs_rdata;
-  logic [8:0]  scan_in = '0;
-  logic [8:0]  scan_out;
-
-  laredo_nlc dut (
-    .clk         (clk),
-    .reg_clk     (reg_clk),
-    .rst_n       (rst_n),
-    .reg_rst_n   (reg_rst_n),
-    .scan_en     (scan_en),
-    .adc_a_data  (adc_a_data),
-    .adc_b_data  (adc_b_data),
-    .out_a_data  (out_a_data),
-    .out_a_erase (out_a_erase),
-    .out_b_data  (out_b_data),
-    .out_b_erase (out_b_erase),
-    .out_valid   (out_valid),
-    .dec_a_bits  (dec_a_bits),
-    .dec_b_bits  (dec_b_bits),
-    .dec_valid   (dec_valid),
-    .rn_req      (rn_req),
-    .rn_write    (rn_write),
-    .rn_hop      (rn_hop),
-    .rn_addr     (rn_addr),
-    .rn_wdata    (rn_wdata),
-    .rn_ack      (rn_ack),
-    .rn_err      (rn_err),
-    .rn_rdata    (rn_rdata),
-    .rs_req      (rs_req),
-    .rs_write    (rs_write),
-    .rs_hop      (rs_hop),
-    .rs_addr     (rs_addr),
-    .rs_wdata    (rs_wdata),
-    .rs_ack      (rs_ack),
-    .rs_err      (rs_err),
-    .rs_rdata    (rs_rdata),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  laredo_nlc dut (.*);
 
   // =========================================================================
   // Reporting
@@ -146,23 +80,11 @@ module laredo_nlc_tb;
     period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     clocks_started = 1'b1;
-    forever begin
-      #(real'(period_ps - high_ps) / 1000.0);
-      clk = 1'b1;
-      #(real'(high_ps) / 1000.0);
-      clk = 1'b0;
-    end
+    run_clk(real'(period_ps - high_ps) / 1000.0, real'(high_ps) / 1000.0);
   end
 
-  initial begin
-    #(REG_PHASE_NS);
-    forever begin
-      reg_clk = 1'b1;
-      #(REG_PERIOD_NS / 2.0);
-      reg_clk = 1'b0;
-      #(REG_PERIOD_NS / 2.0);
-    end
-  end
+  initial
+    run_reg_clk(REG_PHASE_NS, REG_PERIOD_NS);
 
   // =========================================================================
   // Core side: cycle count, out_valid watch, throughput
@@ -210,53 +132,14 @@ module laredo_nlc_tb;
   // Register side: monitor and scheduled master
   // =========================================================================
 
-  typedef struct {
-    int unsigned cycle;
-    logic        err;
-    logic [31:0] rdata;
-  } ack_t;
-
-  typedef struct {
-    int unsigned cycle;
-    logic        write;
-    logic [1:0]  hop;
-    logic [9:0]  addr;
-    logic [31:0] wdata;
-  } forward_t;
-
-  typedef struct {
-    logic        write;
-    logic [1:0]  hop;
-    logic [9:0]  addr;
-    logic [31:0] wdata;
-  } request_t;
-
-  typedef struct {
-    logic        err;
-    logic [31:0] rdata;
-  } response_t;
-
   // Every register-side action happens on rtick, at the falling reg_clk edge.
   // The rs_ pins sampled there were loaded by the rising edge before, and the
   // rn_ pins driven there are taken by the rising edge after.
-  event        rtick;
-  int unsigned reg_cycle = 0;
   bit          port_monitor = 1'b0;
   bit          garbage_fields = 1'b0;
   logic [31:0] lfsr_port = 32'h1D87_2B41;
   ack_t        acks[$];
   forward_t    forwards[$];
-  request_t    request_plan[int unsigned];
-  response_t   response_plan[int unsigned];
-
-  function automatic logic [31:0] next_lfsr(input logic [31:0] value);
-    logic [31:0] x;
-    x = value;
-    x ^= x << 13;
-    x ^= x >> 17;
-    x ^= x << 5;
-    return x;
-  endfunction
 
   always @(posedge reg_clk)
     if (!reg_rst_n)
@@ -286,30 +169,7 @@ module laredo_nlc_tb;
 
     // drive
     lfsr_port = next_lfsr(lfsr_port);
-    if (request_plan.exists(reg_cycle)) begin
-      rn_req   = 1'b1;
-      rn_write = request_plan[reg_cycle].write;
-      rn_hop   = request_plan[reg_cycle].hop;
-      rn_addr  = request_plan[reg_cycle].addr;
-      rn_wdata = request_plan[reg_cycle].wdata;
-      request_plan.delete(reg_cycle);
-    end else begin
-      rn_req   = 1'b0;
-      rn_write = garbage_fields ? lfsr_port[0] : 1'b0;
-      rn_hop   = garbage_fields ? lfsr_port[2:1] : 2'd0;
-      rn_addr  = garbage_fields ? lfsr_port[12:3] : 10'd0;
-      rn_wdata = garbage_fields ? ~lfsr_port : 32'd0;
-    end
-    if (response_plan.exists(reg_cycle)) begin
-      rn_ack   = 1'b1;
-      rn_err   = response_plan[reg_cycle].err;
-      rn_rdata = response_plan[reg_cycle].rdata;
-      response_plan.delete(reg_cycle);
-    end else begin
-      rn_ack   = 1'b0;
-      rn_err   = garbage_fields ? lfsr_port[31] : 1'b0;
-      rn_rdata = garbage_fields ? {lfsr_port[15:0], lfsr_port[31:16]} : 32'd0;
-    end
+    drive_rn_pins(garbage_fields, lfsr_port);
     scan_in = garbage_fields ? lfsr_port[26:18] : 9'd0;
     -> rtick;
   end
@@ -319,28 +179,6 @@ module laredo_nlc_tb;
     text = write ? "write" : "read";
     return text;
   endfunction
-
-  function automatic string ack_text(input ack_t a);
-    return $sformatf("reg cycle %0d err %b rdata %h", a.cycle, a.err, a.rdata);
-  endfunction
-
-  function automatic string forward_text(input forward_t f);
-    return $sformatf("reg cycle %0d write %b hop %0d addr %h wdata %h", f.cycle, f.write, f.hop, f.addr, f.wdata);
-  endfunction
-
-  task automatic plan_request(input int unsigned cycle, input logic write, input logic [1:0] hop,
-                              input logic [9:0] addr, input logic [31:0] wdata);
-    request_plan[cycle] = '{write, hop, addr, wdata};
-  endtask
-
-  task automatic plan_response(input int unsigned cycle, input logic err, input logic [31:0] rdata);
-    response_plan[cycle] = '{err, rdata};
-  endtask
-
-  task automatic wait_reg_cycle(input int unsigned cycle);
-    while (reg_cycle < cycle)
-      @(rtick);
-  endtask
 
   // Waits for the next response; got is 0 after the time-out.
   task automatic wait_ack(input int unsigned from_cycle, input int timeout, output bit got, output ack_t a);

@@ -36,79 +36,13 @@ module reset_tb;
 
   localparam logic [9:0] ADDR_STATUS = 10'h001;
 
+  `include "nlc_bench_common.svh"
+
   // =========================================================================
   // Design under test
   // =========================================================================
 
-  logic        clk = 1'b0;
-  logic        reg_clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        reg_rst_n = 1'b1;
-  logic        scan_en = 1'b0;
-  logic [31:0] adc_a_data = '0;
-  logic [31:0] adc_b_data = '0;
-  logic [39:0] out_a_data;
-  logic [3:0]  out_a_erase;
-  logic [39:0] out_b_data;
-  logic [3:0]  out_b_erase;
-  logic        out_valid;
-  logic [3:0]  dec_a_bits = '0;
-  logic [3:0]  dec_b_bits = '0;
-  logic        dec_valid = 1'b0;
-  logic        rn_req = 1'b0;
-  logic        rn_write = 1'b0;
-  logic [1:0]  rn_hop = '0;
-  logic [9:0]  rn_addr = '0;
-  logic [31:0] rn_wdata = '0;
-  logic        rn_ack = 1'b0;
-  logic        rn_err = 1'b0;
-  logic [31:0] rn_rdata = '0;
-  logic        rs_req;
-  logic        rs_write;
-  logic [1:0]  rs_hop;
-  logic [9:0]  rs_addr;
-  logic [31:0] rs_wdata;
-  logic        rs_ack;
-  logic        rs_err;
-  logic [31:0] rs_rdata;
-  logic [8:0]  scan_in = '0;
-  logic [8:0]  scan_out;
-
-  laredo_nlc u_dut (
-    .clk         (clk),
-    .reg_clk     (reg_clk),
-    .rst_n       (rst_n),
-    .reg_rst_n   (reg_rst_n),
-    .scan_en     (scan_en),
-    .adc_a_data  (adc_a_data),
-    .adc_b_data  (adc_b_data),
-    .out_a_data  (out_a_data),
-    .out_a_erase (out_a_erase),
-    .out_b_data  (out_b_data),
-    .out_b_erase (out_b_erase),
-    .out_valid   (out_valid),
-    .dec_a_bits  (dec_a_bits),
-    .dec_b_bits  (dec_b_bits),
-    .dec_valid   (dec_valid),
-    .rn_req      (rn_req),
-    .rn_write    (rn_write),
-    .rn_hop      (rn_hop),
-    .rn_addr     (rn_addr),
-    .rn_wdata    (rn_wdata),
-    .rn_ack      (rn_ack),
-    .rn_err      (rn_err),
-    .rn_rdata    (rn_rdata),
-    .rs_req      (rs_req),
-    .rs_write    (rs_write),
-    .rs_hop      (rs_hop),
-    .rs_addr     (rs_addr),
-    .rs_wdata    (rs_wdata),
-    .rs_ack      (rs_ack),
-    .rs_err      (rs_err),
-    .rs_rdata    (rs_rdata),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  laredo_nlc u_dut (.*);
 
   // =========================================================================
   // Reporting
@@ -157,24 +91,11 @@ module reset_tb;
   // Clocks
   // =========================================================================
 
-  initial begin
-    forever begin
-      #(real'(CLK_LOW_PS) / 1000.0);
-      clk = 1'b1;
-      #(real'(CLK_HIGH_PS) / 1000.0);
-      clk = 1'b0;
-    end
-  end
+  initial
+    run_clk(real'(CLK_LOW_PS) / 1000.0, real'(CLK_HIGH_PS) / 1000.0);
 
-  initial begin
-    #(real'(REG_RISE_PS) / 1000.0);
-    forever begin
-      reg_clk = 1'b1;
-      #(real'(REG_PERIOD_PS / 2) / 1000.0);
-      reg_clk = 1'b0;
-      #(real'(REG_PERIOD_PS / 2) / 1000.0);
-    end
-  end
+  initial
+    run_reg_clk(real'(REG_RISE_PS) / 1000.0, real'(REG_PERIOD_PS) / 1000.0);
 
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
@@ -314,24 +235,8 @@ module reset_tb;
 
   // Every register-side action happens on rtick, at the falling reg_clk edge,
   // so a request driven there is taken by the rising edge 2 ns later.
-  event        rtick;
-  int unsigned reg_cycle = 0;
   answer_t     answers[$];
-  bit          request_due = 1'b0;
-  int unsigned request_cycle;
-  logic        request_write;
-  logic [9:0]  request_address;
-  logic [31:0] request_wdata;
   logic [31:0] lfsr = 32'h7F4A_7C15;
-
-  function automatic logic [31:0] next_lfsr(input logic [31:0] value);
-    logic [31:0] x;
-    x = value;
-    x ^= x << 13;
-    x ^= x >> 17;
-    x ^= x << 5;
-    return x;
-  endfunction
 
   always @(negedge reg_clk) begin
     reg_cycle++;
@@ -339,18 +244,7 @@ module reset_tb;
       answers.push_back('{reg_cycle, now_ps(), rs_err, rs_rdata});
     if (rs_req === 1'b1)
       fail(TRAFFIC, $sformatf("request on rs_ with hop %0d, although every request is for this macro", rs_hop));
-    if (request_due && request_cycle == reg_cycle) begin
-      rn_req = 1'b1;
-      rn_write = request_write;
-      rn_addr = request_address;
-      rn_wdata = request_wdata;
-      request_due = 1'b0;
-    end else begin
-      rn_req = 1'b0;
-      rn_write = 1'b0;
-      rn_addr = '0;
-      rn_wdata = '0;
-    end
+    drive_rn_pins(1'b0, 32'd0);
     -> rtick;
   end
 
@@ -360,20 +254,6 @@ module reset_tb;
     adc_a_data = next_lfsr(adc_a_data ^ 32'h1);
     adc_b_data = next_lfsr(adc_b_data ^ 32'h2);
   end
-
-  task automatic plan_request(input int unsigned cycle, input logic write, input logic [9:0] addr,
-                              input logic [31:0] wdata);
-    request_due = 1'b1;
-    request_cycle = cycle;
-    request_write = write;
-    request_address = addr;
-    request_wdata = wdata;
-  endtask
-
-  task automatic wait_reg_cycle(input int unsigned cycle);
-    while (reg_cycle < cycle)
-      @(rtick);
-  endtask
 
   task automatic check_quiet(input string where);
     while (answers.size() != 0) begin
@@ -387,7 +267,7 @@ module reset_tb;
   // One request, driven on the given rtick, and its answer
   task automatic access_at(input int unsigned cycle, input logic write, input logic [9:0] addr,
                            input logic [31:0] wdata, output bit got, output answer_t a);
-    plan_request(cycle, write, addr, wdata);
+    plan_request(cycle, write, 2'd0, addr, wdata);
     wait_reg_cycle(cycle);
     while (answers.size() == 0 && reg_cycle <= cycle + ACCESS_TIMEOUT)
       @(rtick);
@@ -704,7 +584,7 @@ module reset_tb;
     if (edge_phase(assert_at + EDGE_MARGIN_PS, REG_RISE_PS, REG_PERIOD_PS) <= 2 * EDGE_MARGIN_PS)
       near_reg_edge[sweep]++;
     pulse_reset(core, assert_at);
-    plan_request(drive_cycle, write, address_of(r), wdata);
+    plan_request(drive_cycle, write, 2'd0, address_of(r), wdata);
     wait_reg_cycle(drive_cycle);
 
     if (core) begin

@@ -22,102 +22,23 @@ module xcheck_tb;
 
   localparam logic [31:0] ID_VALUE  = 32'h4E4C_020D;
 
+  `include "nlc_bench_common.svh"
+
   // =========================================================================
   // Design under test
   // =========================================================================
 
-  logic        clk = 1'b0;
-  logic        reg_clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        reg_rst_n = 1'b1;
-  logic        scan_en = 1'b0;
-  logic [31:0] adc_a_data = '0;
-  logic [31:0] adc_b_data = '0;
-  logic [39:0] out_a_data;
-  logic [3:0]  out_a_erase;
-  logic [39:0] out_b_data;
-  logic [3:0]  out_b_erase;
-  logic        out_valid;
-  logic [3:0]  dec_a_bits = '0;
-  logic [3:0]  dec_b_bits = '0;
-  logic        dec_valid = 1'b0;
-  logic        rn_req = 1'b0;
-  logic        rn_write = 1'b0;
-  logic [1:0]  rn_hop = '0;
-  logic [9:0]  rn_addr = '0;
-  logic [31:0] rn_wdata = '0;
-  logic        rn_ack = 1'b0;
-  logic        rn_err = 1'b0;
-  logic [31:0] rn_rdata = '0;
-  logic        rs_req;
-  logic        rs_write;
-  logic [1:0]  rs_hop;
-  logic [9:0]  rs_addr;
-  logic [31:0] rs_wdata;
-  logic        rs_ack;
-  logic        rs_err;
-  logic [31:0] rs_rdata;
-  logic [8:0]  scan_in = '0;
-  logic [8:0]  scan_out;
-
-  laredo_nlc dut (
-    .clk         (clk),
-    .reg_clk     (reg_clk),
-    .rst_n       (rst_n),
-    .reg_rst_n   (reg_rst_n),
-    .scan_en     (scan_en),
-    .adc_a_data  (adc_a_data),
-    .adc_b_data  (adc_b_data),
-    .out_a_data  (out_a_data),
-    .out_a_erase (out_a_erase),
-    .out_b_data  (out_b_data),
-    .out_b_erase (out_b_erase),
-    .out_valid   (out_valid),
-    .dec_a_bits  (dec_a_bits),
-    .dec_b_bits  (dec_b_bits),
-    .dec_valid   (dec_valid),
-    .rn_req      (rn_req),
-    .rn_write    (rn_write),
-    .rn_hop      (rn_hop),
-    .rn_addr     (rn_addr),
-    .rn_wdata    (rn_wdata),
-    .rn_ack      (rn_ack),
-    .rn_err      (rn_err),
-    .rn_rdata    (rn_rdata),
-    .rs_req      (rs_req),
-    .rs_write    (rs_write),
-    .rs_hop      (rs_hop),
-    .rs_addr     (rs_addr),
-    .rs_wdata    (rs_wdata),
-    .rs_ack      (rs_ack),
-    .rs_err      (rs_err),
-    .rs_rdata    (rs_rdata),
-    .scan_in     (scan_in),
-    .scan_out    (scan_out)
-  );
+  laredo_nlc dut (.*);
 
   // =========================================================================
   // Clocks
   // =========================================================================
 
-  initial begin
-    forever begin
-      #(CLK_PERIOD_NS / 2.0);
-      clk = 1'b1;
-      #(CLK_PERIOD_NS / 2.0);
-      clk = 1'b0;
-    end
-  end
+  initial
+    run_clk(CLK_PERIOD_NS / 2.0, CLK_PERIOD_NS / 2.0);
 
-  initial begin
-    #(REG_PHASE_NS);
-    forever begin
-      reg_clk = 1'b1;
-      #(REG_PERIOD_NS / 2.0);
-      reg_clk = 1'b0;
-      #(REG_PERIOD_NS / 2.0);
-    end
-  end
+  initial
+    run_reg_clk(REG_PHASE_NS, REG_PERIOD_NS);
 
   // =========================================================================
   // Checks
@@ -184,15 +105,6 @@ module xcheck_tb;
 
   logic [31:0] lfsr = 32'h2545_F491;
   bit          traffic = 1'b0;
-
-  function automatic logic [31:0] next_lfsr(input logic [31:0] value);
-    logic [31:0] x;
-    x = value;
-    x ^= x << 13;
-    x ^= x >> 17;
-    x ^= x << 5;
-    return x;
-  endfunction
 
   always @(negedge clk) begin
     if (traffic) begin
