@@ -68,20 +68,60 @@ fall, the same at every point of the tables) and the hold of ``rn_err`` and
      - -18.02
      - +2.34
 
-So the difference lies in the check at ``err_stage/D`` alone, and only
-appears when the scan enable of that flop is held at 1. The clock gates play
-no part, and no other endpoint is worst. The data delay and the capture
-clock are the same in both modes in the timer's own report, and the timer
-applies the same library hold of -11.95 ps in both. The term that differs is
-therefore the hold that the model writer applies at the scan flop's data pin
-under the scan enable's case analysis. The kit's scan flop has two hold arcs
-on ``D`` conditioned on ``!SE`` and one without a condition; with the scan
-enable at 1 only the last remains. A one-flop design showed the timer's hold
-at ``D`` moving with the scan enable as well (2.33 ps at 0, 0.45 ps at 1, 20 ps
-slews), so the writer and the timer agree on a single flop, but in the
-macro the writer's hold under the shift case analysis is 5.25 to 5.73 ps above
-the timer's. Where inside the writer the extra hold comes from could not be
-seen, because the writer reports only its result.
+So the difference lies on the path to ``err_stage/D`` alone, and it only
+appears when scan enables of the register port are held at 1. The clock gates
+play no part. The timer's own report of that path is identical in both modes:
+data delay, capture clock and library hold (-11.95 ps).
+
+Further probes narrowed down the term, each on the path to ``err_stage``
+alone.
+
+.. list-table:: Probes of the term, hold of ``rn_ack``, shift minus func
+   :header-rows: 1
+
+   * - Probe
+     - Rise (ps)
+     - Fall (ps)
+   * - as the views (early derate 0.95)
+     - +5.25
+     - +5.72
+   * - early derate 1.0 on cells and nets
+     - +5.52
+     - +6.01
+   * - without the SPEF
+     - +5.25
+     - +5.68
+   * - a buffer inserted before ``err_stage/D``
+     - +5.25
+     - +5.76
+   * - ``err_stage``'s own scan enable on a net of its own, at 0 in shift
+     - +5.25
+     - +5.72
+   * - ``own_error`` and ``own_pending``'s scan enables on a net of their
+       own, at 0 in shift
+     - 0.00
+     - 0.00
+   * - the same two at 1 in func
+     - 0.00
+     - 0.00
+   * - path to ``rdata_stage[2]`` alone (through an inverter)
+     - +6.99
+     - +6.69
+   * - path to ``own_error`` alone
+     - 0.00
+     - 0.00
+
+The difference grows by exactly 1/0.95 when the early derate is taken off,
+so it is a minimum data delay that the model writer leaves out in shift, about
+5.5 ps rise and 6.0 ps fall before derating, and not a check value. It does
+not depend on the parasitics, on the scan flop or on the last gate before it,
+and not on the endpoint's own scan enable. It does depend on the scan enables
+of ``own_error`` and ``own_pending``, whose outputs set the side input ``B2``
+of the ``AO32x1`` that ``rn_ack`` passes through, and it is not found on every
+path of the port. The timer itself applies the same delays in both modes.
+Which delay the writer shortens could not be seen, because the writer reports
+only its result. A one-flop design and a six-cell design with the same gates
+gave equal models in both modes.
 
 A hold check at the data pin of a scan flop whose scan enable is held at 1
 guards nothing, because the flop then takes ``SI``. Both figures are
@@ -110,7 +150,11 @@ than the routed timing needs, in a mode where the flop does not take it.
      - +5.24
      - +5.72
      - no change
-   * - 2: the port's hold check removed in shift
+   * - 2: a buffer before ``err_stage/D`` (scratch session)
+     - +5.25
+     - +5.76
+     - no change
+   * - 3: the port's hold check removed in shift
      - n/a
      - n/a
      - not allowed
@@ -119,18 +163,20 @@ Attempt 1 took the scan flop's own tables out of the question: the port's
 flops were swapped to the two larger scan flops, whose hold tables differ,
 in a scratch session on the routed database. The timer's hold moved with the
 cell (-13.37 ps and -16.44 ps at ``err_stage``, equal in both modes), but the
-writer's difference between the modes stayed at 5.24 to 5.73 ps. No other
-change of the first register stage behind ``rn_ack`` was tried. The
-specification's one register stage per hop makes these 70 flops the port's
-only endpoints, and each of them is on a scan chain, so in shift every check
-of the port sits behind a scan enable held at 1.
+writer's difference between the modes stayed at 5.24 to 5.73 ps.
 
-Attempt 2 would have cut the port's hold in shift by a false path, since the
+Attempt 2 changed the last stage of the worst path, where the writer and the
+timer might weigh the flop's input differently, with a buffer between the
+``AO32x1`` and ``err_stage/D``. The difference stayed. No change of the
+port's logic was tried: the specification's one register stage per hop makes
+these 70 flops the port's only endpoints, each of them is on a scan chain,
+and the probes show the writer's shortfall following the scan enables of the
+flops that feed the path's side inputs, which every response-stage design has.
+
+Attempt 3 would have cut the port's hold in shift by a false path, since the
 check guards nothing there. The sign-off rules keep the hold check of every
-clocked port, so that constraint was not written. A third attempt was not
-made: with the timer and the writer fed the same design, constraints and
-case analysis, what remains lies inside the model writer, which the project
-does not change.
+clocked port, so that constraint was not written. What remains lies inside
+the model writer, which the project does not change.
 
 4 Result
 ========
