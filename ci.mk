@@ -45,7 +45,7 @@ placed-checks:
 # ---------------------------------------------------------------------------
 # All steps, each run even when an earlier one fails
 # ---------------------------------------------------------------------------
-CI_STEPS = model-test function-checks chain-bench latency test-latency xcheck test-xcheck resets test-resets \
+CI_STEPS = model-test function-checks chain-bench latency test-latency xcheck test-xcheck resets test-resets window-checks test-window-checks \
            place timing equivalence early check-floorplan test-check-floorplan \
            placed-checks test-pin-match
 
