@@ -152,6 +152,7 @@ HANDOFF_FILES = \
     $(DESIGN)_lvs.v:handoff:flow/handoff.tcl \
     $(DESIGN).spef:final:flow/final.tcl \
     $(foreach mode,$(VIEW_MODES),$(mode).sdc:handoff:constraints/$(mode).sdc) \
+    $(foreach mode,$(VIEW_MODES),$(mode)_resolved.sdc:handoff:flow/handoff.tcl) \
     $(foreach case,$(VIEW_CASES),$(DESIGN)_$(case).lib:views:flow/timing_model.tcl) \
     liberty_check.txt:handoff:scripts/compare_liberty.py \
     lef_check.txt:handoff:scripts/check_lef.py
@@ -190,8 +191,10 @@ handoff: views $(VIEW_REFERENCE) $(VIEWS_DIR)/input/final.odb $(VIEWS_DIR)/input
 	          "$$(sha256sum $(HANDOFF_DIR)/$$file | cut -c1-16)"; \
 	  done; \
 	  echo; \
-	  echo "The SDC files still source the sign-off command's helper /opt/signoff/sdc.tcl, which places"; \
-	  echo "the port budgets at the mean clock arrival. The Liberty models hold no driving cells."; \
+	  echo "func.sdc and shift.sdc still source the sign-off command's helper /opt/signoff/sdc.tcl, which"; \
+	  echo "places the port budgets at the mean clock arrival. The _resolved copies need no helper: the timer"; \
+	  echo "wrote them with that register named, at SS on the routed parasitics, without the comments."; \
+	  echo "The Liberty models hold no driving cells."; \
 	  if [ $$changed -ne 0 ]; then echo; echo "Paths that differ from the commit:"; git status --porcelain | sed 's/^/    /'; fi; \
 	} > $$manifest || exit 1; \
 	test $$(ls $(HANDOFF_DIR) | wc -l) -eq $$(( $(words $(HANDOFF_FILES)) + 1 )) \

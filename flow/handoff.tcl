@@ -42,10 +42,29 @@ foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 set ::clock_tree_built 1
+read_spef $views/input/final.spef
+
+# Resolved copies: the timer writes each mode's constraints out with the
+# register that stands for the mean clock arrival named, at SS on the routed
+# parasitics, so that the chip needs no helper script to read them.
+foreach mode {func shift} {
+    set_mode ${mode}_project
+    define_scene ${mode}_project_ss -mode ${mode}_project -liberty [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
+    read_sdc -mode ${mode}_project constraints/$mode.sdc
+    write_sdc -mode ${mode}_project $handoff/${mode}_resolved.sdc
+}
+
 cd $handoff
 foreach mode {func shift} {
     set_mode $mode
     define_scene ${mode}_ss -mode $mode -liberty [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
     read_sdc -mode $mode $mode.sdc
     puts "constraints: $mode.sdc read, [llength [all_clocks]] clocks"
+    set_mode ${mode}_resolved
+    define_scene ${mode}_resolved_ss -mode ${mode}_resolved -liberty [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
+    read_sdc -mode ${mode}_resolved ${mode}_resolved.sdc
+    if {[llength [all_clocks]] != 2} {
+        error "${mode}_resolved.sdc holds [llength [all_clocks]] clocks"
+    }
+    puts "constraints: ${mode}_resolved.sdc read, [llength [all_clocks]] clocks"
 }

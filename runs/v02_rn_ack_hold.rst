@@ -183,5 +183,7 @@ the model writer, which the project does not change.
 
 The miss stays listed in ``signoff/pending`` with the figure of run r07
 (+6.09 ps against 5 ps) and this cause. The shift models keep the shift
-mode's own case analysis. The func models and every other arc of the shift
-models agree with the routed timing (largest difference in run r07: 3.3 ps).
+mode's own case analysis. In the own checks of run s08, the largest
+difference of the func models is 1.50 ps (TT), and the shift models' next
+largest after ``rn_ack`` at SS are the same port's hold at TT (4.16 ps) and
+FF (3.07 ps).
