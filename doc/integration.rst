@@ -305,7 +305,9 @@ result of run h01 (``make liberty-check``).
 The hold of ``rn_ack`` in the SS shift model is 6.1 ps stricter than the
 routed timing for both edges, which misses the 5 ps agreement by 1.1 ps. The
 routed hold of ``rn_ack`` is the same in both modes, and the shift models
-give it 2.5 ps (FF) to 5.7 ps (SS) more than the functional ones. The error
+give it 2.5 ps (FF) to 5.7 ps (SS) more than the functional ones, because the
+model writer leaves out part of the port's minimum data delay when the shift
+mode holds the register port's scan enables at 1 (run record v02). The error
 lies on the safe side for the chip, and the miss stands in
 ``signoff/pending``.
 
@@ -325,9 +327,9 @@ between registers inside the macro and the crossings between ``clk`` and
 =======
 
 The supply pins are the 24 M7 straps of section 1.4, 12 on VDD and 12 on VSS.
-The macro's own static drop was 0.92% on VSS and 0.88% on VDD at 48.7 mW in
-sign-off run s06, against the specified 2% per rail. These figures are from
-the r07 layout and run s08 replaces them. The analysis counts 3 mW for each of
+The macro's own static drop is 0.92% on VSS (6.43 mV) and 0.88% on VDD at
+48.7 mW in sign-off run s08, against the specified 2% per rail. The analysis
+counts 3 mW for each of
 the ten register files and feeds each supply over its 12 strap shapes as ideal
 sources. The drops of the macro and of the chip's grid add, so the chip's grid
 may drop at most 1.08% from its bumps to the M7 straps.
@@ -394,7 +396,7 @@ The following were not checked, or rest on estimates:
 
 * The register files have a typical Liberty view only, so every slack and
   model arc through them is an estimate.
-* DRC ran on 36 of the 130 windows of the layout (run s06), and 17,564 markers
+* DRC ran on 36 of the 130 windows of the layout (run s08), and 17,564 markers
   in 14 rules that stock blocks also break were not judged.
 * The kit has no antenna rules and no device-level LVS, so antennas were not
   checked and LVS did not reach the devices inside the cells.

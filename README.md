@@ -14,46 +14,47 @@ north to south by abutment. The specification is in `doc/spec.rst` and
 ## Status
 
 The RTL was frozen at sample width 13 and then changed for the four faults
-of the second design review (`doc/design_review.rst`, section 4): clock-aligned
-resets, a handshake payload without reset, a leak on the pattern tables and a
-stable reset fast gain. The outline stayed at its RTL-freeze size. The routed
-design of run r07 gave **SIGNOFF PASS** in the whole sign-off run s06 (commit
-af755ef), and 15 of the 16 own checks pass on it (`make own-checks`).
-`make signoff` from a clean checkout (run s07, commit ff7ef8b) rebuilt the
-same layout and gave SIGNOFF PASS with the record check.
+of the second design review (`doc/design_review.rst`, section 4). The outline
+stayed at its RTL-freeze size, which the locked limits now hold as a goal
+(run record l01). The routed design of run r07, rebuilt unchanged since,
+gives **SIGNOFF PASS** in the whole sign-off run s08 (commit dafc4f1), and 21
+of the 22 own checks pass on it (`make own-checks`, commit 6fe8e36).
 
 The block is **not signed off**: the Liberty check misses 5 ps on 2 of its
 8,184 arcs, the hold of `rn_ack` in the SS shift model (6.1 ps, the model
-being the stricter). The item stands in `signoff/pending` with its cause
-(run records r07 and s04 to s07). The design is flat, so flat timing across a
-hierarchy does not apply.
+being the stricter). It is the one row of `signoff/pending` (see the open
+items below). The design is flat, so flat timing across a hierarchy does not
+apply.
 
 ## Targets
 
-Each figure names the run and the commit that measured it. Runs r07 and s06
-are at commit af755ef.
+Each figure names the run and the commit that measured it. Run r07 is at
+commit af755ef, run s08 at dafc4f1 and its own checks at 6fe8e36, all on the
+same final layout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, s06 |
-| Sample in to sample out | at most 13 cycles | 12 | `make latency`, r07 |
-| Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, r07 |
-| Planned size | about 25,000 cells at 13 bits, at most 50,000 | 24,659 synthesized (28,083 routed) | s06 |
-| Outline | fixed at RTL freeze, at most 11,902.5 um2, about 1.4:1 at 53% start | 128.898 x 92.340 um (11,902 um2), 1.40:1, 54.1% | r07; goal in l01 |
-| Setup, all modes and corners | slack >= 0 | +43.9 ps (func, SS) | s06 |
-| Hold, all modes and corners | slack >= 0 | +11.3 ps (FF) | s06 |
-| Insertion delay of `clk` at SS | at most 350 ps | 211.4 ps, every sink | `make clock-report`, r07 |
-| Skew of `clk` at SS | at most 80 ps | 32.9 ps, every sink | `make clock-report`, r07 |
-| Port registers about the mean arrival | 30 ps (5%) | 9.3 ps at SS | `make clock-report`, r07 |
-| Clock-pin slew at TT | at most 60 ps | 36.1 ps | `make clock-report`, r07 |
-| SLVT share | at most 28% | 4.98% of 28,083 cells | `make slvt-share`, r07 |
-| Static IR drop | at most 2% per rail | 0.92% at 48.7 mW | s06 |
-| DRC, LVS, routing, crossings | clean | clean | s06 |
-| Coverage, mutants | sign-off limits | lines and branches 100%, mutants 29 of 30 and 20 of 20 | s06 |
-| North and south pin match | equal offset, layer, width | 89 of 89 pairs | `make pin-match`, r07 |
-| Scan chains | every chain shifts | 9 chains, 667 bits each, no mismatch | `make scan-shift`, r07 |
-| Resets across the handshake | interface section 4 | 3,644 trials, no fault | `make resets`, r07 |
-| Liberty models against routed timing | within 5 ps or 2% | **2 of 8,184 arcs over**, largest 6.09 ps (hold `rn_ack`, SS shift) | `make liberty-check`, r07 |
+| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, s08 |
+| Sample in to sample out | at most 13 cycles | 12 | `make latency`, s08 |
+| Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, s08 |
+| Planned size | about 25,000 cells at 13 bits, at most 50,000 | 24,659 synthesized (28,083 routed) | s08 |
+| Outline | fixed at RTL freeze, at most 11,902.5 um2, about 1.4:1 at 53% start | 128.898 x 92.340 um (11,902 um2), 1.40:1, 54.1% | r07; goal in s08 |
+| Setup, all modes and corners | slack >= 0 | +43.9 ps (func, SS) | s08 |
+| Hold, all modes and corners | slack >= 0 | +11.3 ps (FF) | s08 |
+| Insertion delay of `clk` at SS | at most 350 ps | 211.4 ps, every sink | `make clock-report`, s08 |
+| Skew of `clk` at SS | at most 80 ps | 32.9 ps, every sink | `make clock-report`, s08 |
+| Port registers about the mean arrival | 30 ps (5%) | 9.3 ps at SS | `make clock-report`, s08 |
+| Clock-pin slew at TT | at most 60 ps | 36.1 ps | `make clock-report`, s08 |
+| SLVT share | at most 28% | 4.98% of 28,083 cells | `make slvt-share`, s08 |
+| Static IR drop | at most 2% per rail | 0.92% at 48.7 mW | s08 |
+| DRC, LVS, routing, crossings | clean | clean | s08 |
+| Coverage, mutants | sign-off limits | lines and branches 100%, mutants 29 of 30 and 20 of 20, the survivor proved unobservable | s08; `make mutant-proof`, p01 |
+| North and south pin match | equal offset, layer, width | 89 of 89 pairs | `make pin-match`, s08 |
+| Scan chains | every chain shifts | 9 chains, 667 bits each, no mismatch | `make scan-shift`, s08 |
+| Resets across the handshake | interface section 4 | 3,644 trials, no fault | `make resets`, s08 |
+| Liberty models against routed timing | within 5 ps or 2% | **2 of 8,184 arcs over**, largest 6.09 ps (hold `rn_ack`, SS shift) | `make liberty-check`, s08 |
+| LEF pins on their edge and layer, reachable | every pin | 345 signal pins, 24 strap shapes | `make check-lef`, s08 |
+| Table window checks from random start values | no assertion before reset | 80 runs, none fired | `make window-checks`, s08 |
 
 The plan first estimated 47,000 cells, before any synthesis. Both legal
 sample widths near the top of the range came out near half of it (22,208
@@ -67,21 +68,61 @@ Slacks through the register files rest on the kit's typical-only Liberty
 view, and the drop analysis counts each register file at the specified
 3 mW, so both are estimates there.
 
+## Open items
+
+`signoff/pending` holds one row, `liberty_models`. The shift models ask
+`rn_ack` for about 6 ps more hold at SS than the routed timing gives. The
+model writer leaves out part of the port's minimum data delay whenever the
+shift mode holds the register port's scan enables at 1, while the timer that
+the sign-off and the reference share times the port the same in both modes.
+Larger scan flops and a buffer before the worst data pin did not change it,
+and a false path in shift is barred because every clocked port keeps its hold
+check (run record v02). The error lies on the safe side for the chip.
+
+These were not run, or rest on estimates:
+
+* The reset check sweeps both resets across the handshake on the RTL only,
+  not on the final netlist.
+* Register-file timing and power rest on the kit's typical-only view and on
+  the specified 3 mW each.
+* DRC ran on 36 of the 130 windows; the kit has no antenna rules and no
+  device-level LVS.
+* The RTL comparison held `scan_en` at 0, and 558 of its 16,589 compare
+  points rest on random cycles.
+* Chip-level pin access and flat timing of the abutted pair were not tried.
+* The survivor mutant's proof assumes that the detector's stage-0 register
+  resets with it and that `TA_ON` keeps its reset value for 128 cycles after
+  release (run record p01). The second window assertion,
+  `window_one_at_a_time`, was never seen to fire, because the register bank
+  cannot issue a window read and write together.
+
+## Hand-off views
+
+`make handoff` builds the hand-off into `build/views/handoff` from the final
+layout: the GDS, the LEF abstract, the timing netlist and one with physical
+cells and supply pins for the chip's LVS, SPEF, the SDC of each mode (as
+written in `constraints/` and resolved by the timer), Liberty models at SS,
+TT and FF in both modes, the Liberty comparison report, the LEF pin check and
+a manifest with the target, source and checksum of each file. It fails when
+a check fails, after writing the whole folder. `doc/integration.rst` is the
+datasheet for placing two copies on the chip.
+
 ## Running
 
 `make ci` is the test command: model tests, the sign-off command's function
 checks with coverage and mutants, the two-macro chain bench, the latency and
-four-state checks, the reset check, the flow through detailed placement, the equivalence check
-of the placed netlist against the RTL, the early sign-off of the constraints,
+four-state checks, the reset check, the table window checks, the flow through
+detailed placement, the equivalence check of the placed netlist against the RTL, the early sign-off of the constraints,
 the floorplan, scan and pin checks, and each check's failure test. `.ci/run`
 installs what it needs and calls it. `make signoff` builds the GDS from a
 clean checkout and runs the whole sign-off and the project's own checks.
 
 The project needs the sign-off command `signoff`, the ASAP7 kit as installed
 with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
-ImageMagick for the run pictures, Python 3.11 with pytest, and the tools named
-in `tools/README.rst`, which also says which tool runs each step. Build
-results go to `build/`.
+ImageMagick for the run pictures, Python 3.11 with pytest, SymbiYosys with
+Yices for the mutant proof, and the tools named in `tools/README.rst`, which
+also gives their versions and says which tool runs each step. Build results
+go to `build/`.
 
 ## Layout of the repository
 
@@ -91,6 +132,7 @@ results go to `build/`.
 | `model/` | bit-exact reference model |
 | `rtl/`, `macros/` | RTL; behavioural models of the register files and the clock-gate cell |
 | `tb/`, `tests/` | benches, model tests, generated cases and their generator |
+| `formal/` | harness of the proof of the surviving mutant |
 | `constraints/` | SDC by mode |
 | `flow/`, `scripts/` | layout stages and the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
