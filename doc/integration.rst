@@ -254,7 +254,10 @@ transition at the pin and the load on the output as the chip applies them.
 The macro itself was closed with ``BUFx2_ASAP7_75t_R`` on every data input,
 ``BUFx4_ASAP7_75t_R`` on both clocks and 5 fF on every output. The hand-off
 SDC files keep these settings, with the shared constraints inline, and read
-the sign-off helper that places each budget at the mean clock arrival.
+the sign-off helper that places each budget at the mean clock arrival. The
+resolved copies (``func_resolved.sdc`` and ``shift_resolved.sdc``) need no
+helper: the timer wrote them with the register that stands for the mean
+arrival named, chosen at SS on the routed parasitics.
 
 3.4 Accuracy
 ------------
