@@ -9,16 +9,22 @@ Decisions from the detector train the three loops. The chip stacks two copies
 north to south by abutment. The specification is in `doc/spec.rst` and
 `doc/interface.rst`, the integration notes in `doc/integration.rst`.
 
-![Routed layout, run r07](runs/r07_final.png)
+![Routed layout of run r07, the released layout](runs/r07_final.png)
 
 ## Status
+
+**Release 1.0** is commit de25e03, built and checked from a fresh clone by
+`make signoff` (run s09) and `signoff run signoff/laredo_nlc.toml --release`
+(run s10), both SIGNOFF PASS (run record s09 and s10). The block is not
+signed off, for the reason given below.
 
 The RTL was frozen at sample width 13 and then changed for the four faults
 of the second design review (`doc/design_review.rst`, section 4). The outline
 stayed at its RTL-freeze size, which the locked limits now hold as a goal
 (run record l01). The routed design of run r07, rebuilt unchanged since,
-gives **SIGNOFF PASS** in the whole sign-off run s08 (commit dafc4f1), and 21
-of the 22 own checks pass on it (`make own-checks`, commit 6fe8e36).
+gives **SIGNOFF PASS** in the whole sign-off run s08 (commit dafc4f1) and in
+the release runs s09 and s10 (commit de25e03), and 21 of the 22 own checks
+pass on it (`make own-checks`, commits 6fe8e36 and de25e03).
 
 The block is **not signed off**: the Liberty check misses 5 ps on 2 of its
 8,184 arcs, the hold of `rn_ack` in the SS shift model (6.1 ps, the model
@@ -30,7 +36,8 @@ apply.
 
 Each figure names the run and the commit that measured it. Run r07 is at
 commit af755ef, run s08 at dafc4f1 and its own checks at 6fe8e36, all on the
-same final layout.
+same final layout. The release runs s09 and s10 at de25e03 gave every figure
+below again.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
