@@ -178,11 +178,55 @@ check guards nothing there. The sign-off rules keep the hold check of every
 clocked port, so that constraint was not written. What remains lies inside
 the model writer, which the project does not change.
 
+A fourth attempt, at the structure of the port's response stage, found the
+trigger but was not landed. The response stage's last branch loads the
+finished handshake on ``finish_placed``, which holds the term
+``!(rn_ack && refuse_placed)``. In that branch ``rn_ack`` is already known to
+be 0, so the term is redundant there, but synthesis keeps it: ``rn_ack``
+enters ``err_stage/D`` twice, once on ``A2`` of the ``AO32x1`` and once
+through an ``AO221x1`` and an inverter onto its side input ``B2``, whose
+other inputs come from ``own_error`` and ``own_pending``. With that second
+branch cut from ``rn_ack`` in a scratch session (the ``AO221x1`` input moved
+to a net of its own), the writer's difference vanished (0.00 ps rise and
+fall). A copy of the RTL whose response stage tests ``finish_ready``, the same
+condition without the redundant term, was then taken through the flow in a
+scratch folder. Its models, written from the detailed-route DEF without
+parasitics, gave no difference between func and shift for any port (the
+largest, ``rn_rdata``, 0.26 ps), where the current layout gives +3.27 ps rise
+and +5.43 ps fall for ``rn_ack`` at the same stage. The rebuilt layout did
+not route clean, though: detailed routing left 11 violations and the ECO
+stage 14, all at the M4 pins of three register files against their own
+supply rails (the pin access problem of run record r04), so extraction
+stopped. The change is functionally neutral, but it moves synthesis and
+placement, so it needs a layout that routes clean before it can be signed
+off; that was not reached here.
+
+.. list-table:: Fourth attempt, hold of ``rn_ack``, shift minus func
+   :header-rows: 1
+
+   * - Layout and probe
+     - Rise (ps)
+     - Fall (ps)
+   * - current, final DEF and SPEF
+     - +5.25
+     - +5.72
+   * - current, the ``AO221x1`` input cut from ``rn_ack`` (scratch session)
+     - 0.00
+     - 0.00
+   * - current, detailed-route DEF, no SPEF
+     - +3.27
+     - +5.43
+   * - restructured response stage, detailed-route DEF, no SPEF
+     - 0.00
+     - 0.00
+
 4 Result
 ========
 
 The miss stays listed in ``signoff/pending`` with the figure of run r07
-(+6.09 ps against 5 ps) and this cause. The shift models keep the shift
+(+6.09 ps against 5 ps) and this cause. The next step is the restructured
+response stage of the fourth attempt, with a layout that routes clean at the
+register-file pins. The shift models keep the shift
 mode's own case analysis. In the own checks of run s08, the largest
 difference of the func models is 1.50 ps (TT), and the shift models' next
 largest after ``rn_ack`` at SS are the same port's hold at TT (4.16 ps) and

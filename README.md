@@ -84,7 +84,12 @@ shift mode holds the register port's scan enables at 1, while the timer that
 the sign-off and the reference share times the port the same in both modes.
 Larger scan flops and a buffer before the worst data pin did not change it,
 and a false path in shift is barred because every clocked port keeps its hold
-check (run record v02). The error lies on the safe side for the chip.
+check. The trigger is `rn_ack` reaching the worst endpoint a second time,
+through a term of the response stage that is redundant in its branch. A
+response stage without that term removed the difference in a scratch run,
+but its rebuilt layout did not route clean at the register-file pins, so it
+was not landed (run record v02). The error lies on the safe side for the
+chip.
 
 These were not run, or rest on estimates:
 
