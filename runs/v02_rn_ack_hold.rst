@@ -167,11 +167,10 @@ writer's difference between the modes stayed at 5.24 to 5.73 ps.
 
 Attempt 2 changed the last stage of the worst path, where the writer and the
 timer might weigh the flop's input differently, with a buffer between the
-``AO32x1`` and ``err_stage/D``. The difference stayed. No change of the
-port's logic was tried: the specification's one register stage per hop makes
-these 70 flops the port's only endpoints, each of them is on a scan chain,
-and the probes show the writer's shortfall following the scan enables of the
-flops that feed the path's side inputs, which every response-stage design has.
+``AO32x1`` and ``err_stage/D``. The difference stayed. The specification's
+one register stage per hop makes these 70 flops the port's only endpoints,
+and each of them is on a scan chain, so the port's logic itself is what the
+fourth attempt below changes.
 
 Attempt 3 would have cut the port's hold in shift by a false path, since the
 check guards nothing there. The sign-off rules keep the hold check of every
