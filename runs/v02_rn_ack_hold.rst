@@ -198,7 +198,46 @@ stage 14, all at the M4 pins of three register files against their own
 supply rails (the pin access problem of run record r04), so extraction
 stopped. The change is functionally neutral, but it moves synthesis and
 placement, so it needs a layout that routes clean before it can be signed
-off; that was not reached here.
+off.
+
+A second scratch run added one flow step before detailed routing. It put an
+M5 routing obstruction over each of the 2,076 connected register-file signal
+pins (the pin grown by 0.060 um across and 0.040 um along the face), so no
+via could drop onto a pin and the router had to come in on M4 from the
+channel. Detailed routing and the ECO stage then ended with 0 violations, and
+the whole sign-off passed on that layout (scratch run x1, without the lock
+beside it): setup +33.0 ps and hold +11.2 ps, against +43.9 ps and +11.3 ps
+for the current layout, with 24,707 synthesized cells. The func and shift
+models then agreed on ``rn_ack`` to 0.00 ps. The Liberty check still failed,
+though, on a new arc, and on the unsafe side. Out_valid's rising
+clock-to-output was 10.1 ps (late) and 9.8 ps (early) shorter in the SS
+models than in the routed timing, and 6.4 ps at TT. In that placement the
+latest path to ``out_valid`` starts at the core reset synchroniser's flop
+(``u_rst_sync_core.sync``, an asynchronous-clear flop whose output forces
+``out_valid`` low), with an arrival of 508.6 ps. The model follows the next
+path, from ``u_reader_a.out_valid`` at 490.1 ps, so the writer leaves out
+paths launched by that flop. In the current layout the synchroniser's path is
+not the latest, so the models agree there. Trading a miss on the safe side
+for one on the unsafe side was not taken, so neither change was landed.
+
+.. list-table:: Scratch layouts against the current one
+   :header-rows: 1
+
+   * - Figure
+     - Current (s08)
+     - Restructured, M5 over the pins (x1)
+   * - Router violations after detailed route, after ECO
+     - 0, 0
+     - 0, 0
+   * - Sign-off setup, hold
+     - +43.9 ps, +11.3 ps
+     - +33.0 ps, +11.2 ps
+   * - ``rn_ack`` hold, SS shift minus func
+     - +5.25 ps
+     - 0.00 ps
+   * - Liberty check, arcs over the limit
+     - 2 (``rn_ack`` hold, SS shift, model stricter)
+     - 6 (``out_valid`` rise, SS and TT, model faster)
 
 .. list-table:: Fourth attempt, hold of ``rn_ack``, shift minus func
    :header-rows: 1
@@ -224,8 +263,9 @@ off; that was not reached here.
 
 The miss stays listed in ``signoff/pending`` with the figure of run r07
 (+6.09 ps against 5 ps) and this cause. The next step is the restructured
-response stage of the fourth attempt, with a layout that routes clean at the
-register-file pins. The shift models keep the shift
+response stage of the fourth attempt with the M5 obstruction over the
+register-file pins, together with a reset synchroniser path to ``out_valid``
+that stays shorter than the output register's, or models that include it. The shift models keep the shift
 mode's own case analysis. In the own checks of run s08, the largest
 difference of the func models is 1.50 ps (TT), and the shift models' next
 largest after ``rn_ack`` at SS are the same port's hold at TT (4.16 ps) and

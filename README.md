@@ -87,8 +87,8 @@ and a false path in shift is barred because every clocked port keeps its hold
 check. The trigger is `rn_ack` reaching the worst endpoint a second time,
 through a term of the response stage that is redundant in its branch. A
 response stage without that term removed the difference in a scratch run,
-but its rebuilt layout did not route clean at the register-file pins, so it
-was not landed (run record v02). The error lies on the safe side for the
+but its rebuilt layout brought a miss on the unsafe side, on `out_valid`,
+so it was not landed (run record v02). The error lies on the safe side for the
 chip.
 
 These were not run, or rest on estimates:
