@@ -32,6 +32,8 @@ comma     := ,
 empty     :=
 space     := $(empty) $(empty)
 
+# The job goes to each proof through the environment.
+export EQ_JOB
 define EQ_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -57,16 +59,44 @@ endef
 equivalence: eqcheck
 
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) scripts/netlist_drop_ports.py
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(file > $(BUILD)/eqcheck.yaml,$(EQ_JOB))
-	@mv $(BUILD)/eqcheck.yaml $(EQ_DIR)/job.yaml
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	$(call timed,9_eqcheck, \
-	    $(PYTHON) scripts/netlist_drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v --ports scan_out && \
+	$(call equivalence_proof,9_eqcheck,$(EQ_DIR),$(EQ_NETLIST),$(RTL_FILES),$(SYNTH_DIR)/stages)
+
+# $(call equivalence_proof,LOG,FOLDER,NETLIST,RTL,STAGES) proves NETLIST
+# equal to a reference built from the RTL files, with the stages of the
+# netlist's synthesis as hints. Only exit 0 passes.
+define equivalence_proof
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@printf '%s\n' "$$EQ_JOB" > $(2)/job.yaml
+	@cp -r $(5) $(2)/in/stages
+	$(call timed,$(1), \
+	    $(PYTHON) scripts/netlist_drop_ports.py $(3) $(2)/in/netlist.v --ports scan_out && \
 	    $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS)) --remove-port scan_out \
-	        --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) && \
-	    cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml)
-	@grep -h "Verdict" $(BUILD)/logs/9_eqcheck.log
+	        --findings $(2)/in/ref.found -o $(2)/in/ref.v $(4) && \
+	    cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml)
+	@grep -h "Verdict" $(BUILD)/logs/$(1).log
+endef
+
+# $(call equivalence_refused,LOG,FOLDER,NETLIST,RTL,STAGES) passes only when
+# the proof ends with exit 1, a difference found.
+define equivalence_refused
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@printf '%s\n' "$$EQ_JOB" > $(2)/job.yaml
+	@cp -r $(5) $(2)/in/stages
+	@mkdir -p $(BUILD)/logs
+	@( $(PYTHON) scripts/netlist_drop_ports.py $(3) $(2)/in/netlist.v --ports scan_out && \
+	    $(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIBS_SS) $(MACRO_LIBS)) --remove-port scan_out \
+	        --findings $(2)/in/ref.found -o $(2)/in/ref.v $(4) && \
+	    cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml ) > $(BUILD)/logs/$(1).log 2>&1; status=$$?; \
+	grep -h "Verdict" $(BUILD)/logs/$(1).log; \
+	if [ $$status -eq 1 ]; then echo "$(1): the proof found the difference (exit 1), as it must"; \
+	else echo "$(1): the proof did not refuse the netlist (exit $$status, $(BUILD)/logs/$(1).log)"; exit 1; fi
+endef
+
+# Synthesis of another RTL copy into FOLDER: $(call synthesize_copy,LOG,FOLDER,RTL)
+define synthesize_copy
+	@rm -rf $(2) && mkdir -p $(2)
+	$(call timed,$(1),SYNTH_DIR=$(2) RTL_FILES="$(3)" $(SYNTH) $(SYNTH_SCRIPT))
+endef
 
 # ---------------------------------------------------------------------------
 # Simulation of a bench, compiled as a binary
