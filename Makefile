@@ -10,14 +10,20 @@ BUILD           ?= build/flow
 RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
 PYTHON          ?= python3
 
+# Release 1.0's layout is rebuilt in build/flow, and ECO 1 on it is the
+# block's final layout.
+ECO_DIR          = build/eco1
+FINAL_DIR       ?= $(ECO_DIR)/pnr
+
 .PHONY: all
-all: place
+all: gds eco1
 
 include flow/flow.mk
 include tools/tools.mk
 include ci.mk
 include checks.mk
 include project.mk
+include eco.mk
 include views.mk
 include resets.mk
 include formal.mk

@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------------------
 CHECK_DIR          = build/checks
 CHECK_IN           = $(CHECK_DIR)/in
-CHECK_DEF         ?= $(PNR_DIR)/final.def
-CHECK_NETLIST     ?= $(PNR_DIR)/final.v
+CHECK_DEF         ?= $(FINAL_DIR)/final.def
+CHECK_NETLIST     ?= $(FINAL_DIR)/final.v
 CHECK_CHAINS      ?= $(PNR_DIR)/scan_chains.tsv
 CHECK_FLOORPLAN   ?= $(PNR_DIR)/1_floorplan.def
 CHECK_SETTINGS     = flow/floorplan.toml
@@ -16,7 +16,8 @@ check_comma       := ,
 OWN_CHECKS = scan-shift test-scan-shift pin-match test-pin-match slvt-share test-slvt-share \
              utilisation test-utilisation clock-report test-clock-report xcheck latency resets test-resets \
              liberty-check test-liberty-check check-lef test-check-lef \
-             mutant-proof test-mutant-proof window-checks test-window-checks
+             mutant-proof test-mutant-proof window-checks test-window-checks \
+             eco1-layout-proof test-eco1-rtl-proof
 
 .PHONY: own-checks scan-shift test-scan-shift pin-match test-pin-match pin-case \
         slvt-share test-slvt-share utilisation test-utilisation

@@ -2,6 +2,7 @@
 # ci.mk : checks run on every landing
 # ---------------------------------------------------------------------------
 SIGNOFF_CONFIG = signoff/laredo_nlc.toml
+SIGNOFF_ECO_CONFIG = signoff/laredo_nlc_eco1.toml
 SIGNOFF_JOBS  ?= 8
 SIM_DIR        = build/sim
 BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
@@ -45,7 +46,7 @@ placed-checks:
 # ---------------------------------------------------------------------------
 # All steps, each run even when an earlier one fails
 # ---------------------------------------------------------------------------
-CI_STEPS = model-test function-checks chain-bench latency test-latency xcheck test-xcheck resets test-resets window-checks test-window-checks \
+CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-bench latency test-latency xcheck test-xcheck resets test-resets window-checks test-window-checks \
            place timing equivalence early check-floorplan test-check-floorplan \
            placed-checks test-pin-match
 

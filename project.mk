@@ -17,10 +17,13 @@ run-picture: $(RUN_IMAGE)
 # the project's own checks. Its failures are listed in signoff/pending.
 .PHONY: signoff signoff-run
 
-signoff: gds clock-report
+signoff: gds eco1 clock-report
 	$(MAKE) --no-print-directory own-checks; status=$$?; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	exit $$status
 
+# Release 1.0's layout first, then ECO 1's, one at a time
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 VIEWS_DIR     ?= build/views
 VIEW_THREADS  ?= 2
+VIEW_LAYOUT_DIR ?= $(FINAL_DIR)
 VIEW_CORNERS   = ss tt ff
 VIEW_MODES     = func shift
 VIEW_CASES     = $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(corner)_$(mode)))
@@ -33,7 +34,7 @@ views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SDC)
 # ---------------------------------------------------------------------------
 # Inputs, copied so that a new layout run can't change them midway
 # ---------------------------------------------------------------------------
-$(VIEWS_DIR)/input/final.%: $(PNR_DIR)/final.%
+$(VIEWS_DIR)/input/final.%: $(VIEW_LAYOUT_DIR)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -180,7 +181,7 @@ handoff: views $(VIEW_REFERENCE) $(VIEWS_DIR)/input/final.odb $(VIEWS_DIR)/input
 	  printf '%-14s %s\n' Commit "$$(git rev-parse HEAD) ($$(git describe --always --dirty))"; \
 	  changed=$$(git status --porcelain | wc -l); \
 	  printf '%-14s %s\n' Tree "$$( [ $$changed -eq 0 ] && echo clean || echo "not clean, $$changed paths differ from the commit (listed below)")"; \
-	  printf '%-14s %s\n' Layout "$(PNR_DIR)/final.{odb,def,v,spef,gds} of $$(date -u -r $(PNR_DIR)/final.odb '+%Y-%m-%d %H:%M UTC')"; \
+	  printf '%-14s %s\n' Layout "$(VIEW_LAYOUT_DIR)/final.{odb,def,v,spef,gds} of $$(date -u -r $(VIEW_LAYOUT_DIR)/final.odb '+%Y-%m-%d %H:%M UTC')"; \
 	  printf '%-14s %s\n' "Liberty check" "$$(tail -n 1 $(HANDOFF_DIR)/liberty_check.txt), $$(grep -c '^  over:' $(HANDOFF_DIR)/liberty_check.txt) arcs over the limit"; \
 	  printf '%-14s %s\n' "LEF check" "$$(tail -n 1 $(HANDOFF_DIR)/lef_check.txt | cut -d' ' -f1-2)"; \
 	  echo; printf '%-26s %-15s %-28s %s\n' File Target Source "SHA-256 (first 16)"; \

@@ -164,24 +164,24 @@ test-check-floorplan: scripts/check_floorplan.py tests/cases/floorplan_bad.def
 # Insertion delay, skew, port-register spread and clock-pin slew of the
 # final layout at each corner, against the specification's targets
 CLOCK_CORNERS = ss tt ff
-clock-report: $(PNR_DIR)/final.odb scripts/clock_report.tcl
-	@mkdir -p $(PNR_DIR)/reports
+clock-report: $(FINAL_DIR)/final.odb scripts/clock_report.tcl
+	@mkdir -p $(FINAL_DIR)/reports
 	@for corner in $(CLOCK_CORNERS); do \
-	    rm -f $(PNR_DIR)/reports/clock_$$corner.txt; \
-	    CORNER=$$corner STAGE=final SPEF=$(PNR_DIR)/final.spef REPORT=$(PNR_DIR)/reports/clock_$$corner.txt \
-	        $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/14_clock_$$corner.log 2>&1 \
+	    rm -f $(FINAL_DIR)/reports/clock_$$corner.txt; \
+	    CORNER=$$corner STAGE=final SPEF=$(FINAL_DIR)/final.spef REPORT=$(FINAL_DIR)/reports/clock_$$corner.txt \
+	        PNR_DIR=$(FINAL_DIR) $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/14_clock_$$corner.log 2>&1 \
 	        || echo "clock report $$corner: FAIL, see $(BUILD)/logs/14_clock_$$corner.log" \
-	            > $(PNR_DIR)/reports/clock_$$corner.txt; \
+	            > $(FINAL_DIR)/reports/clock_$$corner.txt; \
 	done
-	@cat $(foreach corner,$(CLOCK_CORNERS),$(PNR_DIR)/reports/clock_$(corner).txt) > $(PNR_DIR)/reports/clock_tree.rpt
-	@cat $(PNR_DIR)/reports/clock_tree.rpt
-	@! grep -q "^clock report .*FAIL" $(PNR_DIR)/reports/clock_tree.rpt
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(FINAL_DIR)/reports/clock_$(corner).txt) > $(FINAL_DIR)/reports/clock_tree.rpt
+	@cat $(FINAL_DIR)/reports/clock_tree.rpt
+	@! grep -q "^clock report .*FAIL" $(FINAL_DIR)/reports/clock_tree.rpt
 
 # The SS report must fail against a skew bound of 10 ps, below the tree's own
-test-clock-report: $(PNR_DIR)/final.odb scripts/clock_report.tcl
+test-clock-report: $(FINAL_DIR)/final.odb scripts/clock_report.tcl
 	@mkdir -p $(BUILD)/clock_bad
-	@CORNER=ss STAGE=final SPEF=$(PNR_DIR)/final.spef REPORT=$(BUILD)/clock_bad/clock_ss.txt SKEW_LIMIT_PS=10 \
-	    $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/14_clock_bad.log 2>&1; \
+	@CORNER=ss STAGE=final SPEF=$(FINAL_DIR)/final.spef REPORT=$(BUILD)/clock_bad/clock_ss.txt SKEW_LIMIT_PS=10 \
+	    PNR_DIR=$(FINAL_DIR) $(PNR) scripts/clock_report.tcl > $(BUILD)/logs/14_clock_bad.log 2>&1; \
 	if grep -q "^clock report ss: FAIL .*skew" $(BUILD)/clock_bad/clock_ss.txt; \
 	then echo "test-clock-report: a 10 ps skew bound was refused, as it must"; \
 	else echo "test-clock-report: a 10 ps skew bound was not refused"; exit 1; fi
