@@ -17,7 +17,7 @@ OWN_CHECKS = scan-shift test-scan-shift pin-match test-pin-match slvt-share test
              utilisation test-utilisation clock-report test-clock-report xcheck latency resets test-resets \
              liberty-check test-liberty-check check-lef test-check-lef \
              mutant-proof test-mutant-proof window-checks test-window-checks \
-             eco1-layout-proof test-eco1-rtl-proof
+             eco1-layout-proof test-eco1-rtl-proof out-valid-paths test-out-valid-paths
 
 .PHONY: own-checks scan-shift test-scan-shift pin-match test-pin-match pin-case \
         slvt-share test-slvt-share utilisation test-utilisation

@@ -27,7 +27,8 @@ define view_step
 	exit $$status
 endef
 
-.PHONY: views liberty-check test-liberty-check check-lef test-check-lef handoff
+.PHONY: views liberty-check test-liberty-check check-lef test-check-lef handoff \
+        out-valid-paths test-out-valid-paths
 
 views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SDC)
 
@@ -102,6 +103,99 @@ test-liberty-check: $(VIEWS_DIR)/$(DESIGN)_ss_func.lib $(VIEWS_DIR)/reference/po
 	    && grep -q "^  over: setup dec_valid rise clk " $(PERTURBED_DIR)/liberty_check.txt; then \
 	    echo "test-liberty-check: the perturbed arc was refused, as it must"; \
 	else echo "test-liberty-check: the perturbed arc was not caught (exit $$status)"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Start points of out_valid, per corner
+# ---------------------------------------------------------------------------
+# out_valid is formed from both readers' valid registers and the core reset
+# synchroniser, and its model arc follows whichever path is latest. Each start
+# point is measured alone, one corner a session, on a copy of the layout.
+OUT_VALID_DIR     ?= build/checks/out_valid
+OUT_VALID_LAYOUT  ?= $(FINAL_DIR)
+OUT_VALID_SYNC    ?= u_rst_sync_core.sync*
+OUT_VALID_READERS ?= u_reader_a.out_valid* u_reader_b.out_valid*
+OUT_VALID_THREADS  = 2
+
+# $(call out_valid_session,CORNER,FOLDER,SYNC,READERS) writes FOLDER/out_valid_CORNER.txt
+out_valid_session = CORNER=$(1) OUT_VALID_DEF=$(OUT_VALID_DIR)/input/final.def \
+    OUT_VALID_SPEF=$(OUT_VALID_DIR)/input/final.spef OUT_VALID_REPORT=$(2)/out_valid_$(1).txt \
+    OUT_VALID_SYNC='$(3)' OUT_VALID_READERS='$(4)' \
+    $(STA) scripts/out_valid_paths.tcl > $(2)/out_valid_$(1).log 2>&1
+
+# One line per corner and edge from the reports: the latest arrival of each
+# start point and the report's own difference
+define OUT_VALID_TABLE
+function finish() {
+    files++
+    if (rows != expected || !("rise" in difference)) { print "unread report " file > "/dev/stderr"; bad = 1 }
+    if (header == "") { header = names; printf "%-6s %-5s%s %11s\n", "Corner", "Edge", names, "Difference" }
+    else if (names != header) { print "other start points in " file > "/dev/stderr"; bad = 1 }
+    printf "%-6s %-5s%s %11s\n", corner, "rise", latest["rise"], difference["rise"]
+    printf "%-6s %-5s%s %11s\n", corner, "fall", latest["fall"], difference["fall"]
+    split("", latest); split("", difference)
+}
+FNR == 1 {
+    if (NR > 1) finish()
+    file = FILENAME; corner = file; sub(/.*out_valid_/, "", corner); sub(/\.txt$$/, "", corner)
+    rows = 0; names = ""
+}
+$$1 == "synchroniser" || $$1 == "reader" {
+    rows++; latest[$$3] = latest[$$3] sprintf(" %32s", $$4)
+    if ($$3 == "rise") names = names sprintf(" %32s", $$2)
+}
+/^difference reader minus synchroniser/ { difference["rise"] = $$(NF - 2); difference["fall"] = $$NF }
+END {
+    if (NR > 0) finish()
+    if (files != ARGC - 1) { print "empty or unread reports" > "/dev/stderr"; bad = 1 }
+    exit bad
+}
+endef
+export OUT_VALID_TABLE
+
+OUT_VALID_REPORTS = $(foreach corner,$(VIEW_CORNERS),$(OUT_VALID_DIR)/out_valid_$(corner).txt)
+
+out-valid-paths: THREADS = $(OUT_VALID_THREADS)
+out-valid-paths: scripts/out_valid_paths.tcl $(SDC_FILES)
+	@mkdir -p $(OUT_VALID_DIR)/input
+	@rm -f $(OUT_VALID_DIR)/out_valid_*.txt $(OUT_VALID_DIR)/summary.txt
+	@for file in final.def final.spef; do \
+	    test -f $(OUT_VALID_LAYOUT)/$$file || { echo "missing input $(OUT_VALID_LAYOUT)/$$file"; exit 1; }; \
+	    cp $(OUT_VALID_LAYOUT)/$$file $(OUT_VALID_DIR)/input/$$file; \
+	done
+	@pids=""; for corner in $(VIEW_CORNERS); do \
+	    ( $(call out_valid_session,$$corner,$(OUT_VALID_DIR),$(OUT_VALID_SYNC),$(OUT_VALID_READERS)) ) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	{ echo "out_valid paths, func mode, layout $(OUT_VALID_LAYOUT)/final.def (SHA-256 $$(sha256sum $(OUT_VALID_DIR)/input/final.def | cut -c1-16))"; \
+	  echo "Latest arrival at out_valid (ps) per start point, then the latest reader register minus the synchroniser"; \
+	  echo; \
+	  awk -v expected=$$(( 2 * ($(words $(OUT_VALID_READERS)) + 1) )) "$$OUT_VALID_TABLE" $(OUT_VALID_REPORTS) || status=1; \
+	  echo; \
+	  for report in $(OUT_VALID_REPORTS); do \
+	      grep -H "^rst_n to out_valid" $$report || status=1; \
+	      grep -H "^problem:" $$report; \
+	  done; \
+	  echo; \
+	  if [ $$status -eq 0 ]; then echo "out-valid-paths: PASS $(words $(VIEW_CORNERS)) corners"; \
+	  else echo "out-valid-paths: FAIL, see $(OUT_VALID_DIR)/out_valid_*.log"; fi; \
+	} > $(OUT_VALID_DIR)/summary.txt; \
+	cat $(OUT_VALID_DIR)/summary.txt; \
+	exit $$status
+
+# A start point name that matches nothing and a register with no path to
+# out_valid must both be refused at SS.
+OUT_VALID_BAD_DIR = $(OUT_VALID_DIR)/bad
+test-out-valid-paths: THREADS = $(OUT_VALID_THREADS)
+test-out-valid-paths: scripts/out_valid_paths.tcl $(SDC_FILES)
+	@test -f $(OUT_VALID_DIR)/input/final.def && test -f $(OUT_VALID_DIR)/input/final.spef \
+	    || { echo "test-out-valid-paths: run make out-valid-paths first for its layout copy"; exit 1; }
+	@rm -rf $(OUT_VALID_BAD_DIR) && mkdir -p $(OUT_VALID_BAD_DIR)
+	@$(call out_valid_session,ss,$(OUT_VALID_BAD_DIR),u_rst_sync_core.missing*,u_reader_a.out_valid* u_rst_sync_core.aligned*); \
+	status=$$?; report=$(OUT_VALID_BAD_DIR)/out_valid_ss.txt; cat $$report; \
+	if [ $$status -eq 1 ] && grep -qxF "problem: start point u_rst_sync_core.missing* matches 0 cells, not one" $$report \
+	    && [ $$(grep -c '^problem: u_rst_sync_core\.aligned.* no path$$' $$report) -eq 4 ]; then \
+	    echo "test-out-valid-paths: the missing start point and the pathless register were refused, as they must"; \
+	else echo "test-out-valid-paths: the bad start points were not refused (exit $$status)"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # LEF abstract: every pin on its planned edge and layer, open to the chip
