@@ -61,6 +61,8 @@ eco1-layout-proof: $(ECO_PNR_DIR)/final.v $(ECO_RTL_FILES) scripts/netlist_drop_
 # ---------------------------------------------------------------------------
 # Layout edit, routing, extraction and GDS
 # ---------------------------------------------------------------------------
+# Four threads, pinned so that the router repeats the same wires
+$(ECO_PNR_DIR)/final.odb: THREADS = 4
 $(ECO_PNR_DIR)/final.odb: $(PNR_DIR)/final.odb $(ECO_RTL_PROOF) flow/eco1.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_PNR_DIR)
 	$(call timed,14_eco1,$(PNR) flow/eco1.tcl)
@@ -71,3 +73,21 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/final.odb flow/stream_gds.py
 	$(call timed,15_eco1_gds,$(PYTHON_KLAYOUT) flow/stream_gds.py --def $(ECO_PNR_DIR)/final.def \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --cells $(CELL_GDS) --allow-empty 'fake.*' --out $@)
+
+# ---------------------------------------------------------------------------
+# Close view of the edit, before and after
+# ---------------------------------------------------------------------------
+# The small copies in runs/ are the ones the run record shows.
+ECO_PICTURE_AREA = 23.5 41.0 32.5 48.0
+
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO_PNR_DIR)/final.odb flow/picture.tcl
+	$(call timed,eco1_picture_before,QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_STAGE=final \
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_MARK="_46276_" PICTURE_IMAGE=$(ECO_DIR)/before.png \
+	    openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl)
+	$(call timed,eco1_picture_after,QT_QPA_PLATFORM=offscreen PNR_DIR=$(ECO_PNR_DIR) PICTURE_STAGE=final \
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_MARK="eco1_*" PICTURE_IMAGE=$(ECO_DIR)/after.png \
+	    openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl)
+	convert $(ECO_DIR)/before.png -resize 640x -colors 8 PNG8:runs/e01_before.png
+	convert $(ECO_DIR)/after.png -resize 640x -colors 8 PNG8:runs/e01_after.png

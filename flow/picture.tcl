@@ -16,5 +16,17 @@ set view {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Instances/names" visible false
 }
-append view "save_image -width 1600 $pnr_dir/$stage.png"
+# A window (x0 y0 x1 y1 in um) and cells to mark, for a close view of an edit
+set image $pnr_dir/$stage.png
+if {[info exists ::env(PICTURE_AREA)]} {
+    set image $::env(PICTURE_IMAGE)
+    append view "\ngui::set_display_controls {Layers/*} visible false"
+    append view "\ngui::set_display_controls {Misc/Instances/names} visible true"
+    if {[info exists ::env(PICTURE_MARK)]} {
+        append view "\nselect -type Inst -name {$::env(PICTURE_MARK)} -highlight 0\n"
+    }
+    append view "save_image -area {$::env(PICTURE_AREA)} -width 1200 $image"
+} else {
+    append view "save_image -width 1600 $image"
+}
 gui::show $view false

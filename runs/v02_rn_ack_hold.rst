@@ -270,3 +270,22 @@ mode's own case analysis. In the own checks of run s08, the largest
 difference of the func models is 1.50 ps (TT), and the shift models' next
 largest after ``rn_ack`` at SS are the same port's hold at TT (4.16 ps) and
 FF (3.07 ps).
+
+5 Corrections
+=============
+
+Two statements above were found wrong after this record was written.
+
+* The ``AO221x1`` input cut in the fourth attempt is not the redundant term.
+  It carries the branch priority, which blocks the held value whenever
+  ``rn_ack`` is high, and cutting it is not neutral. The redundant term
+  reaches ``err_stage`` through an ``AND2x2``, an ``OR3x1`` and an
+  ``AO21x1`` instead, and taking it out changes nothing in the models. The
+  restructured response stage gave 0.00 ps for another reason that was not
+  found. Run record e01 gives the probes and the ECO that closed the miss.
+* The latest path to ``out_valid`` in the current layout already starts at
+  the core reset synchroniser and arrives 55 to 89 ps after the reader
+  registers' paths, and the models carry it within 0.5 ps. In scratch layout
+  x1 the models include that path too, and the 10 ps miss there is an offset
+  on its earliest and latest rising arcs alike, whose cause was not found
+  (run record o01).
