@@ -104,6 +104,11 @@ budget is 199.8 ps (SS, rise). The earliest path starts at
 ``u_reader_a.out_valid`` at every corner, with the least hold slack 71.9 ps
 (FF, fall).
 
+On the final layout, release 1.0 with ECO 1 (final DEF SHA-256
+8fa4fa1c2d69abd3), the same target gave every arrival above within 0.01 ps,
+as part of the own checks at commit 7b3ce63. The ECO does not touch these
+paths.
+
 4 Models
 ========
 

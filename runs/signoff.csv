@@ -16,3 +16,20 @@ laredo_nlc,setup_slack_ns,0.043875
 laredo_nlc,synth_cells,24659
 laredo_nlc,timed_endpoints,21888
 laredo_nlc,wire_length_um,153604
+laredo_nlc_eco1,bench_cycles,17576
+laredo_nlc_eco1,bench_samples_per_cycle,8
+laredo_nlc_eco1,bench_workload_end_ns,15712
+laredo_nlc_eco1,bench_workload_start_ns,657
+laredo_nlc_eco1,cell_area_um2,4120.05
+laredo_nlc_eco1,core_area_um2,11429.2
+laredo_nlc_eco1,die_area_um2,11902.4
+laredo_nlc_eco1,excepted_endpoints,448
+laredo_nlc_eco1,exceptions,7
+laredo_nlc_eco1,hold_slack_ns,0.011262
+laredo_nlc_eco1,max_delays_ns,0.941
+laredo_nlc_eco1,period_ns,0.941
+laredo_nlc_eco1,power_mw,48.7085
+laredo_nlc_eco1,setup_slack_ns,0.043875
+laredo_nlc_eco1,synth_cells,24707
+laredo_nlc_eco1,timed_endpoints,21888
+laredo_nlc_eco1,wire_length_um,153612
