@@ -12,9 +12,11 @@ front end on the west and the detector on the east. The register chain and the
 scan chains pass from the north copy into the south copy through the abutted
 edge, so the pair needs no routing between its copies.
 
-Figures marked run h01 were measured on the final layout of commit 4193e9b
-(the DEF, SPEF, GDS and the views written from them). Other figures name the
-sign-off run that produced them.
+Figures marked run h01 were measured on release 1.0's final layout (commit
+4193e9b, the DEF, SPEF, GDS and the views written from them). The final
+layout is that one with ECO 1, which replaces one gate of the register port
+by six beside it and reroutes 13 nets (run record e01). Other figures name
+the run that produced them.
 
 1 Placement
 ===========
@@ -264,9 +266,10 @@ arrival named, chosen at SS on the routed parasitics.
 
 Every arc of a model is compared with the macro's own routed timing in the
 same corner and mode, and must agree within 5 ps or 2%. The table gives the
-result of run h01 (``make liberty-check``).
+result on the final layout, release 1.0 with ECO 1 (run e01,
+``make liberty-check``).
 
-.. list-table:: Model against routed timing, run h01
+.. list-table:: Model against routed timing, run e01
    :header-rows: 1
 
    * - Model
@@ -281,9 +284,9 @@ result of run h01 (``make liberty-check``).
      - 3.70 ps
    * - SS shift
      - 1364
-     - 2
-     - +6.09 ps, hold ``rn_ack``
-     - -1.09 ps
+     - 0
+     - +1.30 ps, hold ``rn_wdata[4]``
+     - 3.70 ps
    * - TT func
      - 1364
      - 0
@@ -292,27 +295,28 @@ result of run h01 (``make liberty-check``).
    * - TT shift
      - 1364
      - 0
-     - +4.16 ps, hold ``rn_ack``
-     - 0.84 ps
+     - +1.50 ps, hold ``rn_wdata[3]``
+     - 3.50 ps
    * - FF func
      - 1364
      - 0
      - +0.67 ps, clock-to-output ``rs_rdata[2]``
-     - 4.36 ps
+     - 4.37 ps
    * - FF shift
      - 1364
      - 0
-     - +3.07 ps, hold ``rn_ack``
-     - 1.93 ps
+     - +0.67 ps, clock-to-output ``rs_rdata[2]``
+     - 4.37 ps
 
-The hold of ``rn_ack`` in the SS shift model is 6.1 ps stricter than the
-routed timing for both edges, which misses the 5 ps agreement by 1.1 ps. The
-routed hold of ``rn_ack`` is the same in both modes, and the shift models
-give it 2.5 ps (FF) to 5.7 ps (SS) more than the functional ones, because the
-model writer leaves out part of the port's minimum data delay when the shift
-mode holds the register port's scan enables at 1 (run record v02). The error
-lies on the safe side for the chip, and the miss stands in
-``signoff/pending``.
+On release 1.0's layout the hold of ``rn_ack`` in the SS shift model was
+6.1 ps stricter than the routed timing. The model writer shortened the
+port's minimum data delay in shift, where ``rn_ack`` reached ``err_stage``
+both directly and through the response stage's branch priority, whose other
+inputs come from scan flops whose scan enables the shift mode holds at 1.
+ECO 1 rebuilt that select so that ``rn_ack`` enters it once, and the func and
+shift models now agree on the port (run record e01). A later change that gives
+a port the same kind of cone can bring the difference back, and the Liberty
+check is the check that catches it.
 
 3.5 Arcs not modelled or not compared
 -------------------------------------
@@ -325,6 +329,49 @@ of each clock. The chip's timing checks the first two against its clocks.
 so its change between shift and capture is not timed by the models. The paths
 between registers inside the macro and the crossings between ``clk`` and
 ``reg_clk`` are closed inside and not modelled.
+
+3.6 Start points of ``out_valid``
+---------------------------------
+
+``out_valid`` is formed from both readers' valid registers and the core reset
+synchroniser flop, whose inverted output forces it low during a core reset.
+The table gives the latest arrival at the pin from the synchroniser and from
+the later reader register, counted from the ``clk`` edge at its driving cell
+(run o01, ``make out-valid-paths``).
+
+.. list-table:: Latest arrival at ``out_valid``, run o01
+   :header-rows: 1
+
+   * - Corner
+     - Synchroniser, rise
+     - Reader register, rise
+     - Reader minus synchroniser, rise
+     - Reader minus synchroniser, fall
+   * - SS
+     - 480.3 ps
+     - 402.4 ps
+     - -77.9 ps
+     - -89.4 ps
+   * - TT
+     - 344.7 ps
+     - 279.9 ps
+     - -64.8 ps
+     - -71.6 ps
+   * - FF
+     - 267.5 ps
+     - 212.5 ps
+     - -55.0 ps
+     - -59.8 ps
+
+The synchroniser's path is the latest at every corner, and the models carry
+it within 0.5 ps of the routed timing. The earliest path starts at a reader
+register. The rising arc belongs to the release of the core reset. The late
+falling arc also comes from the synchroniser, although that flop only returns
+to 0 through its asynchronous clear, so the arc is pessimistic by up to
+89.4 ps. The assertion of ``rst_n`` clears the flop and forces ``out_valid``
+low without a clock, at most 467.8 ps after ``rst_n`` at SS and at least
+206.2 ps after it at FF. The models hold no arc from ``rst_n``, so the chip's
+timing does not see this fall.
 
 4 Power
 =======

@@ -1,11 +1,11 @@
-deliberate test bug: the busy flag takes finish_ready, which drops the
-handshake of a request refused while rn_ack is high. The proof of ECO 1
-must refuse this copy (make test-eco1-rtl-proof).
+deliberate test bug: the busy flag takes finish_ready, so a finished
+handshake that must wait while a refusal takes the response slot is lost.
+The proof of ECO 1 must refuse this copy (make test-eco1-rtl-proof).
 
 diff --git a/rtl/nlc_regport.sv b/rtl/nlc_regport.sv
 --- a/rtl/nlc_regport.sv
 +++ b/rtl/nlc_regport.sv
-@@ -94,10 +94,12 @@ module nlc_regport (
+@@ -94,18 +94,20 @@
    // the slot. A refusal that finds the slot full is dropped, a finished
    // handshake waits in place because the core holds its acknowledge.
    logic refuse_placed;
@@ -19,7 +19,7 @@ diff --git a/rtl/nlc_regport.sv b/rtl/nlc_regport.sv
  
    always_ff @(posedge reg_clk) begin
      if (reg_rst) begin
-@@ -105,8 +107,8 @@ module nlc_regport (
+       busy    <= 1'b0;
        request <= 1'b0;
      end else begin
 -      busy    <= take || (busy && !finish_placed);
