@@ -239,13 +239,14 @@ test-check-lef: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 HANDOFF_DIR ?= $(VIEWS_DIR)/handoff
 HANDOFF_RUN ?= unnamed
 
-# File, make target and source of each hand-off file
+# File, make target and source of each hand-off file. The final layout's
+# GDS and SPEF come from ECO 1's stage.
 HANDOFF_FILES = \
-    $(DESIGN).gds:gds:flow/stream_gds.py \
+    $(DESIGN).gds:eco1:flow/stream_gds.py \
     $(DESIGN).lef:views:flow/abstract.tcl \
     $(DESIGN).v:handoff:flow/handoff.tcl \
     $(DESIGN)_lvs.v:handoff:flow/handoff.tcl \
-    $(DESIGN).spef:final:flow/final.tcl \
+    $(DESIGN).spef:eco1:flow/eco1.tcl \
     $(foreach mode,$(VIEW_MODES),$(mode).sdc:handoff:constraints/$(mode).sdc) \
     $(foreach mode,$(VIEW_MODES),$(mode)_resolved.sdc:handoff:flow/handoff.tcl) \
     $(foreach case,$(VIEW_CASES),$(DESIGN)_$(case).lib:views:flow/timing_model.tcl) \

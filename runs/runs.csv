@@ -13,3 +13,4 @@ r07-pin-buffers,af755ef,final,13,28083,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,
 r08-closure-rebuild,860f6ad,final,13,28083,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4119.5,5.0
 r09-release-rebuild,de25e03,final,13,28083,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4119.5,5.0
 r10-eco1,1840efc,final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4120.0,5.0
+r11-release-1.1,c7c274a,final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4120.0,5.0

@@ -13,11 +13,12 @@ north to south by abutment. The specification is in `doc/spec.rst` and
 
 ## Status
 
-The final layout is release 1.0's (commit de25e03), rebuilt unchanged, with
-ECO 1 on it. Its whole sign-off run e01 (`signoff/laredo_nlc_eco1.toml`,
-commit 1840efc) gave **SIGNOFF PASS**, and all 26 own checks pass on it
-(`make own-checks`, commit 7b3ce63). No row is pending. Release 1.1 is to be
-built from a fresh clone of this commit.
+**Release 1.1** is commit c7c274a: release 1.0's layout, rebuilt unchanged,
+with ECO 1 on it. It was built and checked from a fresh clone by
+`make signoff` (runs s11 and s12: SIGNOFF PASS for release 1.0's
+configuration and for ECO 1's, and 26 of 26 own checks) and by
+`signoff run signoff/laredo_nlc_eco1.toml --release` (run s13, SIGNOFF PASS),
+run record s11 to s13. No row is pending, so the block is **signed off**.
 
 ECO 1 rebuilds the select of one register of the register port, so that the
 Liberty models agree with the routed timing on all 8,184 arcs (run record
@@ -32,7 +33,8 @@ design is flat, so flat timing across a hierarchy does not apply.
 
 Each figure names the run that measured it. Run r07 is release 1.0's
 layout (commit af755ef). Run e01 is the whole sign-off of ECO 1's layout and
-the own checks on it (commit 1840efc, own checks at 7b3ce63).
+the own checks on it (commit 1840efc, own checks at 7b3ce63). The release
+runs s11 to s13 at c7c274a gave every figure below again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -99,6 +101,12 @@ rest on estimates, or are known weaknesses:
   device-level LVS.
 * The RTL comparison held `scan_en` at 0, and 565 of its 16,589 compare
   points rest on random cycles. The proofs of ECO 1 hold `scan_en` at 0 too.
+* The sign-off's lock check confirms that a configuration includes the
+  locked limits only for the configuration named after them. It ran for
+  `signoff/laredo_nlc.toml`, not for `signoff/laredo_nlc_eco1.toml`, which
+  includes the same file.
+* The hand-off manifest of release 1.1 labels the GDS and SPEF with release
+  1.0's make targets (run record s11 to s13); later builds name `make eco1`.
 * Chip-level pin access and flat timing of the abutted pair were not tried.
 * The survivor mutant's proof assumes that the detector's stage-0 register
   resets with it and that `TA_ON` keeps its reset value for 128 cycles after
