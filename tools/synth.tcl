@@ -34,15 +34,25 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $env(DESIGN) {*}$env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $env(SDC_FILE)
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $env(SDC_FILE)
 
-# Derates as at sign-off, and SLVT priced up so that it serves late paths only
-set_layout_estimate -figures {derate 0.05 leak_price 0.3}
+# Derates as at sign-off, and SLVT priced up so that it serves late paths
+# only. A speed grade may set its own price (SYNTH_LEAK_PRICE) and effort
+# (SYNTH_EFFORT); without them the part's settings hold.
+set leak_price 0.3
+if {[info exists env(SYNTH_LEAK_PRICE)] && $env(SYNTH_LEAK_PRICE) ne ""} {
+    set leak_price $env(SYNTH_LEAK_PRICE)
+}
+set_layout_estimate -figures [list derate 0.05 leak_price $leak_price]
 
 # ---------------------------------------------------------------------------
 # Build and write
 # ---------------------------------------------------------------------------
-synthesize -stages $out/stages
+set effort {}
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+    set effort [list -effort $env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort -stages $out/stages
 
 report_results               > $out/results.txt
 report_cell_usage            > $out/cell_usage.txt
