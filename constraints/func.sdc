@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
-# func.sdc : functional mode constraints
+# func.sdc : functional mode constraints of the 1.0625 GHz part
 # ---------------------------------------------------------------------------
 set mode           func
-set clk_period     941
+set core_period    941
+set clk_period     $core_period
 set reg_clk_period 4000
 set scan_enable    0
 

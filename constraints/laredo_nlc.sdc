@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # laredo_nlc.sdc : constraints shared by the timing modes
 # ---------------------------------------------------------------------------
-# The mode file sets mode, clk_period and reg_clk_period (ps) and scan_enable.
+# The mode file sets mode, core_period (the functional core period of the
+# speed grade), clk_period and reg_clk_period (ps) and scan_enable.
 
 # Every pattern of a query must find something, or the run stops, so that a
 # renamed port or register never leaves a constraint silently unapplied.
@@ -111,9 +112,10 @@ set_output_delay {*}$register_edge -min 0                  [matched ports scan_o
 # ---------------------------------------------------------------------------
 # Crossings between clk and reg_clk
 # ---------------------------------------------------------------------------
-# The two clocks are asynchronous. Every crossing is bounded to one core period
-# without clock latency and its hold check is cut, never grouped away.
-set crossing_ps     941
+# The two clocks are asynchronous. Every crossing is bounded to one functional
+# core period without clock latency, in both modes, and its hold check is cut,
+# never grouped away.
+set crossing_ps     $core_period
 set sync_inputs     [matched pins *u_sync_*.meta*/D]
 set held_request    [matched cells {u_regport.request_*}]
 set held_response   [matched cells {u_regs.response_*}]

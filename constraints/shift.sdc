@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
-# shift.sdc : scan shift mode constraints
+# shift.sdc : scan shift mode constraints of the 1.0625 GHz part
 # ---------------------------------------------------------------------------
 set mode           shift
+set core_period    941
 set clk_period     10000
 set reg_clk_period 10000
 set scan_enable    1

@@ -57,7 +57,7 @@ proc load_stage_modes {stage} {
     stage_settings
     estimate_parasitics -placement
     foreach mode $timing_modes {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $::env(SDC_DIR)/$mode.sdc
     }
 }
 

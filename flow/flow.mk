@@ -39,10 +39,13 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHLx* DLLx* S
 # ---------------------------------------------------------------------------
 export SYNTH_DIR  = $(BUILD)/synth
 export PNR_DIR    = $(BUILD)/pnr
-export SDC_FILE   = constraints/func.sdc
+# The mode files of a speed grade lie in SDC_DIR, and each sources the
+# constraints that the grades share.
+export SDC_DIR   ?= constraints
+export SDC_FILE   = $(SDC_DIR)/func.sdc
 export RTL_FILES
 SYNTH_NETLIST     = $(SYNTH_DIR)/$(DESIGN).v
-SDC_FILES         = $(wildcard constraints/*.sdc)
+SDC_FILES         = $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc constraints/laredo_nlc.sdc
 FLOW_COMMON       = flow/common.tcl tools/pnr_hooks.tcl $(SDC_FILES)
 PLAN              = $(PNR_DIR)/plan.tcl
 MACRO_POWER_LIBS  = $(foreach lib,$(MACRO_LIBS),$(BUILD)/macros/$(notdir $(lib)))
@@ -117,6 +120,8 @@ $(PNR_DIR)/11_eco.odb: $(PNR_DIR)/10_detail_route.odb flow/eco.tcl $(FLOW_COMMON
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/11_eco.odb flow/final.tcl $(FLOW_COMMON)
 	$(call timed,12_final,$(PNR) flow/final.tcl)
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb
 
 # Run-time copies of the register files' Liberty without their own power,
 # for the sign-off power and drop analysis

@@ -50,7 +50,7 @@ read_spef $views/input/final.spef
 foreach mode {func shift} {
     set_mode ${mode}_project
     define_scene ${mode}_project_ss -mode ${mode}_project -liberty [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
-    read_sdc -mode ${mode}_project constraints/$mode.sdc
+    read_sdc -mode ${mode}_project $::env(SDC_DIR)/$mode.sdc
     write_sdc -mode ${mode}_project $handoff/${mode}_resolved.sdc
 }
 

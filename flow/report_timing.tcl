@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 source flow/common.tcl
 set mode $::env(MODE)
-load_stage 6_detail_place constraints/$mode.sdc
+load_stage 6_detail_place $::env(SDC_DIR)/$mode.sdc
 require_constrained
 estimate_parasitics -placement
 

@@ -31,7 +31,7 @@ foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
 }
 read_db $pnr_dir/$stage.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$spef ne ""} {
     read_spef $spef

@@ -35,7 +35,7 @@ read_spef $spef_file
 
 # Functional mode with its drivers, loads and port budgets
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(SDC_DIR)/func.sdc
 set port [get_ports out_valid]
 
 # ---------------------------------------------------------------------------

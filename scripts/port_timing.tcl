@@ -19,7 +19,7 @@ read_spef $views/input/final.spef
 
 # The mode's own constraints, drivers and loads included
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 
 # ---------------------------------------------------------------------------
 # Worst path of every port, edge and clock
