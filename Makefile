@@ -6,17 +6,41 @@ SHELL       := /bin/bash
 
 export DESIGN    = laredo_nlc
 export THREADS  ?= 6
+
+# Speed grade: empty for the 1.0625 GHz part, 1200 for the 1.2 GHz grade,
+# whose settings and build folders grade.mk gives.
+GRADE ?=
+ifeq ($(GRADE),1200)
+include grade.mk
+else ifneq ($(GRADE),)
+$(error unknown speed grade $(GRADE))
+endif
+
 BUILD           ?= build/flow
 RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
 PYTHON          ?= python3
 
 # Release 1.0's layout is rebuilt in build/flow, and ECO 1 on it is the
-# block's final layout.
+# part's final layout. The 1.2 GHz grade is built in build/g1200.
 ECO_DIR          = build/eco1
 FINAL_DIR       ?= $(ECO_DIR)/pnr
+CHECKS_ROOT     ?= build/checks
 
+# Clock period of the benches that take one, in ns
+BENCH_PERIOD_NS ?= 0.941
+
+.DEFAULT_GOAL := all
 .PHONY: all
-all: gds eco1
+ifeq ($(GRADE),)
+all: gds eco1 g1200-gds
+else
+all: gds
+endif
+
+# Any target of the 1.2 GHz grade from the part's command line, such as
+# make g1200-gds or make g1200-own-checks
+g1200-%:
+	$(MAKE) --no-print-directory GRADE=1200 $*
 
 include flow/flow.mk
 include tools/tools.mk
@@ -31,8 +55,8 @@ include formal.mk
 # ---------------------------------------------------------------------------
 # Four-state reset check and latency measurement
 # ---------------------------------------------------------------------------
-XCHECK_DIR     ?= build/checks/xcheck
-LATENCY_DIR    ?= build/checks/latency
+XCHECK_DIR     ?= $(CHECKS_ROOT)/xcheck
+LATENCY_DIR    ?= $(CHECKS_ROOT)/latency
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
 RTL_MODELS      = $(wildcard macros/*.sv)
 XCHECK_MACROS   = $(wildcard macros/fakeregfile_*.sv)

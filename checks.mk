@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # checks.mk : the block's own checks on the final layout
 # ---------------------------------------------------------------------------
-CHECK_DIR          = build/checks
+CHECK_DIR          = $(CHECKS_ROOT)
 CHECK_IN           = $(CHECK_DIR)/in
 CHECK_DEF         ?= $(FINAL_DIR)/final.def
 CHECK_NETLIST     ?= $(FINAL_DIR)/final.v
@@ -13,11 +13,14 @@ CELL_MODELS        = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p
 MACRO_MODELS       = macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv
 check_comma       := ,
 
+# The proofs of the final netlist and the checks of a grade's pins follow
+# the layout: ECO 1's for the part, grade.mk's for a speed grade.
+LAYOUT_CHECKS ?= eco1-layout-proof test-eco1-rtl-proof
 OWN_CHECKS = scan-shift test-scan-shift pin-match test-pin-match slvt-share test-slvt-share \
              utilisation test-utilisation clock-report test-clock-report xcheck latency resets test-resets \
              liberty-check test-liberty-check check-lef test-check-lef \
              mutant-proof test-mutant-proof window-checks test-window-checks \
-             eco1-layout-proof test-eco1-rtl-proof out-valid-paths test-out-valid-paths
+             $(LAYOUT_CHECKS) out-valid-paths test-out-valid-paths
 
 .PHONY: own-checks scan-shift test-scan-shift pin-match test-pin-match pin-case \
         slvt-share test-slvt-share utilisation test-utilisation

@@ -1,10 +1,11 @@
 # ---------------------------------------------------------------------------
 # ci.mk : checks run on every landing
 # ---------------------------------------------------------------------------
-SIGNOFF_CONFIG = signoff/laredo_nlc.toml
+SIGNOFF_CONFIG ?= signoff/laredo_nlc.toml
 SIGNOFF_ECO_CONFIG = signoff/laredo_nlc_eco1.toml
+SIGNOFF_GRADE_CONFIG = signoff/laredo_nlc_1200.toml
 SIGNOFF_JOBS  ?= 8
-SIM_DIR        = build/sim
+SIM_DIR       ?= build/sim
 BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
 
 .PHONY: ci model-test function-checks chain-bench early placed-checks
@@ -24,7 +25,7 @@ chain-bench:
 	@mkdir -p $(SIM_DIR)
 	$(call sim_bench,chain_tb,$(SIM_DIR)/chain,tb/chain_tb.sv $(BENCH_FILES)) > $(SIM_DIR)/chain_build.log 2>&1 \
 	    || { tail -n 30 $(SIM_DIR)/chain_build.log; exit 1; }
-	$(SIM_DIR)/chain/chain_tb +test=chain +period_ns=0.941 > $(SIM_DIR)/chain.log 2>&1; \
+	$(SIM_DIR)/chain/chain_tb +test=chain +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/chain.log 2>&1; \
 	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/chain.log | tail -n 1); echo "chain bench: $$verdict"; \
 	    test "$$verdict" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(SIM_DIR)/chain.log \
 	    || { grep -E "FAIL|ERROR|mismatch" $(SIM_DIR)/chain.log | head -n 20; exit 1; }
@@ -34,9 +35,10 @@ chain-bench:
 # ---------------------------------------------------------------------------
 # The sign-off configuration names the register files' power-free Liberty
 # copies, so they are made first.
+EARLY_OUT ?= build/signoff/ci-early
 early: $(PNR_DIR)/6_detail_place.def $(MACRO_POWER_LIBS)
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_detail_place.def \
-	    --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+	    --out $(EARLY_OUT) -j $(SIGNOFF_JOBS)
 
 # The project's own checks that need no routing, on the placed design
 placed-checks:
@@ -48,7 +50,8 @@ placed-checks:
 # ---------------------------------------------------------------------------
 CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-bench latency test-latency xcheck test-xcheck resets test-resets window-checks test-window-checks \
            place timing equivalence early check-floorplan test-check-floorplan \
-           placed-checks test-pin-match
+           placed-checks test-pin-match \
+           g1200-place g1200-timing g1200-equivalence g1200-early g1200-check-floorplan g1200-placed-checks
 
 ci:
 	@passed=0; failed=0; failures=""; \

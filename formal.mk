@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
 # formal.mk : detector reset proof and table window checks
 # ---------------------------------------------------------------------------
-FORMAL_DIR    ?= build/checks/formal
-WINDOW_DIR    ?= build/checks/window
+FORMAL_DIR    ?= $(CHECKS_ROOT)/formal
+WINDOW_DIR    ?= $(CHECKS_ROOT)/window
 SBY           ?= sby
 
 # The induction closes at depth 7 and is undecided at 5, so 8 leaves a cycle
@@ -88,7 +88,7 @@ WINDOW_LABELS  = u_table.window_only_when_open|u_table.window_one_at_a_time
 window_runs = runs=0; failed=0; fired=0; \
     for seed in $(WINDOW_SEEDS); do for test in $(2); do \
         log=$(1)/$${test\#+test=}.$$seed.log; \
-        $(1)/laredo_nlc_tb $$test +period_ns=0.941 $(SIM_RANDOM_START)$$seed > $$log 2>&1; status=$$?; \
+        $(1)/laredo_nlc_tb $$test +period_ns=$(BENCH_PERIOD_NS) $(SIM_RANDOM_START)$$seed > $$log 2>&1; status=$$?; \
         runs=$$((runs + 1)); \
         if grep -qE "$(WINDOW_LABELS)" $$log; then fired=$$((fired + 1)); fi; \
         if [ $$status -ne 0 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" != "BENCH PASS" ]; then \

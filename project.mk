@@ -17,13 +17,15 @@ run-picture: $(RUN_IMAGE)
 # the project's own checks. Its failures are listed in signoff/pending.
 .PHONY: signoff signoff-run
 
-signoff: gds eco1 clock-report
+signoff: gds eco1 clock-report g1200-gds g1200-clock-report
 	$(MAKE) --no-print-directory own-checks; status=$$?; \
+	$(MAKE) --no-print-directory GRADE=1200 own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	exit $$status
 
-# Release 1.0's layout first, then ECO 1's, one at a time
+# Release 1.0's layout first, then ECO 1's and the 1.2 GHz grade's, one at a time
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_GRADE_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	exit $$status

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # resets.mk : resets swept across both clocks and the handshake
 # ---------------------------------------------------------------------------
-RESETS_DIR    ?= build/checks/resets
+RESETS_DIR    ?= $(CHECKS_ROOT)/resets
 RESETS_MODELS  = $(wildcard macros/*.sv)
 
 .PHONY: resets test-resets

@@ -42,7 +42,11 @@ $(VIEWS_DIR)/input/final.%: $(VIEW_LAYOUT_DIR)/final.%
 $(VIEWS_DIR)/$(DESIGN).%: $(VIEWS_DIR)/input/final.%
 	cp $< $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/%.sdc: $(SDC_DIR)/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/laredo_nlc.sdc: constraints/laredo_nlc.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -53,7 +57,7 @@ $(VIEWS_DIR)/sdc/laredo_nlc_model.sdc: constraints/laredo_nlc.sdc
 	sed '/^set_driving_cell /d' $< > $@
 	@! grep -q set_driving_cell $@ && ! cmp -s $< $@ || { echo "driving cells not removed from $@"; exit 1; }
 
-$(VIEWS_DIR)/sdc/%_model.sdc: constraints/%.sdc $(VIEWS_DIR)/sdc/laredo_nlc_model.sdc
+$(VIEWS_DIR)/sdc/%_model.sdc: $(SDC_DIR)/%.sdc $(VIEWS_DIR)/sdc/laredo_nlc_model.sdc
 	sed 's|constraints/laredo_nlc.sdc|$(VIEWS_DIR)/sdc/laredo_nlc_model.sdc|' $< > $@
 	@grep -q '^source $(VIEWS_DIR)/sdc/laredo_nlc_model.sdc' $@ || { echo "$@ does not read the model constraints"; exit 1; }
 
@@ -83,7 +87,7 @@ $(VIEWS_DIR)/reference/port_timing_%.rpt: $(VIEWS_DIR)/input/final.def $(VIEWS_D
 	    $(STA) scripts/port_timing.tcl)
 
 liberty_cases = $(foreach case,$(VIEW_CASES),--case $(case) $(1)/$(DESIGN)_$(case).lib \
-    $(VIEWS_DIR)/reference/port_timing_$(case).rpt constraints/$(word 2,$(subst _, ,$(case))).sdc)
+    $(VIEWS_DIR)/reference/port_timing_$(case).rpt $(SDC_DIR)/$(word 2,$(subst _, ,$(case))).sdc)
 
 liberty-check: $(VIEW_MODELS) $(VIEW_REFERENCE) scripts/compare_liberty.py
 	$(PYTHON) scripts/compare_liberty.py $(call liberty_cases,$(VIEWS_DIR)) --report $(VIEWS_DIR)/liberty_check.txt
@@ -98,7 +102,7 @@ test-liberty-check: $(VIEWS_DIR)/$(DESIGN)_ss_func.lib $(VIEWS_DIR)/reference/po
 	    --pin dec_valid --timing-type setup_rising --table rise_constraint --add 10
 	@$(PYTHON) scripts/compare_liberty.py --report $(PERTURBED_DIR)/liberty_check.txt \
 	    --case ss_func $(PERTURBED_DIR)/$(DESIGN)_ss_func.lib $(VIEWS_DIR)/reference/port_timing_ss_func.rpt \
-	    constraints/func.sdc > /dev/null; status=$$?; cat $(PERTURBED_DIR)/liberty_check.txt; \
+	    $(SDC_DIR)/func.sdc > /dev/null; status=$$?; cat $(PERTURBED_DIR)/liberty_check.txt; \
 	if [ $$status -eq 1 ] && grep -q "1 over the limit" $(PERTURBED_DIR)/liberty_check.txt \
 	    && grep -q "^  over: setup dec_valid rise clk " $(PERTURBED_DIR)/liberty_check.txt; then \
 	    echo "test-liberty-check: the perturbed arc was refused, as it must"; \
@@ -110,7 +114,7 @@ test-liberty-check: $(VIEWS_DIR)/$(DESIGN)_ss_func.lib $(VIEWS_DIR)/reference/po
 # out_valid is formed from both readers' valid registers and the core reset
 # synchroniser, and its model arc follows whichever path is latest. Each start
 # point is measured alone, one corner a session, on a copy of the layout.
-OUT_VALID_DIR     ?= build/checks/out_valid
+OUT_VALID_DIR     ?= $(CHECKS_ROOT)/out_valid
 OUT_VALID_LAYOUT  ?= $(FINAL_DIR)
 OUT_VALID_SYNC    ?= u_rst_sync_core.sync*
 OUT_VALID_READERS ?= u_reader_a.out_valid* u_reader_b.out_valid*
@@ -239,15 +243,17 @@ test-check-lef: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 HANDOFF_DIR ?= $(VIEWS_DIR)/handoff
 HANDOFF_RUN ?= unnamed
 
-# File, make target and source of each hand-off file. The final layout's
-# GDS and SPEF come from ECO 1's stage.
+# File, make target and source of each hand-off file. The part's final
+# layout is ECO 1's, and a grade's comes from its own flow.
+HANDOFF_LAYOUT_TARGET ?= eco1
+HANDOFF_SPEF_SOURCE   ?= flow/eco1.tcl
 HANDOFF_FILES = \
-    $(DESIGN).gds:eco1:flow/stream_gds.py \
+    $(DESIGN).gds:$(HANDOFF_LAYOUT_TARGET):flow/stream_gds.py \
     $(DESIGN).lef:views:flow/abstract.tcl \
     $(DESIGN).v:handoff:flow/handoff.tcl \
     $(DESIGN)_lvs.v:handoff:flow/handoff.tcl \
-    $(DESIGN).spef:eco1:flow/eco1.tcl \
-    $(foreach mode,$(VIEW_MODES),$(mode).sdc:handoff:constraints/$(mode).sdc) \
+    $(DESIGN).spef:$(HANDOFF_LAYOUT_TARGET):$(HANDOFF_SPEF_SOURCE) \
+    $(foreach mode,$(VIEW_MODES),$(mode).sdc:handoff:$(SDC_DIR)/$(mode).sdc) \
     $(foreach mode,$(VIEW_MODES),$(mode)_resolved.sdc:handoff:flow/handoff.tcl) \
     $(foreach case,$(VIEW_CASES),$(DESIGN)_$(case).lib:views:flow/timing_model.tcl) \
     liberty_check.txt:handoff:scripts/compare_liberty.py \
@@ -261,7 +267,7 @@ handoff: views $(VIEW_REFERENCE) $(VIEWS_DIR)/input/final.odb $(VIEWS_DIR)/input
 	@for mode in $(VIEW_MODES); do \
 	    { echo "# $$mode.sdc of $(DESIGN), constraints/laredo_nlc.sdc inlined by make handoff"; \
 	      sed -e '/^source constraints\/laredo_nlc\.sdc$$/{' -e 'r constraints/laredo_nlc.sdc' -e 'd' -e '}' \
-	          constraints/$$mode.sdc; } > $(HANDOFF_DIR)/$$mode.sdc; \
+	          $(SDC_DIR)/$$mode.sdc; } > $(HANDOFF_DIR)/$$mode.sdc; \
 	    ! grep -q '^source constraints/' $(HANDOFF_DIR)/$$mode.sdc \
 	        || { echo "$(HANDOFF_DIR)/$$mode.sdc still sources a project file"; exit 1; }; \
 	done
