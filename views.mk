@@ -306,3 +306,51 @@ handoff: views $(VIEW_REFERENCE) $(VIEWS_DIR)/input/final.odb $(VIEWS_DIR)/input
 	    echo "handoff: $(HANDOFF_DIR) is complete, but a check failed (Liberty exit $$liberty, LEF exit $$lef)"; exit 1; \
 	fi; \
 	echo "handoff: $(HANDOFF_DIR) is complete and both checks pass"
+
+# ---------------------------------------------------------------------------
+# Pins of a speed grade against release 1.1's abstract
+# ---------------------------------------------------------------------------
+PIN_REFERENCE_LEF    ?= build/views/$(DESIGN).lef
+PIN_REFERENCE_LAYOUT ?= $(ECO_PNR_DIR)
+PIN_CANDIDATE_LEF     = $(VIEWS_DIR)/$(DESIGN).lef
+PIN_COMPARE           = $(PYTHON) scripts/compare_lef_pins.py --reference $(PIN_REFERENCE_LEF)
+
+# The reference is made by a make of its own in part mode. The grade's
+# folders and settings are exported, and the part's makefiles would take
+# them from the environment, so they are removed first. Release 1.1's layout
+# is held as old, so that a newer flow script never rebuilds the release for
+# a compare.
+pin_reference = env -u VIEWS_DIR -u SDC_DIR -u RTL_FILES -u SYNTH_LEAK_PRICE $(MAKE) --no-print-directory GRADE= \
+                    -o $(PIN_REFERENCE_LAYOUT)/final.def $(PIN_REFERENCE_LEF)
+
+.PHONY: lef-pin-compare test-lef-pin-compare
+
+lef-pin-compare: $(filter-out $(PIN_REFERENCE_LEF),$(PIN_CANDIDATE_LEF)) scripts/compare_lef_pins.py
+	@test "$(abspath $(PIN_CANDIDATE_LEF))" != "$(abspath $(PIN_REFERENCE_LEF))" \
+	    || { echo "lef-pin-compare: $(PIN_CANDIDATE_LEF) is the reference itself, name a GRADE"; exit 1; }
+	@$(pin_reference)
+	@$(PIN_COMPARE) --candidate $(PIN_CANDIDATE_LEF) | tee $(VIEWS_DIR)/lef_pin_compare.txt
+
+# A copy of the reference with adc_b_data[31], the southmost west pin, moved
+# one pitch further south onto a free track. It must be refused for that pin
+# alone. The pitch is taken from its neighbour adc_b_data[30].
+PIN_MOVED_DIR = $(VIEWS_DIR)/lef_pin_moved
+PIN_MOVED     = adc_b_data[31]
+define LEF_PIN_MOVE
+$$1 == "PIN" { pin = $$2 }
+$$1 == "END" { pin = "" }
+FNR == NR { if ($$1 == "RECT" && pin != "") low[pin] = $$3; next }
+pin == "adc_b_data[31]" && $$1 == "RECT" { pitch = low["adc_b_data[30]"] - $$3; $$3 -= pitch; $$5 -= pitch }
+{ print }
+END { if (!(pitch > 0)) { print "no pitch found for adc_b_data[31]" > "/dev/stderr"; exit 1 } }
+endef
+export LEF_PIN_MOVE
+
+test-lef-pin-compare: scripts/compare_lef_pins.py
+	@$(pin_reference)
+	@mkdir -p $(PIN_MOVED_DIR)
+	@awk "$$LEF_PIN_MOVE" $(PIN_REFERENCE_LEF) $(PIN_REFERENCE_LEF) > $(PIN_MOVED_DIR)/$(DESIGN).lef
+	@$(PIN_COMPARE) --candidate $(PIN_MOVED_DIR)/$(DESIGN).lef > $(PIN_MOVED_DIR)/lef_pin_compare.txt; status=$$?; \
+	cat $(PIN_MOVED_DIR)/lef_pin_compare.txt; \
+	grep -q '^moved: adc_b_data\[31\] M4 ' $(PIN_MOVED_DIR)/lef_pin_compare.txt || status=0; \
+	$(call refused,test-lef-pin-compare,$(PIN_MOVED_DIR)/lef_pin_compare.txt,$$status,compare_lef_pins: FAILED $(PIN_MOVED))
