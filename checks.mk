@@ -136,6 +136,45 @@ test-utilisation: $(CELL_CASE)
 	$(call refused,test-utilisation,$(CHECK_DIR)/utilisation_bad.txt,$$status,utilisation: FAILED start 2.64% (target 53%)$(check_comma) final 2.64%)
 
 # ---------------------------------------------------------------------------
+# Setup slack of named path classes
+# ---------------------------------------------------------------------------
+PATH_CLASS_PLACED     = $(PNR_DIR)/6_detail_place.odb
+PATH_CLASS_FINAL      = $(FINAL_DIR)/final.odb
+PATH_CLASS_SPEF       = $(FINAL_DIR)/final.spef
+PATH_CLASS_BAD_REPORT = $(CHECK_DIR)/path_classes_bad.txt
+PATH_CLASS_BAD        = missing_register {-to {registers u_reader_*.u_baseline.missing_register[*}}
+PATH_CLASS_BAD_LINE   = problem: missing_register: registers pattern u_reader_*.u_baseline.missing_register[* matches nothing
+
+.PHONY: path-classes test-path-classes
+
+# $(call path_classes,STAGE,DATABASE,SPEF,REPORT) runs one session, its log beside the report
+path_classes = STAGE=$(1) DATABASE=$(2) SPEF=$(3) REPORT=$(4) $(PNR) scripts/path_classes.tcl > $(4:.txt=.log) 2>&1
+
+# A session passes on exit 0 with its PASS line last
+path-classes: scripts/path_classes.tcl $(SDC_FILES)
+	@$(call fetch,$(PATH_CLASS_PLACED) $(PATH_CLASS_FINAL) $(PATH_CLASS_SPEF))
+	@rm -f $(CHECK_DIR)/path_classes_placed.txt $(CHECK_DIR)/path_classes_final.txt
+	@status=0; \
+	$(call path_classes,placed,$(call in_copy,$(PATH_CLASS_PLACED)),,$(CHECK_DIR)/path_classes_placed.txt) || status=1; \
+	$(call path_classes,final,$(call in_copy,$(PATH_CLASS_FINAL)),$(call in_copy,$(PATH_CLASS_SPEF)),$(CHECK_DIR)/path_classes_final.txt) || status=1; \
+	for stage in placed final; do \
+	    report=$(CHECK_DIR)/path_classes_$$stage.txt; \
+	    if [ -f $$report ]; then cat $$report; echo; else tail -n 20 $${report%.txt}.log; status=1; fi; \
+	    tail -n 1 $$report 2>/dev/null | grep -q "^path_classes: PASS " || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "path-classes: PASS, placed and final"; \
+	else echo "path-classes: FAIL, see $(CHECK_DIR)/path_classes_*.log"; exit 1; fi
+
+# A class whose register pattern matches nothing must be the only one refused
+test-path-classes: scripts/path_classes.tcl $(SDC_FILES)
+	@$(call fetch,$(PATH_CLASS_PLACED))
+	@rm -f $(PATH_CLASS_BAD_REPORT)
+	@EXTRA_CLASSES='$(PATH_CLASS_BAD)' $(call path_classes,placed,$(call in_copy,$(PATH_CLASS_PLACED)),,$(PATH_CLASS_BAD_REPORT)); \
+	status=$$?; touch $(PATH_CLASS_BAD_REPORT); cat $(PATH_CLASS_BAD_REPORT); \
+	grep -qxF "$(PATH_CLASS_BAD_LINE)" $(PATH_CLASS_BAD_REPORT) || status=0; \
+	$(call refused,test-path-classes,$(PATH_CLASS_BAD_REPORT),$$status,path_classes: FAILED missing_register)
+
+# ---------------------------------------------------------------------------
 # All own checks, each run even when an earlier one fails
 # ---------------------------------------------------------------------------
 # A step without a make target counts as failed, because it cannot run.
