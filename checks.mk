@@ -136,7 +136,7 @@ test-utilisation: $(CELL_CASE)
 	$(call refused,test-utilisation,$(CHECK_DIR)/utilisation_bad.txt,$$status,utilisation: FAILED start 2.64% (target 53%)$(check_comma) final 2.64%)
 
 # ---------------------------------------------------------------------------
-# Setup slack of named path classes
+# Setup and hold slack of named path classes
 # ---------------------------------------------------------------------------
 PATH_CLASS_PLACED     = $(PNR_DIR)/6_detail_place.odb
 PATH_CLASS_FINAL      = $(FINAL_DIR)/final.odb
@@ -147,22 +147,23 @@ PATH_CLASS_BAD_LINE   = problem: missing_register: registers pattern u_reader_*.
 
 .PHONY: path-classes test-path-classes
 
-# $(call path_classes,STAGE,DATABASE,SPEF,REPORT) runs one session, its log beside the report
-path_classes = STAGE=$(1) DATABASE=$(2) SPEF=$(3) REPORT=$(4) $(PNR) scripts/path_classes.tcl > $(4:.txt=.log) 2>&1
+# $(call path_classes,STAGE,DATABASE,SPEF,REPORT[,CHECK]) runs one session, its log beside the report
+path_classes = CHECK=$(5) STAGE=$(1) DATABASE=$(2) SPEF=$(3) REPORT=$(4) $(PNR) scripts/path_classes.tcl > $(4:.txt=.log) 2>&1
 
 # A session passes on exit 0 with its PASS line last
 path-classes: scripts/path_classes.tcl $(SDC_FILES)
 	@$(call fetch,$(PATH_CLASS_PLACED) $(PATH_CLASS_FINAL) $(PATH_CLASS_SPEF))
-	@rm -f $(CHECK_DIR)/path_classes_placed.txt $(CHECK_DIR)/path_classes_final.txt
+	@rm -f $(CHECK_DIR)/path_classes_placed.txt $(CHECK_DIR)/path_classes_final.txt $(CHECK_DIR)/path_classes_final_hold.txt
 	@status=0; \
 	$(call path_classes,placed,$(call in_copy,$(PATH_CLASS_PLACED)),,$(CHECK_DIR)/path_classes_placed.txt) || status=1; \
 	$(call path_classes,final,$(call in_copy,$(PATH_CLASS_FINAL)),$(call in_copy,$(PATH_CLASS_SPEF)),$(CHECK_DIR)/path_classes_final.txt) || status=1; \
-	for stage in placed final; do \
+	$(call path_classes,final,$(call in_copy,$(PATH_CLASS_FINAL)),$(call in_copy,$(PATH_CLASS_SPEF)),$(CHECK_DIR)/path_classes_final_hold.txt,hold) || status=1; \
+	for stage in placed final final_hold; do \
 	    report=$(CHECK_DIR)/path_classes_$$stage.txt; \
 	    if [ -f $$report ]; then cat $$report; echo; else tail -n 20 $${report%.txt}.log; status=1; fi; \
 	    tail -n 1 $$report 2>/dev/null | grep -q "^path_classes: PASS " || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "path-classes: PASS, placed and final"; \
+	if [ $$status -eq 0 ]; then echo "path-classes: PASS, setup placed and final, hold final"; \
 	else echo "path-classes: FAIL, see $(CHECK_DIR)/path_classes_*.log"; exit 1; fi
 
 # A class whose register pattern matches nothing must be the only one refused
@@ -173,6 +174,151 @@ test-path-classes: scripts/path_classes.tcl $(SDC_FILES)
 	status=$$?; touch $(PATH_CLASS_BAD_REPORT); cat $(PATH_CLASS_BAD_REPORT); \
 	grep -qxF "$(PATH_CLASS_BAD_LINE)" $(PATH_CLASS_BAD_REPORT) || status=0; \
 	$(call refused,test-path-classes,$(PATH_CLASS_BAD_REPORT),$$status,path_classes: FAILED missing_register)
+
+# ---------------------------------------------------------------------------
+# Workload power at SS, TT and FF
+# ---------------------------------------------------------------------------
+# The sign-off measures power at TT alone. Its run's workload activity is
+# taken here to all three corners, one session each. The TT figures must
+# agree with the run's report before those of SS and FF count.
+# A grade's final layout is signed off with its own configuration, the
+# part's with ECO 1's.
+POWER_CONFIG        ?= $(if $(GRADE),$(SIGNOFF_CONFIG),$(SIGNOFF_ECO_CONFIG))
+POWER_RUN           ?= build/signoff/$(basename $(notdir $(POWER_CONFIG)))
+POWER_ACTIVITY      ?= $(POWER_RUN)/activity/activity.tcl
+POWER_REFERENCE     ?= $(POWER_RUN)/report.json
+POWER_MACRO_LIBS    ?= $(MACRO_POWER_LIBS)
+POWER_DIR           ?= $(CHECK_DIR)/power_corners
+POWER_TABLE         ?= $(CHECK_DIR)/power_corners.txt
+POWER_CORNERS        = ss tt ff
+POWER_THREADS        = 2
+POWER_TOTAL_PCT      = 1
+POWER_LEAKAGE_PCT    = 2
+POWER_ANNOTATED_PCT  = 95
+POWER_RAISED         = 1.05
+POWER_BAD_DIR        = $(CHECK_DIR)/power_corners_bad
+POWER_BAD_REFERENCE  = $(CHECK_DIR)/power_corners_raised.json
+POWER_BAD_TABLE      = $(CHECK_DIR)/power_corners_bad.txt
+
+# Power of each register file in mW, as NAME=VALUE words, from the
+# configuration and the limits file it includes
+POWER_MACRO_MW ?= $(shell $(PYTHON) -c 'import sys, tomllib; \
+    config = tomllib.load(open(sys.argv[1], "rb")); \
+    limits = tomllib.load(open(config["include"], "rb")) if "include" in config else {}; \
+    figures = limits.get("power", {}).get("macro_mw", {}) | config.get("power", {}).get("macro_mw", {}); \
+    print(*(f"{name}={value}" for name, value in figures.items()))' $(POWER_CONFIG))
+
+.PHONY: power-corners test-power-corners
+
+# $(call power_session,CORNER,FOLDER) writes FOLDER/power_CORNER.txt
+power_session = CORNER=$(1) POWER_REPORT=$(2)/power_$(1).txt \
+    POWER_DEF=$(call in_copy,$(FINAL_DIR)/final.def) POWER_SPEF=$(call in_copy,$(FINAL_DIR)/final.spef) \
+    POWER_ACTIVITY=$(call in_copy,$(POWER_ACTIVITY)) POWER_MACRO_LIBS='$(foreach lib,$(POWER_MACRO_LIBS),$(call in_copy,$(lib)))' \
+    POWER_MACRO_MW='$(POWER_MACRO_MW)' $(STA) scripts/power_corners.tcl > $(2)/power_$(1).log 2>&1
+
+# Table and verdict from the corner reports; the TT total and leakage are
+# compared with the sign-off's figures power_mw and leakage_power_mw.
+define POWER_VERDICT
+function number(key) {
+    if (!((corner, key) in value)) { unread[corner] = 1; return 0 }
+    return value[corner, key]
+}
+function judge(name, passed) { if (!passed) failed = failed (failed == "" ? "" : ", ") name }
+$$1 == "corner" { corner = $$2 }
+NF == 2 && $$1 ~ /(_mw|^pins.*)$$/ { value[corner, $$1] = $$2 }
+$$1 == "register_files" { sub(/^register_files /, ""); files[corner] = $$0 }
+END {
+    printf "%-6s %9s %9s %9s %9s %9s %9s %9s %9s\n", "Corner", "Internal", "Switching", "Leakage", \
+        "Cells", "Read data", "Reg files", "Total", "Annotated"
+    printf "%-6s %9s %9s %9s %9s %9s %9s %9s %9s\n", "", "mW", "mW", "mW", "mW", "mW", "mW", "mW", "%"
+    count = split(corners, list, " ")
+    for (i = 1; i <= count; i++) {
+        corner = list[i]
+        if (!((corner, "total_mw") in value)) {
+            printf "%-6s %s\n", corner, "no report"
+            judge(corner " session", 0)
+            continue
+        }
+        pins = number("pins")
+        shared = pins ? 100 * (number("pins_file") + number("pins_clock") + number("pins_constant")) / pins : 0
+        share[corner] = shared
+        printf "%-6s %9.3f %9.3f %9.4f %9.3f %9.3f %9.3f %9.3f %9.2f\n", corner, number("internal_mw"), \
+            number("switching_mw"), number("leakage_mw"), number("cells_mw"), number("read_data_mw"), \
+            number("register_files_mw"), number("total_mw"), shared
+        if (corner in unread) judge(corner " report", 0)
+    }
+    print ""
+    for (i = 1; i <= count; i++) {
+        corner = list[i]
+        if (!(corner in share)) continue
+        printf "%s pins: %d, from the activity file %d, from the clocks %d, constant %d, missing %d\n", corner, \
+            number("pins"), number("pins_file"), number("pins_clock"), number("pins_constant"), number("pins_missing")
+        judge(corner " annotated", share[corner] >= annotated_pct)
+    }
+    corner = "tt"
+    if (corner in share) {
+        print "register files: " files[corner]
+        print ""
+        total = number("total_mw"); leakage = number("leakage_mw")
+        total_off = 100 * (total - reference_total) / reference_total
+        leakage_off = 100 * (leakage - reference_leakage) / reference_leakage
+        printf "tt total   %9.3f mW, sign-off power_mw         %9.3f mW, %+6.2f%% (limit %s%%)\n", \
+            total, reference_total, total_off, total_pct
+        printf "tt leakage %9.4f mW, sign-off leakage_power_mw %9.4f mW, %+6.2f%% (limit %s%%)\n", \
+            leakage, reference_leakage, leakage_off, leakage_pct
+        judge("tt total", total_off <= total_pct && -total_off <= total_pct)
+        judge("tt leakage", leakage_off <= leakage_pct && -leakage_off <= leakage_pct)
+    }
+    print ""
+    if (failed == "") print "power-corners: PASS " count " corners, TT within " total_pct "% of the sign-off"
+    else { print "power-corners: FAILED " failed; exit 1 }
+}
+endef
+export POWER_VERDICT
+
+# $(call power_check,FOLDER,TABLE,REFERENCE) runs the sessions and the verdict
+# in one shell, which exits 1 on any failure.
+power_check = \
+    rm -rf $(1) && mkdir -p $(1); \
+    reference=$$($(PYTHON) -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+        print(float(figures["power_mw"]), float(figures["leakage_power_mw"]))' $(3) 2>&1) \
+        || { echo "power-corners: FAILED unreadable report $(3): $$reference"; exit 1; }; \
+    pids=""; for corner in $(POWER_CORNERS); do \
+        ( $(call power_session,$$corner,$(1)) ) & pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid; done; \
+    for corner in $(POWER_CORNERS); do \
+        grep -q "^pins_missing " $(1)/power_$$corner.txt 2>/dev/null || tail -n 5 $(1)/power_$$corner.log; \
+    done; \
+    reports=$$(ls $(foreach corner,$(POWER_CORNERS),$(1)/power_$(corner).txt) 2>/dev/null); \
+    set -- $$reference; \
+    { echo "Workload power of $(FINAL_DIR)/final.def (SHA-256 $$(sha256sum $(call in_copy,$(FINAL_DIR)/final.def) | cut -c1-16)), func mode"; \
+      echo "Activity $(POWER_ACTIVITY), sign-off run $(POWER_RUN), figures read from $(3)"; \
+      echo "Register files at $(POWER_MACRO_MW) mW each"; \
+      echo; \
+      awk -v corners="$(POWER_CORNERS)" -v reference_total=$$1 -v reference_leakage=$$2 \
+          -v total_pct=$(POWER_TOTAL_PCT) -v leakage_pct=$(POWER_LEAKAGE_PCT) -v annotated_pct=$(POWER_ANNOTATED_PCT) \
+          "$$POWER_VERDICT" $$reports /dev/null; \
+    } > $(2); status=$$?; cat $(2); exit $$status
+
+POWER_INPUTS = $(FINAL_DIR)/final.def $(FINAL_DIR)/final.spef $(POWER_ACTIVITY) $(POWER_REFERENCE) $(POWER_MACRO_LIBS)
+
+power-corners: THREADS = $(POWER_THREADS)
+power-corners: scripts/power_corners.tcl $(SDC_FILES)
+	@$(call fetch,$(POWER_INPUTS))
+	@$(call power_check,$(POWER_DIR),$(POWER_TABLE),$(call in_copy,$(POWER_REFERENCE)))
+
+# The same layout against a copy of the report whose power_mw is 5% higher
+# must fail on the TT total alone.
+test-power-corners: THREADS = $(POWER_THREADS)
+test-power-corners: scripts/power_corners.tcl $(SDC_FILES)
+	@$(call fetch,$(POWER_INPUTS))
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	    report["figures"]["power_mw"] *= float(sys.argv[2]); json.dump(report, open(sys.argv[3], "w"), indent=1)' \
+	    $(call in_copy,$(POWER_REFERENCE)) $(POWER_RAISED) $(POWER_BAD_REFERENCE)
+	@( $(call power_check,$(POWER_BAD_DIR),$(POWER_BAD_TABLE),$(POWER_BAD_REFERENCE)) ) > $(POWER_BAD_DIR).log 2>&1; \
+	status=$$?; cat $(POWER_BAD_DIR).log; \
+	$(call refused,test-power-corners,$(POWER_BAD_TABLE),$$status,power-corners: FAILED tt total)
 
 # ---------------------------------------------------------------------------
 # All own checks, each run even when an earlier one fails

@@ -1,10 +1,21 @@
 # ---------------------------------------------------------------------------
-# path_classes.tcl : worst setup slack of named path classes
+# path_classes.tcl : worst slack of named path classes
 # ---------------------------------------------------------------------------
 set stage    $::env(STAGE)
 set database $::env(DATABASE)
 set report   $::env(REPORT)
 set_thread_count $::env(THREADS)
+
+# Setup at SS, or hold at FF with CHECK=hold
+set check setup
+if {[info exists ::env(CHECK)] && $::env(CHECK) ne ""} {
+    set check $::env(CHECK)
+}
+switch -- $check {
+    setup   { set delay max; set corner SS; set corner_libs $::env(LIBS_SS) }
+    hold    { set delay min; set corner FF; set corner_libs $::env(LIBS_FF) }
+    default { error "unknown check $check, setup or hold" }
+}
 
 # Every problem is collected and ends the session with exit 1
 set problems {}
@@ -48,6 +59,8 @@ set classes {
     out_valid            {-to {ports out_valid}}
     sample_inputs        {-from {ports adc_*}}
     sample_outputs       {-to {ports out_a_* out_b_*}}
+    chain_inputs         {-from {ports rn_*}}
+    chain_outputs        {-to {ports rs_*}}
 }
 
 # A further class from make, for the test that a bad class is refused
@@ -58,7 +71,7 @@ if {[info exists ::env(EXTRA_CLASSES)]} {
 # ---------------------------------------------------------------------------
 # Design at SS in functional mode
 # ---------------------------------------------------------------------------
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS)] {
+foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 read_db $database
@@ -150,7 +163,7 @@ foreach {class ends} $classes {
         continue
     }
 
-    set path_ends [find_timing_paths {*}$arguments -path_delay max \
+    set path_ends [find_timing_paths {*}$arguments -path_delay $delay \
         -group_path_count 1000000 -endpoint_path_count 1]
     set endpoints {}
     set worst ""
@@ -179,11 +192,11 @@ foreach {class ends} $classes {
 # Report
 # ---------------------------------------------------------------------------
 set lines [list \
-    "Path classes, setup at SS, func mode, stage $stage" \
+    "Path classes, $check at $corner, func mode, stage $stage" \
     "database   $database" \
     "parasitics $parasitics" \
     [format "clock clk  period %.0f ps (%s/func.sdc)" $period $::env(SDC_DIR)] \
-    [format "design     worst setup slack %.1f ps" [sta::worst_slack -max]] \
+    [format "design     worst $check slack %.1f ps" [sta::worst_slack -$delay]] \
     "" \
     [format "%-21s %9s %10s  %s" Class Endpoints "Slack ps" "Worst path"]]
 foreach row $rows {
