@@ -14,13 +14,16 @@ run-picture: $(RUN_IMAGE)
 # Sign-off from a clean checkout
 # ---------------------------------------------------------------------------
 # The whole run needs up to 36 GB, so it runs alone, after the layout and
-# the project's own checks. Its failures are listed in signoff/pending.
+# the project's own checks. Its failures are listed in signoff/pending. The
+# corner power reads the activity of the final layouts' sign-off runs.
 .PHONY: signoff signoff-run
 
 signoff: gds eco1 clock-report g1200-gds g1200-clock-report
 	$(MAKE) --no-print-directory own-checks; status=$$?; \
 	$(MAKE) --no-print-directory GRADE=1200 own-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory power-corners test-power-corners || status=1; \
+	$(MAKE) --no-print-directory GRADE=1200 power-corners test-power-corners || status=1; \
 	exit $$status
 
 # Release 1.0's layout first, then ECO 1's and the 1.2 GHz grade's, one at a time

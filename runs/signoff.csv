@@ -16,6 +16,23 @@ laredo_nlc,setup_slack_ns,0.043875
 laredo_nlc,synth_cells,24659
 laredo_nlc,timed_endpoints,21888
 laredo_nlc,wire_length_um,153604
+laredo_nlc_1200,bench_cycles,17660
+laredo_nlc_1200,bench_samples_per_cycle,8
+laredo_nlc_1200,bench_workload_end_ns,13920
+laredo_nlc_1200,bench_workload_start_ns,593
+laredo_nlc_1200,cell_area_um2,4155.72
+laredo_nlc_1200,core_area_um2,11429.2
+laredo_nlc_1200,die_area_um2,11902.4
+laredo_nlc_1200,excepted_endpoints,448
+laredo_nlc_1200,exceptions,7
+laredo_nlc_1200,hold_slack_ns,0.010631
+laredo_nlc_1200,max_delays_ns,0.833
+laredo_nlc_1200,period_ns,0.833
+laredo_nlc_1200,power_mw,55.3335
+laredo_nlc_1200,setup_slack_ns,0.035524
+laredo_nlc_1200,synth_cells,24910
+laredo_nlc_1200,timed_endpoints,21888
+laredo_nlc_1200,wire_length_um,152935
 laredo_nlc_eco1,bench_cycles,17576
 laredo_nlc_eco1,bench_samples_per_cycle,8
 laredo_nlc_eco1,bench_workload_end_ns,15712
