@@ -33,6 +33,8 @@ BENCH_PERIOD_NS       = 0.833
 SIGNOFF_CONFIG        = signoff/laredo_nlc_1200.toml
 HANDOFF_LAYOUT_TARGET = gds
 HANDOFF_SPEF_SOURCE   = flow/final.tcl
+HANDOFF_GRADE         = 1.2 GHz grade, clk 833 ps
+HANDOFF_PREFIX        = g1200-
 EARLY_OUT             = build/signoff/g1200-ci-early
 
 # ---------------------------------------------------------------------------

@@ -242,6 +242,8 @@ test-check-lef: $(VIEWS_DIR)/$(DESIGN).lef scripts/check_lef.py
 # shared constraints inline, so that they read without the project.
 HANDOFF_DIR ?= $(VIEWS_DIR)/handoff
 HANDOFF_RUN ?= unnamed
+HANDOFF_GRADE  ?= 1.0625 GHz part, clk 941 ps
+HANDOFF_PREFIX ?=
 
 # File, make target and source of each hand-off file. The part's final
 # layout is ECO 1's, and a grade's comes from its own flow.
@@ -278,18 +280,19 @@ handoff: views $(VIEW_REFERENCE) $(VIEWS_DIR)/input/final.odb $(VIEWS_DIR)/input
 	    > $(HANDOFF_DIR)/lef_check.txt; lef=$$?; \
 	manifest=$(HANDOFF_DIR)/MANIFEST.txt; \
 	{ echo "$(DESIGN) hand-off views"; echo; \
-	  printf '%-14s %s\n' Run "$(HANDOFF_RUN), written $$(date -u '+%Y-%m-%d %H:%M UTC') by make handoff"; \
+	  printf '%-14s %s\n' Grade "$(HANDOFF_GRADE)"; \
+	  printf '%-14s %s\n' Run "$(HANDOFF_RUN), written $$(date -u '+%Y-%m-%d %H:%M UTC') by make $(HANDOFF_PREFIX)handoff"; \
 	  printf '%-14s %s\n' Commit "$$(git rev-parse HEAD) ($$(git describe --always --dirty))"; \
 	  changed=$$(git status --porcelain | wc -l); \
 	  printf '%-14s %s\n' Tree "$$( [ $$changed -eq 0 ] && echo clean || echo "not clean, $$changed paths differ from the commit (listed below)")"; \
 	  printf '%-14s %s\n' Layout "$(VIEW_LAYOUT_DIR)/final.{odb,def,v,spef,gds} of $$(date -u -r $(VIEW_LAYOUT_DIR)/final.odb '+%Y-%m-%d %H:%M UTC')"; \
 	  printf '%-14s %s\n' "Liberty check" "$$(tail -n 1 $(HANDOFF_DIR)/liberty_check.txt), $$(grep -c '^  over:' $(HANDOFF_DIR)/liberty_check.txt) arcs over the limit"; \
 	  printf '%-14s %s\n' "LEF check" "$$(tail -n 1 $(HANDOFF_DIR)/lef_check.txt | cut -d' ' -f1-2)"; \
-	  echo; printf '%-26s %-15s %-28s %s\n' File Target Source "SHA-256 (first 16)"; \
+	  echo; printf '%-26s %-19s %-33s %s\n' File Target Source "SHA-256 (first 16)"; \
 	  for entry in $(HANDOFF_FILES); do \
 	      IFS=: read -r file target source <<< "$$entry"; \
 	      test -s $(HANDOFF_DIR)/$$file || { echo "$(HANDOFF_DIR)/$$file is missing or empty" >&2; exit 1; }; \
-	      printf '%-26s %-15s %-28s %s\n' $$file "make $$target" $$source \
+	      printf '%-26s %-19s %-33s %s\n' $$file "make $(HANDOFF_PREFIX)$$target" $$source \
 	          "$$(sha256sum $(HANDOFF_DIR)/$$file | cut -c1-16)"; \
 	  done; \
 	  echo; \

@@ -189,3 +189,51 @@ each case, the fix and the checks that now cover it.
      - serious
      - The reset ``KB_FAST`` is 5, inside the bound up to L = 43, and the specification gives the bound for every L (spec section 3.4).
      - ``tests/model/test_baseline_loop.py`` (decay inside the bound, ringing outside it, at L = 18 to 63); bench ``test=asperity``
+
+5 Review of the 1.2 GHz grade
+=============================
+
+The 1.2 GHz grade adds the cases below, each worked through the part's
+design with the grade's constraints, budgets and outline. The table gives
+each case, its fix and the check that covers it. The last row was found by
+the grade's first sign-off run.
+
+
+.. list-table:: Findings of the grade's review
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - Port budgets written as shares of the period shrink with it, so at 833 ps the front end and the detector would be asked for 44 to 54 ps less, although their own delays do not change.
+     - serious
+     - The port budgets stay in ps in both grades (380, 470 and 420 ps, register chain 1.8 ns), and the inside of each port path gives up the 108 ps (spec section 10).
+     - The grade's sign-off slack check, run g03: ports pass in ``func`` at SS and FF; ``make g1200-liberty-check``
+   * - 29
+     - Moving the period into a variable for the grades also moves the crossing bound, written as the period: in ``shift`` it would become the 10 ns shift period, and a slip would change the part's constraints.
+     - serious
+     - Each mode file sets the functional core period of its grade, and the shared constraints bound every crossing to it in both modes (941 ps in the part, 833 ps in the grade).
+     - The part's resolved SDC of each mode, written from ECO 1's layout before and after the change, is identical, and release 1.0's final DEF is unchanged (run record g02)
+   * - 30
+     - At 833 ps every register file draws more than the 3 mW counted at 941 ps, so the drop analysis of the grade would leave the chip too small a share of the 2%.
+     - moderate
+     - The grade's limits count 3.4 mW for each register file, and its workload runs at 833 ps. The integration notes give each grade's drop and the share left to the chip's grid.
+     - The grade's sign-off power and drop checks, run g03; integration notes section 4
+   * - 31
+     - Synthesis at 833 ps with the part's settings upsizes the late cones and starts the fixed outline at 55.12%, outside 53% plus or minus 2 points.
+     - serious
+     - The grade prices SLVT at a third of the part's, since the Vt flavours share their footprints. It starts at 54.43% in the same outline.
+     - ``make g1200-utilisation``; the floorplan plan's own bound (run record g01)
+   * - 32
+     - A timing fix that adds a register stage moves ``out_valid`` off edge 136 and the latencies off 12 and 7 cycles, which the released bench checks exactly.
+     - serious
+     - No RTL change was made for the grade. An RTL change for timing would need a placed timing report as its reason, go in as a patch on a copy, and keep every stage count.
+     - ``make g1200-latency``; the grade's netlist proved equal to release 1.1's RTL (``make g1200-grade-layout-proof``); bench ``test=latency`` at 833 ps
+   * - 33
+     - The released bench moves each ``rst_n`` assertion off the rising ``clk`` edges but not off the falling ones, where it samples ``out_valid``. At 833 ps two assertions of ``test=core_reset`` land on a falling edge, and the bench reads ``out_valid`` in the same time step, before the reset reaches it.
+     - open
+     - None in the design, which forces ``out_valid`` low asynchronously. The bench is locked, so the failure stays open in the pending file with its cause.
+     - ``make g1200-core-reset-race`` and its failure test (run record g02)

@@ -439,7 +439,123 @@ stops the responses of the north copy. The minimum reset lengths and the
 outcome of an access in flight are specified in *Laredo-NLC interface*,
 sections 2 and 4.
 
-6 Not checked
+6 The 1.2 GHz grade
+===================
+
+The 1.2 GHz grade has the part's outline, pins, power straps, register chain
+and scan chains, so either grade takes the same place in the chip. Its LEF
+abstract equals the part's in size and in every pin shape and
+strap (``make g1200-lef-pin-compare``: 347 pins, 369 shapes), and sections 1
+and 5 hold for it unchanged. Its hand-off folder, written by
+``make g1200-handoff``, holds the same views with its own manifest. Its
+models are written at 833 ps in ``func``.
+
+6.1 Clock arrivals
+------------------
+
+The table gives the arrivals of both grades at every sink, measured as in
+section 2 (runs e01 and g01, ``make clock-report``).
+
+.. list-table:: Clock insertion delay of both grades
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Part: latest, mean, skew
+     - Grade: latest, mean, skew
+     - Grade's pin capacitance
+   * - ``clk``
+     - SS
+     - 211.4, 171.7, 32.9 ps
+     - 205.4, 168.8, 26.7 ps
+     - 2.61 fF
+   * - ``clk``
+     - TT
+     - 157.1, 127.6, 24.8 ps
+     - 153.0, 125.6, 21.3 ps
+     - 2.79 fF
+   * - ``clk``
+     - FF
+     - 126.7, 103.3, 21.0 ps
+     - 124.7, 102.1, 18.3 ps
+     - 3.07 fF
+   * - ``reg_clk``
+     - SS
+     - 88.9, 81.0, 1.3 ps
+     - 90.9, 82.2, 2.2 ps
+     - 2.62 fF
+   * - ``reg_clk``
+     - TT
+     - 66.1, 60.3, 1.3 ps
+     - 67.2, 60.7, 2.2 ps
+     - 2.81 fF
+   * - ``reg_clk``
+     - FF
+     - 53.6, 49.0, 1.3 ps
+     - 54.4, 48.9, 2.5 ps
+     - 3.08 fF
+
+The mean arrivals at the registers differ by at most 3 ps between the
+grades, so a chip that balances its front-end and detector clocks for one
+grade holds for the other within that.
+
+6.2 Port timing
+---------------
+
+Both grades keep the interface's budgets in ps. The table gives each
+interface's least margin inside its budget on the final layouts, setup at SS
+and hold at FF in ``func`` (``make path-classes``, runs s14 and g03
+layouts).
+
+.. list-table:: Least port margin of both grades
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Part: setup, hold
+     - Grade: setup, hold
+   * - West samples ``adc_*`` in
+     - 380 ps
+     - 353.5, 14.2 ps
+     - 239.5, 15.5 ps
+   * - Decisions ``dec_*`` in
+     - 470 ps
+     - 252.0, 17.4 ps
+     - 138.4, 15.8 ps
+   * - Samples and flags ``out_a_*``, ``out_b_*`` out
+     - 420 ps
+     - 221.7, 45.7 ps
+     - 82.1, 39.6 ps
+   * - ``out_valid`` out
+     - 420 ps
+     - 186.0, 64.3 ps
+     - 125.1, 63.6 ps
+   * - Register chain ``rn_*`` in
+     - 1.8 ns
+     - 1584.6, 12.0 ps
+     - 1592.6, 17.2 ps
+   * - Register chain ``rs_*`` out
+     - 1.8 ns
+     - 1549.6, 63.8 ps
+     - 1549.9, 64.1 ps
+
+The sample outputs have the least setup margin in the grade, because the
+108 ps less of the period comes out of the inside of the port path. The
+Liberty models of the grade agree with its routed timing within 5 ps or 2%
+on all 8,184 arcs (run g01, ``make g1200-liberty-check``).
+
+6.3 Power and drop
+------------------
+
+The grade counts 3.4 mW for each register file and runs the workload at
+833 ps. Its static drop is 0.97% on VDD (6.82 mV) and 0.91% on VSS
+(6.35 mV) at 55.3 mW in run g03, against the part's 0.88% and 0.92% at
+48.7 mW. The chip's grid may therefore drop at most 1.02% from its bumps to
+the M7 straps under a grade copy, and 1.08% under a part copy. The workload
+power at each corner is given in *Laredo-NLC nonlinear compensation macro*,
+section 10.3.
+
+7 Not checked
 =============
 
 The following were not checked, or rest on estimates:
@@ -454,3 +570,9 @@ The following were not checked, or rest on estimates:
   router was run on the abstract, so chip-level pin access was not tried.
 * The hop timing of section 5.1 comes from one copy's routed timing, not from
   a flat timing run of the abutted pair.
+* The 1.2 GHz grade's sign-off stands open on the released bench's core reset
+  test, which fails at 833 ps from a race of the bench itself (run record
+  g02). Its coverage and mutants were therefore not measured at 833 ps; the
+  same RTL met both in the part's sign-off at 941 ps.
+* A pair with one copy of each grade was not timed; its copies would both run
+  at the part's clock.

@@ -490,3 +490,143 @@ is twice that, 50,000 cells. No logic is added to reach a size.
 
 The outline is fixed at RTL freeze at 128.898 x 92.340 um (11,902.5 um2),
 which the sign-off holds as a goal.
+
+10 Speed grades
+===============
+
+The block is built in two speed grades from the same RTL function, in the
+same outline and with the same pins, so that either drops into the chip's
+floorplan by abutment. The table gives what differs.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Quantity
+     - 1.0625 GHz part
+     - 1.2 GHz grade
+   * - Core clock ``clk`` in ``func``
+     - 941 ps
+     - 833 ps
+   * - Throughput per macro
+     - 8.5 GS/s
+     - 9.6 GS/s
+   * - RTL
+     - release 1.0, with ECO 1 in the layout
+     - release 1.1 (the frozen RTL with ECO 1's patch), synthesized afresh
+   * - Register file in the drop analysis
+     - 3 mW
+     - 3.4 mW (3 mW scaled by 941/833)
+   * - Crossing bound, both modes
+     - 941 ps
+     - 833 ps
+   * - Port budgets
+     - 380, 470 and 420 ps, register chain 1.8 ns
+     - the same
+
+The crossing bound is one functional core period in both modes, so the shift
+mode keeps its grade's bound. The port budgets stay in ps, because the
+neighbours' own delays do not shrink with the period, so the inside of each
+port path has 108 ps less in the grade. The latencies (12 and 7 cycles) and
+``out_valid`` rising with edge 136 hold in both grades, because the grade
+adds no stage.
+
+10.1 Period budget
+------------------
+
+The table splits the period of each grade's worst register path at SS with
+the 5% derate, as the sign-off times it on the final layout. The skew is the
+launch clock's arrival less the capture clock's and the reconvergence credit.
+The part's path runs from ``u_reader_b.u_baseline.r_1[1][1]`` to
+``u_reader_b.u_asym.q[1][7]`` through 18 cells (13 LVT, 4 RVT, 1 SLVT), the
+grade's from ``u_reader_b.u_asym.q[2][1]`` to ``u_asym.partial_lo[2][14]``
+through 24 cells (17 LVT, 1 RVT, 6 SLVT).
+
+.. list-table:: Worst path at SS, ps
+   :header-rows: 1
+
+   * - Share
+     - Part (941 ps)
+     - Grade (833 ps)
+   * - Clock to output of the launching flop
+     - 99.5
+     - 68.1
+   * - Logic and wires
+     - 737.2
+     - 662.2
+   * - Setup of the capturing flop
+     - 22.8
+     - 32.1
+   * - Uncertainty
+     - 28.0
+     - 28.0
+   * - Skew, less reconvergence
+     - 9.6
+     - 7.1
+   * - Slack
+     - 43.9
+     - 35.5
+
+The part's first flop drives 12 loads, which costs 31 ps of clock to output
+that the grade's synthesis avoided. At placement (ideal clocks, estimated
+wires) the part's worst paths are the table offset add and the baseline
+coefficient step at 941 ps. In the grade the coefficient step
+(``u_baseline.error_2`` to ``coef_step``), 26.6 ps short, is the worst, 3.2%
+of the period, and the asymmetry corrector's partial products follow with
+3.6 ps to spare. The single-cycle loops keep at least 31 ps at placement:
+the baseline accumulate 46.0 ps, the table forwarding 75.8 ps and the whole
+table update 31.1 ps. The table reads are registered before the offset add,
+which keeps 101.6 ps. ``make path-classes`` gives these figures for either
+grade.
+
+10.2 Reaching the grade
+-----------------------
+
+Synthesis at 833 ps with the part's settings grows the logic by 116 um2 and
+the starting utilisation to 55.1%, outside the 53% plus or minus 2 points
+that the outline allows. The grade's synthesis therefore prices SLVT at a
+third of the part's (a leak price of 0.1 against 0.3), since the Vt flavours
+share their footprints. The logic is then 38 um2 larger than the part's, at
+54.4% starting utilisation, and 10.4% of the final cells are SLVT against
+4.98% in the part, within the 28% limit. Floorplan, macro placement, clock
+tree, repair margins and every layout setting are the part's. The clock tree
+and the repair behind it close the placed misses, and no RTL change is made.
+
+10.3 Cost of the grade
+----------------------
+
+Both grades were measured on the workload at their own period, with 3 mW
+(part) and 3.4 mW (grade) for each register file. The table gives the
+sign-off's power at TT (runs s14 and g03) and the project's own figures at
+SS from the same activity (``make power-corners``, run record g02).
+
+.. list-table:: Power at the workload
+   :header-rows: 1
+
+   * - Figure
+     - Part (941 ps)
+     - Grade (833 ps)
+   * - Total at TT
+     - 48.7 mW
+     - 55.3 mW
+   * - Leakage at TT
+     - 0.016 mW
+     - 0.029 mW
+   * - Total at SS
+     - 45.2 mW
+     - 51.6 mW
+   * - Leakage at SS
+     - 0.137 mW
+     - 0.218 mW
+   * - Static drop, worst rail
+     - 0.92% (VSS)
+     - 0.97% (VDD)
+   * - SLVT share of the cells
+     - 4.98%
+     - 10.4%
+   * - Cell area, final
+     - 4,120 um2
+     - 4,156 um2
+
+The grade's SLVT cells raise its leakage by 80% at TT and 60% at SS, which
+remains under 0.5% of its power. The rest of the 6.6 mW is switching at the
+higher clock rate and the register files' 4 mW.
