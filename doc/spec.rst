@@ -620,9 +620,9 @@ SS from the same activity (``make power-corners``, run record g02).
    * - Static drop, worst rail
      - 0.92% (VSS)
      - 0.97% (VDD)
-   * - SLVT share of the cells
-     - 4.98%
-     - 10.4%
+   * - Cells LVT, RVT and SLVT
+     - 19.9%, 75.1%, 4.98%
+     - 24.1%, 65.5%, 10.4%
    * - Cell area, final
      - 4,120 um2
      - 4,156 um2

@@ -1,7 +1,8 @@
 # Laredo-NLC
 
 Laredo-NLC is the nonlinear and baseline compensation macro of a two-reader
-perpendicular-recording read channel, hardened on ASAP7 at 1.0625 GHz. Every
+perpendicular-recording read channel, hardened on ASAP7 in two speed grades of
+one outline and pin set: the part at 1.0625 GHz and the grade at 1.2 GHz. Every
 cycle it takes four 8-bit samples from each reader, removes the baseline
 estimate and an adapted asymmetry term, adds a pattern-dependent offset from a
 256-entry table and drives four 10-bit samples with erasure flags per reader.
@@ -10,6 +11,8 @@ north to south by abutment. The specification is in `doc/spec.rst` and
 `doc/interface.rst`, the integration notes in `doc/integration.rst`.
 
 ![Routed layout of run r07, release 1.0's layout, which ECO 1 changes in one window of 6 x 1.2 um](runs/r07_final.png)
+
+![Routed layout of run g01, the 1.2 GHz grade in the same outline and pins](runs/g01_final.png)
 
 ## Status
 
@@ -31,35 +34,44 @@ design is flat, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-Each figure names the run that measured it. Run r07 is release 1.0's
-layout (commit af755ef). Run e01 is the whole sign-off of ECO 1's layout and
-the own checks on it (commit 1840efc, own checks at 7b3ce63). The release
-runs s11 to s13 at c7c274a gave every figure below again.
+Each figure names the run that measured it. For the part, run r07 is
+release 1.0's layout (commit af755ef) and run e01 the whole sign-off of ECO
+1's layout and the own checks on it (commit 1840efc, own checks at 7b3ce63);
+the release runs s11 to s13 at c7c274a gave every figure again. For the
+grade, run g01 is its layout (commit e8c7da3, own checks at 2515302), g03 its
+recorded sign-off (commit e4f71a8) and g02 its first sign-off and the corner
+power (run records g01 and g02).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, e01 |
-| Sample in to sample out | at most 13 cycles | 12 | `make latency`, e01 |
-| Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, e01 |
-| Planned size | about 25,000 cells at 13 bits, at most 50,000 | 24,707 synthesized from the patched copy (28,088 routed) | e01 |
-| Outline | fixed at RTL freeze, at most 11,902.5 um2, about 1.4:1 at 53% start | 128.898 x 92.340 um (11,902 um2), 1.40:1, 54.1% | r07; goal in e01 |
-| Setup, all modes and corners | slack >= 0 | +43.9 ps (func, SS) | e01 |
-| Hold, all modes and corners | slack >= 0 | +11.3 ps (FF) | e01 |
-| Insertion delay of `clk` at SS | at most 350 ps | 211.4 ps, every sink | `make clock-report`, e01 |
-| Skew of `clk` at SS | at most 80 ps | 32.9 ps, every sink | `make clock-report`, e01 |
-| Port registers about the mean arrival | 30 ps (5%) | 9.3 ps at SS | `make clock-report`, e01 |
-| Clock-pin slew at TT | at most 60 ps | 36.1 ps | `make clock-report`, e01 |
-| SLVT share | at most 28% | 4.98% of 28,088 cells | `make slvt-share`, e01 |
-| Static IR drop | at most 2% per rail | 0.92% at 48.7 mW | e01 |
-| DRC, LVS, routing, crossings | clean | clean | e01 |
-| Coverage, mutants | sign-off limits | lines and branches 100%, mutants 29 of 30 and 20 of 20, the survivor proved unobservable | e01; `make mutant-proof`, p01 |
-| ECO 1 against release 1.0 | only the planned edit | 6 cells added, 1 removed, 0 moved, 13 nets rerouted; ports, pins, outline, clock tree and placement frozen | e01 |
-| North and south pin match | equal offset, layer, width | 89 of 89 pairs | `make pin-match`, e01 |
-| Scan chains | every chain shifts | 9 chains, 667 bits each, no mismatch | `make scan-shift`, e01 |
-| Resets across the handshake | interface section 4 | 3,644 trials, no fault | `make resets`, e01 |
-| Liberty models against routed timing | within 5 ps or 2% | 8,184 arcs, none over, largest 1.50 ps (hold `rn_wdata[3]`, TT) | `make liberty-check`, e01 |
-| LEF pins on their edge and layer, reachable | every pin | 345 signal pins, 24 strap shapes | `make check-lef`, e01 |
-| Table window checks from random start values | no assertion before reset | 80 runs, none fired | `make window-checks`, e01 |
+| Target | Specification | Part, 1.0625 GHz | Run | Grade, 1.2 GHz | Run |
+|---|---|---|---|---|---|
+| Core clock | 941 ps part, 833 ps grade | 941 ps | e01 | 833 ps | g03 |
+| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, e01 | 8.000 | bench `test=workload` at 833 ps, g03 |
+| Sample in to sample out | at most 13 cycles | 12 | `make latency`, e01 | 12 | `make g1200-latency`, g01 |
+| Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, e01 | 7 | `make g1200-latency`, g01 |
+| Planned size | about 25,000 cells at 13 bits, at most 50,000 | 24,707 synthesized (28,088 routed) | e01 | 24,910 synthesized (28,333 routed) | g03 |
+| Outline | 128.898 x 92.340 um (11,902 um2), 53% start within 2 points | 1.40:1, 54.1% | r07; goal in e01 | same outline, 54.43% | `make g1200-utilisation`, g01; goal in g03 |
+| Pins | the part's, in offset, layer, width and edge | 345 signal pins, 24 strap shapes | `make check-lef`, e01 | equal to the part's, 347 pins, 369 shapes | `make g1200-lef-pin-compare`, g01 |
+| Setup, all modes and corners | slack >= 0 | +43.9 ps (func, SS) | e01 | +35.5 ps (func, SS) | g03 |
+| Hold, all modes and corners | slack >= 0 | +11.3 ps (FF) | e01 | +10.6 ps (FF) | g03 |
+| Port budgets | 380, 470 and 420 ps; register chain 1.8 ns | least setup margin 186.0 ps (`out_valid`) | `make path-classes`, g01 | least setup margin 82.1 ps (sample outputs) | `make g1200-path-classes`, g01 |
+| Insertion delay of `clk` at SS | at most 350 ps | 211.4 ps, every sink | `make clock-report`, e01 | 205.4 ps | `make g1200-clock-report`, g01 |
+| Skew of `clk` at SS | at most 80 ps | 32.9 ps, every sink | `make clock-report`, e01 | 26.7 ps | `make g1200-clock-report`, g01 |
+| Port registers about the mean arrival | 30 ps | 9.3 ps at SS | `make clock-report`, e01 | 7.3 ps at SS | `make g1200-clock-report`, g01 |
+| Clock-pin slew at TT | at most 60 ps | 36.1 ps | `make clock-report`, e01 | 35.9 ps | `make g1200-clock-report`, g01 |
+| SLVT share | at most 28% | 4.98% of 28,088 cells | `make slvt-share`, e01 | 10.42% of 28,333 cells | `make g1200-slvt-share`, g01 |
+| Power at the workload, TT | reported | 48.7 mW, leakage 0.016 mW | e01 | 55.3 mW, leakage 0.029 mW | g03 |
+| Power at the workload, SS | reported | 45.2 mW, leakage 0.137 mW | `make power-corners`, g02 | 51.6 mW, leakage 0.218 mW | `make g1200-power-corners`, g02 |
+| Static IR drop | at most 2% per rail | 0.92% (VSS) at 48.7 mW, 3 mW per register file | e01 | 0.97% (VDD) at 55.3 mW, 3.4 mW per register file | g03 |
+| DRC, LVS, routing, crossings | clean | clean | e01 | clean | g03 |
+| Coverage, mutants | sign-off limits | lines and branches 100%, mutants 29 of 30 and 20 of 20, the survivor proved unobservable | e01; `make mutant-proof`, p01 | **open**: not measured at 833 ps, the released bench fails `test=core_reset` there (pending); same RTL as the part's ECO 1 | g03 |
+| Bench and gate-level runs | every run passes | all | e01 | **open**: `test=core_reset` fails from the bench's own race at 833 ps, 2 errors; the other runs pass | g03; `make g1200-core-reset-race` |
+| ECO 1 against release 1.0 | only the planned edit | 6 cells added, 1 removed, 0 moved, 13 nets rerouted | e01 | not applicable, the grade is built afresh | |
+| North and south pin match | equal offset, layer, width | 89 of 89 pairs | `make pin-match`, e01 | 89 of 89 pairs | `make g1200-pin-match`, g01 |
+| Scan chains | every chain shifts | 9 chains, 667 bits each, no mismatch | `make scan-shift`, e01 | 9 chains, no mismatch | `make g1200-scan-shift`, g01 |
+| Resets across the handshake | interface section 4 | 3,644 trials, no fault | `make resets`, e01 | no fault | `make g1200-resets`, g01 |
+| Liberty models against routed timing | within 5 ps or 2% | 8,184 arcs, none over, largest 1.50 ps (hold `rn_wdata[3]`, TT) | `make liberty-check`, e01 | 8,184 arcs, none over, largest 5.32 ps of 7.10 allowed (`scan_out[3]` early, SS) | `make g1200-liberty-check`, g01 |
+| Equivalence of the final netlist | equal to the RTL | ECO 1's netlist equal to the patched RTL | `make eco1-layout-proof`, e01 | equal to release 1.1's RTL | `make g1200-grade-layout-proof`, g01 |
+| Table window checks from random start values | no assertion before reset | 80 runs, none fired | `make window-checks`, e01 | 80 runs, none fired; **8 fail** on the core reset race | `make g1200-window-checks`, g01 |
 
 The plan first estimated 47,000 cells, before any synthesis. Both legal
 sample widths near the top of the range came out near half of it (22,208
@@ -71,12 +83,24 @@ a size. The fixes of the second review added 1,477 cells.
 
 Slacks through the register files rest on the kit's typical-only Liberty
 view, and the drop analysis counts each register file at the specified
-3 mW, so both are estimates there.
+3 mW (3.4 mW in the grade), so both are estimates there.
 
 ## Open items
 
-No row is pending, so `signoff/pending` is removed. These were not run,
-rest on estimates, or are known weaknesses:
+`signoff/pending` lists five rows, all of the 1.2 GHz grade and all from one
+cause. The released testbench moves each `rst_n` assertion off the rising
+clock edges but not off the falling ones, where it checks `out_valid`. At
+833 ps two assertions of `test=core_reset` land on a falling edge, and the
+bench reads `out_valid` in that time step, before the asynchronous reset has
+forced it low. The bench, gate-level, coverage and mutant checks of the
+grade's sign-off and the grade's table window check fail on it. The same RTL
+passes at 941, 832 and 834 ps, and at 833 ps with a bench copy that keeps the
+assertions off the falling edges too (`make g1200-core-reset-race`, run
+record g02). The testbench is locked and no design change can pass the
+check, so the grade is not signed off, and its coverage and mutants were not
+measured at 833 ps.
+
+These were not run, rest on estimates, or are known weaknesses:
 
 * The model writer shortens a port's minimum data delay in the shift models
   where the port reaches a flop both directly and through a gate whose other
@@ -94,17 +118,21 @@ rest on estimates, or are known weaknesses:
   its earliest and latest rising arcs alike, not a missing start point. Its
   cause was not found (run record o01).
 * The reset check sweeps both resets across the handshake on the RTL only,
-  not on the final netlist.
+  not on the final netlist. Its bench, the latency bench and the four-state
+  bench hold the part's 941 ps clock, so the grade's runs of them keep that
+  clock; they count cycles or sweep phases and do not time paths.
+* The corner power figures use the flow's one SPEF at every corner, and the
+  register files at their specified power at every corner.
 * Register-file timing and power rest on the kit's typical-only view and on
-  the specified 3 mW each.
+  the specified 3 mW each (3.4 mW in the grade).
 * DRC ran on 36 of the 130 windows; the kit has no antenna rules and no
   device-level LVS.
 * The RTL comparison held `scan_en` at 0, and 565 of its 16,589 compare
   points rest on random cycles. The proofs of ECO 1 hold `scan_en` at 0 too.
 * The sign-off's lock check confirms that a configuration includes the
   locked limits only for the configuration named after them. It ran for
-  `signoff/laredo_nlc.toml`, not for `signoff/laredo_nlc_eco1.toml`, which
-  includes the same file.
+  `signoff/laredo_nlc.toml` and `signoff/laredo_nlc_1200.toml`, not for
+  `signoff/laredo_nlc_eco1.toml`, which includes the part's file.
 * The hand-off manifest of release 1.1 labels the GDS and SPEF with release
   1.0's make targets (run record s11 to s13); later builds name `make eco1`.
 * Chip-level pin access and flat timing of the abutted pair were not tried.
@@ -116,12 +144,14 @@ rest on estimates, or are known weaknesses:
 
 ## Hand-off views
 
-`make handoff` builds the hand-off into `build/views/handoff` from the final
-layout, ECO 1's: the GDS, the LEF abstract, the timing netlist and one with physical
+`make handoff` builds the part's hand-off into `build/views/handoff` from its
+final layout, ECO 1's, and `make g1200-handoff` the grade's into
+`build/g1200/views/handoff`. Each holds the GDS, the LEF abstract, the timing netlist and one with physical
 cells and supply pins for the chip's LVS, SPEF, the SDC of each mode (as
 written in `constraints/` and resolved by the timer), Liberty models at SS,
 TT and FF in both modes, the Liberty comparison report, the LEF pin check and
-a manifest with the target, source and checksum of each file. It fails when
+a manifest with the grade, the run, and the target, source and checksum of
+each file. It fails when
 a check fails, after writing the whole folder. `doc/integration.rst` is the
 datasheet for placing two copies on the chip.
 
@@ -133,13 +163,23 @@ two-macro chain bench, the latency and four-state checks, the reset check,
 the table window checks, the flow through detailed placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 of the constraints, the floorplan, scan and pin checks, and each check's
-failure test. `.ci/run`
-installs what it needs and calls it. `make` builds release 1.0's layout and
-then ECO 1 on it (`make eco1`), after proving the patched RTL copy equal to
-the frozen RTL. `make signoff` builds both from a clean checkout, runs the
-project's own checks on the final layout and then the whole sign-off of each
-configuration, `signoff/laredo_nlc.toml` (release 1.0) and
-`signoff/laredo_nlc_eco1.toml` (ECO 1).
+failure test; then the 1.2 GHz grade's flow through detailed placement, its
+placed timing, the equivalence of its placed netlist with its RTL, its early
+sign-off and its floorplan, scan and pin checks. `.ci/run` installs what it
+needs and calls it. `make` builds release 1.0's layout, then ECO 1 on it
+(`make eco1`) after proving the patched RTL copy equal to the frozen RTL,
+and then the 1.2 GHz grade (`make g1200-gds`). `make signoff` builds all
+three from a clean checkout, runs the project's own checks on both final
+layouts, then the whole sign-off of each configuration,
+`signoff/laredo_nlc.toml` (release 1.0), `signoff/laredo_nlc_eco1.toml`
+(ECO 1) and `signoff/laredo_nlc_1200.toml` (the grade), and last the corner
+power of both final layouts.
+
+The grade is release 1.1's RTL (the frozen RTL with ECO 1's patch),
+synthesized at 833 ps. `make GRADE=1200 TARGET`, or `make g1200-TARGET`
+from the part's command line, runs any target of the grade; its settings
+are in `grade.mk`, its mode files in `constraints/grade_1200` and its
+build folders under `build/g1200`.
 
 The project needs the sign-off command `signoff`, the ASAP7 kit as installed
 with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
@@ -157,9 +197,9 @@ go to `build/`.
 | `rtl/`, `macros/` | RTL; behavioural models of the register files and the clock-gate cell |
 | `tb/`, `tests/` | benches, model tests, generated cases and their generator |
 | `formal/` | harness of the proof of the surviving mutant |
-| `constraints/` | SDC by mode |
+| `constraints/` | SDC by mode; the 1.2 GHz grade's mode files in `constraints/grade_1200` |
 | `flow/`, `scripts/` | layout stages, ECO 1's stage and the project's own checks |
 | `eco/` | ECO 1 in RTL form, its design file and the proof's refused copy |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations, the locked limits of both grades, the pending rows |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
