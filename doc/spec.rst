@@ -575,7 +575,10 @@ of the period, and the asymmetry corrector's partial products follow with
 3.6 ps to spare. The single-cycle loops keep at least 31 ps at placement:
 the baseline accumulate 46.0 ps, the table forwarding 75.8 ps and the whole
 table update 31.1 ps. The table reads are registered before the offset add,
-which keeps 101.6 ps. ``make path-classes`` gives these figures for either
+which keeps 101.6 ps. Of the ports, which keep the part's budgets, the
+decision inputs keep 163.8 ps and ``out_valid`` 85.9 ps at placement, and
+138.4 and 125.1 ps on the final layout, where the sample outputs have the
+least (82.1 ps). ``make path-classes`` gives these figures for either
 grade.
 
 10.2 Reaching the grade
