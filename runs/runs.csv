@@ -18,3 +18,5 @@ g01-grade-price-0.3,210b10a,plan,13,25832,128.9x92.3,55.1,,,,,,,,3584.6,
 g01-grade-price-0.04,210b10a,detail_place,13,25194,128.9x92.3,54.7,,-59.8,-139.5,-13.6,-305.8,,,3532.6,
 g01-grade-price-0.1,e8c7da3,detail_place,13,24910,128.9x92.3,54.4,,-26.6,-27.7,-12.2,-284.7,,,3506.1,10.9
 g03-grade-signoff,e4f71a8,final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.6,0.0,0,0,4155.7,10.4
+s16-release-1.2-part,a380c8f,final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4120.0,5.0
+g04-release-1.2-grade,a380c8f,final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.6,0.0,0,0,4155.7,10.4

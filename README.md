@@ -16,12 +16,30 @@ north to south by abutment. The specification is in `doc/spec.rst` and
 
 ## Status
 
-**Release 1.1** is commit c7c274a: release 1.0's layout, rebuilt unchanged,
-with ECO 1 on it. It was built and checked from a fresh clone by
-`make signoff` (runs s11 and s12: SIGNOFF PASS for release 1.0's
-configuration and for ECO 1's, and 26 of 26 own checks) and by
-`signoff run signoff/laredo_nlc_eco1.toml --release` (run s13, SIGNOFF PASS),
-run record s11 to s13. No row is pending, so the block is **signed off**.
+**Release 1.2** is commit a380c8f. It holds two speed grades of one
+outline and pin set. The **1.0625 GHz part is signed off**; the **1.2 GHz
+grade is not**, because the released testbench fails one of its tests at
+833 ps from a race of its own (below). Both were built and checked from a
+fresh clone (run record s15 to g05):
+
+* `make signoff` (69 min 43 s) rebuilt release 1.0's layout, ECO 1's and the
+  grade's, each with the same final DEF as before, and signed off all three:
+  release 1.0 and ECO 1 SIGNOFF PASS (runs s15 and s16), the grade SIGNOFF
+  OPEN with 25 checks passed and the bench, gate-level, coverage and mutant
+  checks open (run g04). The own checks passed 26 of 26 on the part's final
+  layout and 29 of 30 on the grade's, where the table window check fails on
+  the same bench race. It exits with an error for that listed miss.
+* `signoff run signoff/laredo_nlc_eco1.toml --release` (run s17):
+  SIGNOFF PASS, 30 checks, 7 min 41 s.
+* `signoff run signoff/laredo_nlc_1200.toml --release` (run g05): SIGNOFF
+  FAIL on the four open rows, 25 checks passed.
+
+Apart from the checks that the bench race holds open, the grade meets its
+targets, given beside the part's in the table below: setup +35.5 ps at 833 ps, hold +10.6 ps, its ports inside the
+part's budgets in ps, the clock tree, 10.4% SLVT, 0.97% drop at 55.3 mW, the
+part's pins and outline, the latencies and the Liberty check. It is release
+1.1's RTL synthesized at 833 ps with SLVT priced at a third of the part's,
+laid out with the part's floorplan and flow (run records g01 to g03).
 
 ECO 1 rebuilds the select of one register of the register port, so that the
 Liberty models agree with the routed timing on all 8,184 arcs (run record
