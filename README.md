@@ -55,10 +55,11 @@ design is flat, so flat timing across a hierarchy does not apply.
 Each figure names the run that measured it. For the part, run r07 is
 release 1.0's layout (commit af755ef) and run e01 the whole sign-off of ECO
 1's layout and the own checks on it (commit 1840efc, own checks at 7b3ce63);
-the release runs s11 to s13 at c7c274a gave every figure again. For the
-grade, run g01 is its layout (commit e8c7da3, own checks at 2515302), g03 its
-recorded sign-off (commit e4f71a8) and g02 its first sign-off and the corner
-power (run records g01 and g02).
+the release runs s11 to s13 at c7c274a and s15 to s17 at a380c8f gave
+every figure again. For the grade, run g01 is its layout (commit e8c7da3)
+and the own checks on it, g02 its first sign-off and the corner power, and
+g03 its recorded sign-off (commit e4f71a8, run records g01 and g02); the
+release runs g04 and g05 at a380c8f gave every figure again.
 
 | Target | Specification | Part, 1.0625 GHz | Run | Grade, 1.2 GHz | Run |
 |---|---|---|---|---|---|
