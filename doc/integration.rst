@@ -444,11 +444,12 @@ sections 2 and 4.
 
 The 1.2 GHz grade has the part's outline, pins, power straps, register chain
 and scan chains, so either grade takes the same place in the chip. Its LEF
-abstract equals the part's in size and in every pin shape and
-strap (``make g1200-lef-pin-compare``: 347 pins, 369 shapes), and sections 1
-and 5 hold for it unchanged. Its hand-off folder, written by
-``make g1200-handoff``, holds the same views with its own manifest. Its
-models are written at 833 ps in ``func``.
+abstract is byte for byte the part's, and the pin comparison finds every pin
+shape and strap equal (``make g1200-lef-pin-compare``: 347 pins, 369
+shapes), so section 1 holds for it unchanged, as does section 5.2. The hop
+timing of section 5.1 was measured on the part only. Its hand-off folder,
+written by ``make g1200-handoff``, holds the same views with its own
+manifest, and its models are written at 833 ps in ``func``.
 
 6.1 Clock arrivals
 ------------------

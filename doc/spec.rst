@@ -566,8 +566,8 @@ through 24 cells (17 LVT, 1 RVT, 6 SLVT).
      - 43.9
      - 35.5
 
-The part's first flop drives 12 loads, which costs 31 ps of clock to output
-that the grade's synthesis avoided. At placement (ideal clocks, estimated
+The part's launching flop drives 12 loads and the grade's 2, which gives
+the 31 ps between their clock-to-output delays. At placement (ideal clocks, estimated
 wires) the part's worst paths are the table offset add and the baseline
 coefficient step at 941 ps. In the grade the coefficient step
 (``u_baseline.error_2`` to ``coef_step``), 26.6 ps short, is the worst, 3.2%
