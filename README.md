@@ -155,6 +155,8 @@ These were not run, rest on estimates, or are known weaknesses:
 * The hand-off manifest of release 1.1 labels the GDS and SPEF with release
   1.0's make targets (run record s11 to s13); later builds name `make eco1`.
 * Chip-level pin access and flat timing of the abutted pair were not tried.
+  The hop timing across the pair (integration section 5.1) was measured on
+  the part only, and a pair with one copy of each grade was not timed.
 * The survivor mutant's proof assumes that the detector's stage-0 register
   resets with it and that `TA_ON` keeps its reset value for 128 cycles after
   release (run record p01). The second window assertion,
