@@ -10,6 +10,7 @@ module chain_tb;
   // Settings
   // =========================================================================
 
+  localparam string VERDICT         = "BENCH";
   localparam real REG_PERIOD_NS     = 4.0;
   localparam real REG_PHASE_NS      = 2.11;
   localparam int  CORE_RESET_CYCLES = 8;
@@ -37,6 +38,21 @@ module chain_tb;
 
   // North takes the common pins, and its rs_ pins feed south's rn_ pins
   logic        south_reg_rst_n = 1'b1;
+
+  // south's reg_rst_n is held to the same rule as the common resets
+  longint guard_south_rst_ps   = -1;
+  string  guard_south_rst_edge = "";
+
+  always @(south_reg_rst_n)
+    guard_reset_edge("south reg_rst_n", south_reg_rst_n, guard_south_rst_ps, guard_south_rst_edge);
+
+  always @(clk)
+    if (bench_time_ps() == guard_south_rst_ps && guard_south_rst_ps > 0)
+      reset_edge_race(guard_south_rst_ps, guard_south_rst_edge, $sformatf("a %s clk edge", edge_name(clk)));
+
+  always @(reg_clk)
+    if (bench_time_ps() == guard_south_rst_ps && guard_south_rst_ps > 0)
+      reset_edge_race(guard_south_rst_ps, guard_south_rst_edge, $sformatf("a %s reg_clk edge", edge_name(reg_clk)));
 
   logic        south_rs_req;
   logic        south_rs_write;
@@ -264,13 +280,16 @@ module chain_tb;
   task automatic power_on();
     int unsigned released;
     #0.1;
+    step_clear_of_clock_edges();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     south_reg_rst_n = 1'b0;
     repeat (PORT_RESET_CYCLES) @(rtick);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b1;
     south_reg_rst_n = 1'b1;
     repeat (4) @(ctick);
+    step_clear_of_clock_edges();
     rst_n = 1'b1;
     released = core_cycle;
     while ((out_valid !== 1'b1 || south_valid !== 1'b1) && core_cycle < released + 200)
@@ -417,6 +436,7 @@ module chain_tb;
       at = reg_cycle + 1;
       plan_request(at, 1'b0, 2'd1, ADDR_TARGET, 32'd0);
       wait_reg_cycle(at + 2);
+      step_clear_of_clock_edges();
       reg_rst_n = 1'b0;
       while (acks.size() == 0 && reg_cycle <= at + ACCESS_TIMEOUT)
         @(rtick);
@@ -433,6 +453,7 @@ module chain_tb;
       expect_lost(1'b1, 2'd1, ADDR_TARGET, 32'hDEAD_0001, "write for south through a north in reset");
       expect_lost(1'b0, 2'd0, ADDR_TARGET, 32'd0, "read of north in reset");
     end else begin
+      step_clear_of_clock_edges();
       south_reg_rst_n = 1'b0;
       // north performs the write, but its response is lost in south
       expect_lost(1'b1, 2'd0, ADDR_TARGET, NORTH_TARGET ^ 32'h0000_00FF, "write of north through a south in reset");
@@ -443,6 +464,7 @@ module chain_tb;
     @(rtick);
     at = reg_cycle + FIRST_TAKEN_EDGE - 1;
     plan_request(at, 1'b0, north_side ? 2'd1 : 2'd0, ADDR_TARGET, 32'd0);
+    step_clear_of_clock_edges();
     if (north_side)
       reg_rst_n = 1'b1;
     else

@@ -10,6 +10,7 @@ module laredo_nlc_tb;
   // Settings
   // =========================================================================
 
+  localparam string VERDICT         = "BENCH";
   localparam real REG_PERIOD_NS     = 4.0;
   localparam real REG_PHASE_NS      = 1.37;
   localparam int  CORE_RESET_CYCLES = 8;
@@ -17,7 +18,7 @@ module laredo_nlc_tb;
   localparam real ASSERT_SETTLE_NS  = 0.05;
   localparam int  ACCESS_TIMEOUT    = 64;
   localparam int  LOST_TIMEOUT      = 32;
-  // rst_n rises on a falling clk edge, half a cycle ahead of the rising edge
+  // rst_n rises 1 ps after a falling clk edge, half a cycle ahead of the rising edge
   // that the synchroniser takes it on. Two synchroniser edges, the retiming
   // edge, the 128 clear writes and stages 7 to 11 then put the rise of
   // out_valid exactly here.
@@ -328,12 +329,14 @@ module laredo_nlc_tb;
       noise_drive = 1'b1;
     if (quiet)
       drive_idle();
+    step_clear_of_clock_edges();
     rst_n = 1'b0;
     valid_armed = 1'b0;
     #(ASSERT_SETTLE_NS);
     if (out_valid !== 1'b0)
       fail({what, ": out_valid not low at the assertion of rst_n"});
     repeat (CORE_RESET_CYCLES) @(ctick);
+    step_clear_of_clock_edges();
     rst_n = 1'b1;
     released = core_cycle;
     leaks = 0;
@@ -621,6 +624,7 @@ module laredo_nlc_tb;
     plan_request(start, 1'b1, 2'd0, addr, new_value);
     wait_reg_cycle(start);
     repeat (delay + 1) @(ctick);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b0;
     #(ASSERT_SETTLE_NS);
     if ({rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata} !== '0)
@@ -651,6 +655,7 @@ module laredo_nlc_tb;
     repeat (PORT_RESET_CYCLES - 2) @(rtick);
     plan_request(reg_cycle + edge_number, 1'b0, 2'd0, addr, 32'd0);
     @(rtick);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b1;
     released = reg_cycle;
     asked = released + edge_number - 1;
@@ -734,15 +739,10 @@ module laredo_nlc_tb;
     return reg_rise_ps() + reg_period_ps() / 2 + longint'(reg_cycle - 1) * reg_period_ps();
   endfunction
 
-  // A reset edge in the time step of a clock edge may be seen by that edge or
-  // not, so such a time is moved by 1 ps.
+  // A reset edge in the time step of a clock edge, rising or falling, may be
+  // seen by that edge or not, so such a time is moved by 1 ps.
   function automatic longint off_edges(input longint t);
-    longint moved;
-    moved = t;
-    while (edge_phase(moved, period_ps - period_ps / 2, period_ps) == 0
-           || edge_phase(moved, reg_rise_ps(), reg_period_ps()) == 0)
-      moved++;
-    return moved;
+    return clear_of_clock_edges(t);
   endfunction
 
   // A read of a register that holds a value other than its reset value, with
@@ -752,6 +752,7 @@ module laredo_nlc_tb;
     int unsigned start;
     int unsigned released;
     longint      assert_at;
+    longint      release_at;
     bit          got;
     ack_t        a;
     string       what;
@@ -760,13 +761,14 @@ module laredo_nlc_tb;
     @(rtick);
     start = reg_cycle + 1;
     assert_at = off_edges(rtick_ps() + reg_period_ps() + reg_period_ps() / 2 + offset);
+    release_at = off_edges(assert_at + CORE_RESET_CYCLES * period_ps);
     plan_request(start, 1'b0, 2'd0, CORE_SWEEP_ADDR, 32'd0);
     fork
       begin
         #(real'(assert_at - rtick_ps()) / 1000.0);
         rst_n = 1'b0;
         valid_armed = 1'b0;
-        #(real'(CORE_RESET_CYCLES) * clk_period_ns);
+        #(real'(release_at - assert_at) / 1000.0);
         rst_n = 1'b1;
       end
       begin
@@ -1293,9 +1295,11 @@ module laredo_nlc_tb;
     // assertion reaches the synchronisers whatever state they start in
     drive_idle();
     #0.1;
+    step_clear_of_clock_edges();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (PORT_RESET_CYCLES) @(rtick);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b1;
     repeat (4) @(ctick);
     core_reset_pulse(1'b0, "power-on reset");

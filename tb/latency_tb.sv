@@ -10,7 +10,7 @@ module latency_tb;
   // Settings
   // =========================================================================
 
-  localparam real CLK_PERIOD_NS     = 0.941;
+  localparam string VERDICT         = "LATENCY";
   localparam real REG_PERIOD_NS     = 4.0;
   localparam real REG_PHASE_NS      = 1.37;
   localparam int  CORE_RESET_CYCLES = 8;
@@ -45,8 +45,14 @@ module latency_tb;
   // Clocks and cycle count
   // =========================================================================
 
-  initial
-    run_clk(CLK_PERIOD_NS / 2.0, CLK_PERIOD_NS / 2.0);
+  // clk period from +period_ns, 941 ps where none is given
+  longint period_ps;
+
+  initial begin
+    period_ps = clk_period_from_plusargs();
+    $display("clk period %0d ps, reg_clk period %0.3f ns", period_ps, REG_PERIOD_NS);
+    run_clk(real'(period_ps - period_ps / 2) / 1000.0, real'(period_ps / 2) / 1000.0);
+  end
 
   initial
     run_reg_clk(REG_PHASE_NS, REG_PERIOD_NS);
@@ -180,11 +186,14 @@ module latency_tb;
 
     // reset
     #0.1;
+    step_clear_of_clock_edges();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (PORT_RESET_CYCLES) @(negedge reg_clk);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b1;
     repeat (CORE_RESET_CYCLES) @(negedge clk);
+    step_clear_of_clock_edges();
     rst_n = 1'b1;
     wait_ready();
 

@@ -10,13 +10,10 @@ module reset_tb;
   // Settings
   // =========================================================================
 
-  localparam longint CLK_LOW_PS     = 471;
-  localparam longint CLK_HIGH_PS    = 470;
-  localparam longint CLK_PERIOD_PS  = CLK_LOW_PS + CLK_HIGH_PS;
-  localparam longint CLK_RISE_PS    = CLK_LOW_PS;
+  localparam string  VERDICT        = "RESETS";
   localparam longint REG_PERIOD_PS  = 4000;
   localparam longint REG_RISE_PS    = 1370;
-  localparam longint CORE_RESET_PS  = 8 * CLK_PERIOD_PS;
+  localparam int     CORE_RESET_CYCLES = 8;
   localparam longint PORT_RESET_PS  = 6 * REG_PERIOD_PS;
   localparam int     ACCESS_TIMEOUT = 64;
   localparam int     READY_POLLS    = 100;
@@ -91,14 +88,25 @@ module reset_tb;
   // Clocks
   // =========================================================================
 
-  initial
-    run_clk(real'(CLK_LOW_PS) / 1000.0, real'(CLK_HIGH_PS) / 1000.0);
+  // clk from +period_ns (941 ps where none is given), low for the longer half
+  // of an odd period, so that it first rises at clk_rise_ps
+  longint clk_period_ps = 941;
+  longint clk_rise_ps   = 471;
+  longint core_reset_ps = CORE_RESET_CYCLES * 941;
+
+  initial begin
+    clk_period_ps = clk_period_from_plusargs();
+    clk_rise_ps   = clk_period_ps - clk_period_ps / 2;
+    core_reset_ps = CORE_RESET_CYCLES * clk_period_ps;
+    $display("clk period %0d ps, reg_clk period %0d ps", clk_period_ps, REG_PERIOD_PS);
+    run_clk(real'(clk_rise_ps) / 1000.0, real'(clk_period_ps / 2) / 1000.0);
+  end
 
   initial
     run_reg_clk(real'(REG_RISE_PS) / 1000.0, real'(REG_PERIOD_PS) / 1000.0);
 
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    return bench_time_ps();
   endfunction
 
   // Rising edges fall at first + k * period, so edge times are computed
@@ -119,16 +127,21 @@ module reset_tb;
     return p == 0 ? t + period : t + period - p;
   endfunction
 
+`ifndef RESET_TB_NETLIST
   // =========================================================================
   // Reset alignment
   // =========================================================================
+
+  // The alignment and payload checks below watch nets inside the RTL, which a
+  // flat netlist does not keep, so a netlist run (RESET_TB_NETLIST defined)
+  // leaves them out and judges the pins alone.
 
   int core_reset_changes = 0;
   int port_reset_changes = 0;
 
   always @(u_dut.rst) begin
     longint offset;
-    offset = edge_phase(now_ps(), CLK_RISE_PS, CLK_PERIOD_PS);
+    offset = edge_phase(now_ps(), clk_rise_ps, clk_period_ps);
     core_reset_changes++;
     if (offset != 0)
       fail(ALIGNMENT, $sformatf("u_dut.rst changed to %b %0d ps after a rising clk edge, not on one", u_dut.rst,
@@ -221,6 +234,8 @@ module reset_tb;
       acknowledge_level = level;
     end
   end
+
+`endif
 
   // =========================================================================
   // Register master on the chain pins
@@ -475,18 +490,18 @@ module reset_tb;
   int next_register = 0;
   bit reset_busy = 1'b0;
 
-  task automatic pulse_reset(input bit core, input longint at);
+  task automatic pulse_reset(input bit core, input longint at, input longint release_at);
     reset_busy = 1'b1;
     fork
       begin
         #(real'(at - now_ps()) / 1000.0);
         if (core) begin
           rst_n = 1'b0;
-          #(real'(CORE_RESET_PS) / 1000.0);
+          #(real'(release_at - at) / 1000.0);
           rst_n = 1'b1;
         end else begin
           reg_rst_n = 1'b0;
-          #(real'(PORT_RESET_PS) / 1000.0);
+          #(real'(release_at - at) / 1000.0);
           reg_rst_n = 1'b1;
         end
         reset_busy = 1'b0;
@@ -531,7 +546,9 @@ module reset_tb;
 
   // One access to one register with a reset asserted at an offset from the
   // rising reg_clk edge that takes the request, or a few ps from the rising
-  // edge of one clock nearest to that point.
+  // edge of one clock nearest to that point. An assertion or a release that
+  // would fall in the time step of an edge of either clock, rising or
+  // falling, is moved 1 ps later, out of it.
   task automatic trial(input bit core, input bit write, input longint offset, input snap_t snap,
                        input longint margin);
     int unsigned drive_cycle;
@@ -570,20 +587,21 @@ module reset_tb;
     take_at = now_ps() + REG_PERIOD_PS + REG_PERIOD_PS / 2;
     assert_at = take_at + offset;
     if (snap == SNAP_CLK)
-      assert_at = nearest_edge(assert_at, CLK_RISE_PS, CLK_PERIOD_PS) + margin;
+      assert_at = nearest_edge(assert_at, clk_rise_ps, clk_period_ps) + margin;
     else if (snap == SNAP_REG)
       assert_at = nearest_edge(assert_at, REG_RISE_PS, REG_PERIOD_PS) + margin;
     if (assert_at <= now_ps())
       assert_at = now_ps() + 1;
-    release_at = assert_at + (core ? CORE_RESET_PS : PORT_RESET_PS);
+    assert_at = clear_of_clock_edges(assert_at);
+    release_at = clear_of_clock_edges(assert_at + (core ? core_reset_ps : PORT_RESET_PS));
     phase = $sformatf("%s of %s, %s asserted %0d ps from the take edge", write ? "write" : "read", name_of(r),
                       core ? "rst_n" : "reg_rst_n", assert_at - take_at);
     trials[sweep]++;
-    if (edge_phase(assert_at + EDGE_MARGIN_PS, CLK_RISE_PS, CLK_PERIOD_PS) <= 2 * EDGE_MARGIN_PS)
+    if (edge_phase(assert_at + EDGE_MARGIN_PS, clk_rise_ps, clk_period_ps) <= 2 * EDGE_MARGIN_PS)
       near_clk_edge[sweep]++;
     if (edge_phase(assert_at + EDGE_MARGIN_PS, REG_RISE_PS, REG_PERIOD_PS) <= 2 * EDGE_MARGIN_PS)
       near_reg_edge[sweep]++;
-    pulse_reset(core, assert_at);
+    pulse_reset(core, assert_at, release_at);
     plan_request(drive_cycle, write, 2'd0, address_of(r), wdata);
     wait_reg_cycle(drive_cycle);
 
@@ -681,9 +699,11 @@ module reset_tb;
     end
 
     // power-on: both resets fall before the first clock edge
+    step_clear_of_clock_edges();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     #(real'(PORT_RESET_PS) / 1000.0);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b1;
     rst_n = 1'b1;
     reset_contents();
@@ -700,9 +720,15 @@ module reset_tb;
     phase = "end";
     repeat (8) @(rtick);
     check_quiet("end");
+`ifndef RESET_TB_NETLIST
     $display("NOTE reset net changes checked: %0d of u_dut.rst, %0d of u_dut.reg_rst", core_reset_changes,
              port_reset_changes);
     $display("NOTE payload changes checked: %0d of the request, %0d of the response", request_changes, response_changes);
+`else
+    $display("NOTE netlist run: the reset alignment and payload checks, which watch nets inside the RTL, were not made");
+`endif
+    $display("NOTE reset edges checked clear of clock edges: %0d reset edges, %0d clock edges", guard_reset_edges,
+             guard_clock_edges);
     for (int s = 0; s < SWEEPS; s++) begin
       $display("NOTE %s: %0d trials (%0d within %0d ps of a clk edge, %0d of a reg_clk edge), %0d answered normally, %0d with rs_err, %0d cut and performed, %0d cut and dropped",
                names[s], trials[s], near_clk_edge[s], EDGE_MARGIN_PS, near_reg_edge[s], served[s], refused[s],

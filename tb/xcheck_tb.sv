@@ -10,7 +10,7 @@ module xcheck_tb;
   // Settings
   // =========================================================================
 
-  localparam real CLK_PERIOD_NS     = 0.941;
+  localparam string VERDICT         = "XCHECK";
   localparam real REG_PERIOD_NS     = 4.0;
   localparam real REG_PHASE_NS      = 1.37;
   localparam int  CORE_RESET_CYCLES = 8;
@@ -34,8 +34,14 @@ module xcheck_tb;
   // Clocks
   // =========================================================================
 
-  initial
-    run_clk(CLK_PERIOD_NS / 2.0, CLK_PERIOD_NS / 2.0);
+  // clk period from +period_ns, 941 ps where none is given
+  longint period_ps;
+
+  initial begin
+    period_ps = clk_period_from_plusargs();
+    $display("clk period %0d ps, reg_clk period %0.3f ns", period_ps, REG_PERIOD_NS);
+    run_clk(real'(period_ps - period_ps / 2) / 1000.0, real'(period_ps / 2) / 1000.0);
+  end
 
   initial
     run_reg_clk(REG_PHASE_NS, REG_PERIOD_NS);
@@ -188,8 +194,10 @@ module xcheck_tb;
 
   task automatic core_reset(input string what);
     @(negedge clk);
+    step_clear_of_clock_edges();
     rst_n = 1'b0;
     repeat (CORE_RESET_CYCLES) @(negedge clk);
+    step_clear_of_clock_edges();
     rst_n = 1'b1;
     wait_valid(what);
   endtask
@@ -205,6 +213,7 @@ module xcheck_tb;
     // power-on from an unknown state: both resets fall before the first clock
     // edge, so their asynchronous assertion reaches the synchronisers
     #0.1;
+    step_clear_of_clock_edges();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
 
@@ -214,8 +223,10 @@ module xcheck_tb;
       fail($sformatf("erase outputs known before any clock edge (%b %b), the run did not start unknown",
                      out_a_erase, out_b_erase));
     repeat (PORT_RESET_CYCLES) @(negedge reg_clk);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b1;
     repeat (CORE_RESET_CYCLES) @(negedge clk);
+    step_clear_of_clock_edges();
     rst_n = 1'b1;
     wait_valid("power-on reset");
     wait_ready("power-on reset");
@@ -244,8 +255,10 @@ module xcheck_tb;
 
     // register-port reset in traffic
     @(negedge reg_clk);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b0;
     repeat (PORT_RESET_CYCLES) @(negedge reg_clk);
+    step_clear_of_clock_edges();
     reg_rst_n = 1'b1;
     repeat (3) @(negedge reg_clk);
     expect_access(1'b0, 10'h002, 32'd0, 1'b0, 32'd24);
