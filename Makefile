@@ -49,7 +49,6 @@ include checks.mk
 include project.mk
 include eco.mk
 include views.mk
-include resets.mk
 include formal.mk
 
 # ---------------------------------------------------------------------------
@@ -93,7 +92,7 @@ $(XCHECK_DIR)/cells/%.v:
 # The RTL run is optimistic where an unknown condition picks a branch, so
 # the netlist run is the one that binds.
 xcheck-rtl: tb/xcheck_tb.sv $(RTL_FILES) $(RTL_MODELS)
-	@$(call sim_list,$(XCHECK_DIR)/rtl.f,$(RTL_MODELS) $(RTL_FILES) tb/xcheck_tb.sv)
+	@$(call sim_list,$(XCHECK_DIR)/rtl.f,$(RTL_MODELS) $(RTL_FILES) tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS))
 	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/rtl.f) > $(XCHECK_DIR)/rtl.log 2>&1; \
 	    status=$$?; $(call check_verdict,XCHECK,$(XCHECK_DIR)/rtl.log,x-check of the RTL)
 
@@ -104,7 +103,7 @@ xcheck-netlist: tb/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_MACROS) $(XCHECK_CELL
 	@mkdir -p $(XCHECK_DIR)
 	cp $(XCHECK_NETLIST) $(XCHECK_DIR)/netlist.v
 	@$(call sim_list,$(XCHECK_DIR)/netlist.f,$(XCHECK_CELLS) $(XCHECK_CELL_COPIES) $(XCHECK_MACROS) \
-	    $(XCHECK_DIR)/netlist.v tb/xcheck_tb.sv)
+	    $(XCHECK_DIR)/netlist.v tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS))
 	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/netlist.f) > $(XCHECK_DIR)/netlist.log 2>&1; \
 	    status=$$?; $(call check_verdict,XCHECK,$(XCHECK_DIR)/netlist.log,x-check of the netlist)
 
@@ -116,7 +115,7 @@ test-xcheck: tb/xcheck_tb.sv $(RTL_FILES) $(RTL_MODELS)
 	@sed -i "/flags_carry\[s\] <= '0;/d" $(XCHECK_DIR)/planted/nlc_reader.sv
 	@! cmp -s rtl/nlc_reader.sv $(XCHECK_DIR)/planted/nlc_reader.sv || { echo "the planted fault did not apply"; exit 1; }
 	@$(call sim_list,$(XCHECK_DIR)/planted.f,$(RTL_MODELS) \
-	    $(addprefix $(XCHECK_DIR)/planted/,$(notdir $(RTL_FILES))) tb/xcheck_tb.sv)
+	    $(addprefix $(XCHECK_DIR)/planted/,$(notdir $(RTL_FILES))) tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS))
 	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/planted.f) > $(XCHECK_DIR)/planted.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -ne 0 ] && grep -q "^ERROR .*_erase unknown" $(XCHECK_DIR)/planted.log; then \
@@ -125,7 +124,7 @@ test-xcheck: tb/xcheck_tb.sv $(RTL_FILES) $(RTL_MODELS)
 
 latency: tb/latency_tb.sv $(RTL_FILES) $(RTL_MODELS)
 	@$(call sim_list,$(LATENCY_DIR)/latency.f,$(RTL_MODELS) $(RTL_FILES) tb/latency_tb.sv \
-	    +sample_limit=$(SAMPLE_LIMIT) +decision_limit=$(DECISION_LIMIT))
+	    +sample_limit=$(SAMPLE_LIMIT) +decision_limit=$(DECISION_LIMIT) +period_ns=$(BENCH_PERIOD_NS))
 	@$(call sim_gates,latency_tb,$(LATENCY_DIR)/latency.f) > $(LATENCY_DIR)/latency.log 2>&1; \
 	    status=$$?; grep -E "^FIGURE" $(LATENCY_DIR)/latency.log; \
 	    $(call check_verdict,LATENCY,$(LATENCY_DIR)/latency.log,latency at limits $(SAMPLE_LIMIT) and $(DECISION_LIMIT))
@@ -138,3 +137,6 @@ test-latency:
 	    status=$$?; over=$$(grep -c "over the limit" $(LATENCY_DIR)/lowered/latency.log); \
 	    if [ $$status -ne 0 ] && [ "$$over" = 2 ]; then echo "latency at limits 11 and 6: failed, as it must"; \
 	    else echo "latency at limits 11 and 6: not caught (exit $$status, $$over paths over)"; exit 1; fi
+
+# The reset sweeps use the cell models above, so they are read last
+include resets.mk

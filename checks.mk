@@ -18,6 +18,7 @@ check_comma       := ,
 LAYOUT_CHECKS ?= eco1-layout-proof test-eco1-rtl-proof
 OWN_CHECKS = scan-shift test-scan-shift pin-match test-pin-match slvt-share test-slvt-share \
              utilisation test-utilisation clock-report test-clock-report xcheck latency resets test-resets \
+             resets-netlist test-resets-netlist test-reset-guard \
              liberty-check test-liberty-check check-lef test-check-lef \
              mutant-proof test-mutant-proof window-checks test-window-checks \
              $(LAYOUT_CHECKS) out-valid-paths test-out-valid-paths

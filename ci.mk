@@ -16,10 +16,12 @@ BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
-# The sign-off command's own function checks, coverage included since RTL freeze
+# The sign-off command's own function checks, coverage included since RTL
+# freeze; the grade's run at its own clock into a folder of its own
+FUNCTION_OUT ?= build/signoff/ci-function
 function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	    --out $(FUNCTION_OUT) -j $(SIGNOFF_JOBS)
 
 chain-bench:
 	@mkdir -p $(SIM_DIR)
@@ -49,6 +51,7 @@ placed-checks:
 # All steps, each run even when an earlier one fails
 # ---------------------------------------------------------------------------
 CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-bench latency test-latency xcheck test-xcheck resets test-resets window-checks test-window-checks \
+           test-reset-guard g1200-function-checks g1200-core-reset-race \
            place timing equivalence early check-floorplan test-check-floorplan \
            placed-checks test-pin-match \
            g1200-place g1200-timing g1200-equivalence g1200-early g1200-check-floorplan g1200-placed-checks

@@ -23,6 +23,9 @@ $(RTL_FILES) &: $(FROZEN_RTL) $(GRADE_PATCH)
 	cp $(FROZEN_RTL) $(GRADE_RTL_DIR)/
 	patch --no-backup-if-mismatch -p2 -d $(GRADE_RTL_DIR) < $(GRADE_PATCH)
 
+.PHONY: grade-rtl
+grade-rtl: $(RTL_FILES)
+
 # Synthesis at the grade's clock, with SLVT priced at a third of the part's
 # so that the late product and coefficient cones take it (run record g01)
 export SYNTH_LEAK_PRICE = 0.1
@@ -36,6 +39,7 @@ HANDOFF_SPEF_SOURCE   = flow/final.tcl
 HANDOFF_GRADE         = 1.2 GHz grade, clk 833 ps
 HANDOFF_PREFIX        = g1200-
 EARLY_OUT             = build/signoff/g1200-ci-early
+FUNCTION_OUT          = build/signoff/g1200-ci-function
 
 # ---------------------------------------------------------------------------
 # Proofs of the final netlist and the abstract's pins
@@ -58,49 +62,60 @@ test-grade-layout-proof: $(FINAL_DIR)/final.v $(RTL_FILES) scripts/netlist_drop_
 	$(call equivalence_refused,grade_layout_bad,$(PROOF_BAD_DIR)/proof,$(PROOF_BAD_DIR)/final_xnor.v,$(RTL_FILES),$(SYNTH_DIR)/stages)
 
 # ---------------------------------------------------------------------------
-# Core reset test of the released bench at the grade's period
+# Core reset test: release 1.2's bench and the present one
 # ---------------------------------------------------------------------------
-# The bench moves each rst_n assertion off the rising clk edges but not off
-# the falling ones, where it samples out_valid. At 833 ps two assertions of
-# test=core_reset fall on a falling edge, and the bench then reads out_valid
-# in the same time step, before the reset reaches it. The released bench
-# must fail only there, and a build copy that also keeps the assertions off
-# the falling edges must pass on the same RTL.
-RACE_DIR        = $(CHECKS_ROOT)/core_reset_race
-RACE_EDGE_LINE  = || edge_phase(moved, 0, period_ps) == 0
-RACE_COPY_BENCH = $(RACE_DIR)/edges/laredo_nlc_tb.sv
-RACE_SECOND    ?= edges
+# Release 1.2's bench moved each rst_n assertion off the rising clk edges but
+# not off the falling ones, where it samples out_valid. At 833 ps two
+# assertions of test=core_reset fell on a falling edge, and the bench read
+# out_valid in the same time step, before the reset reached it. That bench,
+# kept unchanged in tests/release_1_2, must still fail at 833 ps, on that
+# message alone, and the present bench, which keeps every reset edge out of
+# the time step of every clock edge, must pass at 832, 833, 834 and 941 ps
+# on the same RTL.
+RACE_DIR      = $(CHECKS_ROOT)/core_reset_race
+RACE_RELEASED = tests/release_1_2
+RACE_PERIODS  = 0.832 0.833 0.834 0.941
+RACE_PRESENT ?= tb
 
 .PHONY: core-reset-race test-core-reset-race
 
-# $(call race_run,NAME,BENCH) builds and runs test=core_reset in RACE_DIR/NAME
-race_run = $(call sim_bench,laredo_nlc_tb,$(RACE_DIR)/$(1),-Itb $(2) $(BENCH_FILES)) > $(RACE_DIR)/$(1)/build.log 2>&1 \
-               || { tail -n 30 $(RACE_DIR)/$(1)/build.log; exit 1; }; \
-           $(RACE_DIR)/$(1)/laredo_nlc_tb +test=core_reset +period_ns=$(BENCH_PERIOD_NS) > $(RACE_DIR)/$(1)/core_reset.log 2>&1
+# $(call race_build,NAME,FOLDER) builds the bench in FOLDER, with its own
+# include, into RACE_DIR/NAME
+race_build = $(call sim_bench,laredo_nlc_tb,$(RACE_DIR)/$(1),-I$(2) $(2)/laredo_nlc_tb.sv $(BENCH_FILES)) \
+                 > $(RACE_DIR)/$(1)/build.log 2>&1 || { tail -n 30 $(RACE_DIR)/$(1)/build.log; exit 1; }
 
-core-reset-race: tb/laredo_nlc_tb.sv $(BENCH_FILES)
-	@rm -rf $(RACE_DIR) && mkdir -p $(RACE_DIR)/released $(RACE_DIR)/edges $(RACE_DIR)/second
-	@sed 's/^\( *\)|| edge_phase(moved, reg_rise_ps(), reg_period_ps()) == 0)/\1$(RACE_EDGE_LINE)\n&/' \
-	    tb/laredo_nlc_tb.sv > $(RACE_COPY_BENCH)
-	@test "$$(diff tb/laredo_nlc_tb.sv $(RACE_COPY_BENCH) | grep -c '^>')" -eq 1 \
-	    || { echo "core-reset-race: the copy does not differ from the bench by the one line"; exit 1; }
-	@$(call race_run,released,tb/laredo_nlc_tb.sv)
-	@$(call race_run,second,$(if $(filter edges,$(RACE_SECOND)),$(RACE_COPY_BENCH),tb/laredo_nlc_tb.sv))
-	@released=$(RACE_DIR)/released/core_reset.log; second=$(RACE_DIR)/second/core_reset.log; \
+core-reset-race: $(RACE_RELEASED)/laredo_nlc_tb.sv $(RACE_RELEASED)/nlc_bench_common.svh \
+                 $(RACE_PRESENT)/laredo_nlc_tb.sv $(RACE_PRESENT)/nlc_bench_common.svh $(BENCH_FILES)
+	@rm -rf $(RACE_DIR) && mkdir -p $(RACE_DIR)/released $(RACE_DIR)/present
+	@$(call race_build,released,$(RACE_RELEASED))
+	@$(call race_build,present,$(RACE_PRESENT))
+	@$(RACE_DIR)/released/laredo_nlc_tb +test=core_reset +period_ns=0.833 > $(RACE_DIR)/released/core_reset.0.833.log 2>&1; \
+	for period in $(RACE_PERIODS); do \
+	    $(RACE_DIR)/present/laredo_nlc_tb +test=core_reset +period_ns=$$period > $(RACE_DIR)/present/core_reset.$$period.log 2>&1; \
+	done
+	@released=$(RACE_DIR)/released/core_reset.0.833.log; \
 	errors=$$(grep -c '^ERROR' $$released); \
 	reset_errors=$$(grep -c '^ERROR [0-9]* ps, .*: out_valid high while rst_n is low$$' $$released); \
+	verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$released | tail -n 1); \
+	echo "release 1.2 bench at 0.833 ns: $${verdict:-no verdict}, $$errors errors, $$reset_errors out_valid high while rst_n is low"; \
 	grep '^ERROR' $$released; \
-	echo "second run: $$(grep -E '^BENCH (PASS|FAIL)' $$second | tail -n 1)"; \
-	if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$released | tail -n 1)" = "BENCH FAIL" ] && [ $$errors -gt 0 ] \
-	    && [ $$reset_errors -eq $$errors ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$second | tail -n 1)" = "BENCH PASS" ]; then \
-	    echo "core-reset-race: PASS the released bench fails only on out_valid at $$errors rst_n assertions, and passes with the falling edges avoided"; \
-	else echo "core-reset-race: FAILED ($$errors errors, $$reset_errors on out_valid at an rst_n assertion)"; exit 1; fi
+	ok=1; [ "$$verdict" = "BENCH FAIL" ] && [ $$errors -gt 0 ] && [ $$reset_errors -eq $$errors ] || ok=0; \
+	for period in $(RACE_PERIODS); do \
+	    log=$(RACE_DIR)/present/core_reset.$$period.log; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    echo "present bench at $$period ns: $${verdict:-no verdict}, $$(grep -c '^ERROR' $$log) errors"; \
+	    [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^ERROR' $$log || ok=0; \
+	done; \
+	if [ $$ok -eq 1 ]; then \
+	    echo "core-reset-race: PASS release 1.2's bench fails only on out_valid at $$errors rst_n assertions at 833 ps, and the present bench passes at $(RACE_PERIODS) ns"; \
+	else echo "core-reset-race: FAILED"; exit 1; fi
 
-# With the released bench run twice, the second run fails too and the check
-# must refuse it.
-test-core-reset-race: tb/laredo_nlc_tb.sv $(BENCH_FILES)
-	@$(MAKE) --no-print-directory core-reset-race RACE_SECOND=released > $(CHECKS_ROOT)/core_reset_race_bad.txt 2>&1; \
-	status=$$?; tail -n 3 $(CHECKS_ROOT)/core_reset_race_bad.txt; \
+# With release 1.2's bench in the present one's place, the runs at 833 ps
+# fail and the check must refuse them.
+test-core-reset-race: $(RACE_RELEASED)/laredo_nlc_tb.sv $(RACE_RELEASED)/nlc_bench_common.svh $(BENCH_FILES)
+	@mkdir -p $(CHECKS_ROOT)
+	@$(MAKE) --no-print-directory core-reset-race RACE_PRESENT=$(RACE_RELEASED) > $(CHECKS_ROOT)/core_reset_race_bad.txt 2>&1; \
+	status=$$?; grep -E "^present bench|^core-reset-race" $(CHECKS_ROOT)/core_reset_race_bad.txt; \
 	if [ $$status -ne 0 ] && grep -q "^core-reset-race: FAILED" $(CHECKS_ROOT)/core_reset_race_bad.txt; then \
-	    echo "test-core-reset-race: the released bench in place of the copy was refused, as it must"; \
-	else echo "test-core-reset-race: the released bench in place of the copy was not refused"; exit 1; fi
+	    echo "test-core-reset-race: release 1.2's bench in the present one's place was refused, as it must"; \
+	else echo "test-core-reset-race: release 1.2's bench in the present one's place was not refused"; exit 1; fi
