@@ -96,3 +96,15 @@ plusargs = ["+test=chain"]
 module = "nlc_regs"
 text   = ["default: begin"]
 reason = "the access sequence state holds one of its five coded values from reset on, so no input reaches the default arm"
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+# The bench checks that out_valid is low at every falling clk edge while
+# rst_n is low. With the unretimed reset taken out of out_valid, only the
+# clocked reset of the valid registers pulls it low, an edge or two after
+# the assertion, and test=core_reset must fail.
+[[fault]]
+patch = "tests/faults/out_valid_clocked_reset.patch"
+build = "make g1200-grade-rtl"
+fails = "bench:run/test=core_reset"

@@ -125,3 +125,15 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 13
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+# The bench checks that out_valid is low at every falling clk edge while
+# rst_n is low. With the unretimed reset taken out of out_valid, only the
+# clocked reset of the valid registers pulls it low, an edge or two after
+# the assertion, and test=core_reset must fail.
+[[fault]]
+patch = "tests/faults/out_valid_clocked_reset.patch"
+build = "make eco1-rtl"
+fails = "bench:run/test=core_reset"
