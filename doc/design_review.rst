@@ -233,7 +233,7 @@ the grade's first sign-off run.
      - No RTL change was made for the grade. An RTL change for timing would need a placed timing report as its reason, go in as a patch on a copy, and keep every stage count.
      - ``make g1200-latency``; the grade's netlist proved equal to release 1.1's RTL (``make g1200-grade-layout-proof``); bench ``test=latency`` at 833 ps
    * - 33
-     - The released bench moves each ``rst_n`` assertion off the rising ``clk`` edges but not off the falling ones, where it samples ``out_valid``. At 833 ps two assertions of ``test=core_reset`` land on a falling edge, and the bench reads ``out_valid`` in the same time step, before the reset reaches it.
-     - open
-     - None in the design, which forces ``out_valid`` low asynchronously. The bench is locked, so the failure stays open in the pending file with its cause.
-     - ``make g1200-core-reset-race`` and its failure test (run record g02)
+     - Release 1.2's bench moved each ``rst_n`` assertion off the rising ``clk`` edges but not off the falling ones, where it samples ``out_valid``. At 833 ps two assertions of ``test=core_reset`` landed on a falling edge, and the bench read ``out_valid`` in the same time step, before the reset reached it.
+     - serious
+     - Fixed in the benches (run record t01): no assertion or release of ``rst_n`` or ``reg_rst_n`` shares a time step with any edge of ``clk`` or ``reg_clk``, at any period, and a guard in the shared include stops any run in which one does. The design, which forces ``out_valid`` low asynchronously, did not change.
+     - The guard and its failure test (``make test-reset-guard``: without the falling-edge rule, ``test=core_reset`` stops on the guard at 833 ps); the fault entry of ECO 1's and the grade's sign-off, whose patch stops ``rst_n`` from forcing ``out_valid`` low without a clock and fails ``test=core_reset`` at 941 and 833 ps; ``make g1200-core-reset-race`` (release 1.2's bench still fails at 833 ps, the present one passes at 832, 833, 834 and 941 ps)

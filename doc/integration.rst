@@ -571,9 +571,9 @@ The following were not checked, or rest on estimates:
   router was run on the abstract, so chip-level pin access was not tried.
 * The hop timing of section 5.1 comes from one copy's routed timing, not from
   a flat timing run of the abutted pair.
-* The 1.2 GHz grade's sign-off stands open on the released bench's core reset
-  test, which fails at 833 ps from a race of the bench itself (run record
-  g02). Its coverage and mutants were therefore not measured at 833 ps; the
-  same RTL met both in the part's sign-off at 941 ps.
+* The reset sweep across the register handshake ran on both final netlists
+  with zero delay (run record t01), so it judges the logic's answer to a
+  reset at every phase, not timing inside the netlist; that is the sign-off's
+  crossing and timing checks.
 * A pair with one copy of each grade was not timed; its copies would both run
   at the part's clock.

@@ -65,8 +65,8 @@ release runs g04 and g05 at a380c8f gave every figure again.
 |---|---|---|---|---|---|
 | Core clock | 941 ps part, 833 ps grade | 941 ps | e01 | 833 ps | g03 |
 | Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, e01 | 8.000 | bench `test=workload` at 833 ps, g03 |
-| Sample in to sample out | at most 13 cycles | 12 | `make latency`, e01 | 12 | `make g1200-latency`, g01 |
-| Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, e01 | 7 | `make g1200-latency`, g01 |
+| Sample in to sample out | at most 13 cycles | 12 | `make latency`, e01, t01 | 12, bench at 833 ps | `make g1200-latency`, t01 |
+| Decision in to updated baseline | at most 8 cycles | 7 | `make latency`, e01, t01 | 7, bench at 833 ps | `make g1200-latency`, t01 |
 | Planned size | about 25,000 cells at 13 bits, at most 50,000 | 24,707 synthesized (28,088 routed) | e01 | 24,910 synthesized (28,333 routed) | g03 |
 | Outline | 128.898 x 92.340 um (11,902 um2), 53% start within 2 points | 1.40:1, 54.1% | r07; goal in e01 | same outline, 54.43% | `make g1200-utilisation`, g01; goal in g03 |
 | Pins | the part's, in offset, layer, width and edge | 345 signal pins, 24 strap shapes | `make check-lef`, e01 | equal to the part's, 347 pins, 369 shapes | `make g1200-lef-pin-compare`, g01 |
@@ -82,15 +82,15 @@ release runs g04 and g05 at a380c8f gave every figure again.
 | Power at the workload, SS | reported | 45.2 mW, leakage 0.137 mW | `make power-corners`, g02 | 51.6 mW, leakage 0.218 mW | `make g1200-power-corners`, g02 |
 | Static IR drop | at most 2% per rail | 0.92% (VSS) at 48.7 mW, 3 mW per register file | e01 | 0.97% (VDD) at 55.3 mW, 3.4 mW per register file | g03 |
 | DRC, LVS, routing, crossings | clean | clean | e01 | clean | g03 |
-| Coverage, mutants | sign-off limits | lines and branches 100%, mutants 29 of 30 and 20 of 20, the survivor proved unobservable | e01; `make mutant-proof`, p01 | **open**: not measured at 833 ps, the released bench fails `test=core_reset` there (pending); same RTL as the part's ECO 1 | g03 |
-| Bench and gate-level runs | every run passes | all | e01 | **open**: `test=core_reset` fails from the bench's own race at 833 ps, 2 errors; the other runs pass | g03; `make g1200-core-reset-race` |
+| Coverage, mutants | sign-off limits | lines and branches 100%, mutants 29 of 30 and 20 of 20, the survivor proved unobservable | e01; `make mutant-proof`, p01 | at 833 ps: lines and branches 100%, mutants 29 of 30 and 20 of 20 | g06 |
+| Bench and gate-level runs | every run passes | all | e01, s19 | all, at 833 ps | g06; `make g1200-core-reset-race` |
 | ECO 1 against release 1.0 | only the planned edit | 6 cells added, 1 removed, 0 moved, 13 nets rerouted | e01 | not applicable, the grade is built afresh | |
 | North and south pin match | equal offset, layer, width | 89 of 89 pairs | `make pin-match`, e01 | 89 of 89 pairs | `make g1200-pin-match`, g01 |
 | Scan chains | every chain shifts | 9 chains, 667 bits each, no mismatch | `make scan-shift`, e01 | 9 chains, no mismatch | `make g1200-scan-shift`, g01 |
-| Resets across the handshake | interface section 4 | 3,644 trials, no fault | `make resets`, e01 | no fault | `make g1200-resets`, g01 |
+| Resets across the handshake | interface section 4 | 3,644 trials on the RTL and on ECO 1's final netlist (zero delay), no fault | `make resets`, `make resets-netlist`, t01 | 3,644 trials at 833 ps on the RTL and on the final netlist (zero delay), no fault | `make g1200-resets`, `make g1200-resets-netlist`, t01 |
 | Liberty models against routed timing | within 5 ps or 2% | 8,184 arcs, none over, largest 1.50 ps (hold `rn_wdata[3]`, TT) | `make liberty-check`, e01 | 8,184 arcs, none over, largest 5.32 ps of 7.10 allowed (`scan_out[3]` early, SS) | `make g1200-liberty-check`, g01 |
 | Equivalence of the final netlist | equal to the RTL | ECO 1's netlist equal to the patched RTL | `make eco1-layout-proof`, e01 | equal to release 1.1's RTL | `make g1200-grade-layout-proof`, g01 |
-| Table window checks from random start values | no assertion before reset | 80 runs, none fired | `make window-checks`, e01 | 80 runs, none fired; **8 fail** on the core reset race | `make g1200-window-checks`, g01 |
+| Table window checks from random start values | no assertion before reset | 80 runs, none fired | `make window-checks`, e01 | 80 of 80 runs pass, none fired | `make g1200-window-checks`, t01 |
 
 The plan first estimated 47,000 cells, before any synthesis. Both legal
 sample widths near the top of the range came out near half of it (22,208
@@ -106,18 +106,12 @@ view, and the drop analysis counts each register file at the specified
 
 ## Open items
 
-`signoff/pending` lists five rows, all of the 1.2 GHz grade and all from one
-cause. The released testbench moves each `rst_n` assertion off the rising
-clock edges but not off the falling ones, where it checks `out_valid`. At
-833 ps two assertions of `test=core_reset` land on a falling edge, and the
-bench reads `out_valid` in that time step, before the asynchronous reset has
-forced it low. The bench, gate-level, coverage and mutant checks of the
-grade's sign-off and the grade's table window check fail on it. The same RTL
-passes at 941, 832 and 834 ps, and at 833 ps with a bench copy that keeps the
-assertions off the falling edges too (`make g1200-core-reset-race`, run
-record g02). The testbench is locked and no design change can pass the
-check, so the grade is not signed off, and its coverage and mutants were not
-measured at 833 ps.
+`signoff/pending` is empty. Release 1.2's grade stood open on a race of the
+testbench itself at 833 ps: it moved `rst_n` assertions off the rising clock
+edges only, and two landed on a falling edge, where it checks `out_valid`.
+The benches now keep every reset edge out of the time step of every clock
+edge and guard that rule in every run; the design did not change (run record
+t01, design review row 33).
 
 These were not run, rest on estimates, or are known weaknesses:
 
@@ -136,10 +130,11 @@ These were not run, rest on estimates, or are known weaknesses:
 * The `out_valid` miss of scratch layout x1 was an offset of about 10 ps on
   its earliest and latest rising arcs alike, not a missing start point. Its
   cause was not found (run record o01).
-* The reset check sweeps both resets across the handshake on the RTL only,
-  not on the final netlist. Its bench, the latency bench and the four-state
-  bench hold the part's 941 ps clock, so the grade's runs of them keep that
-  clock; they count cycles or sweep phases and do not time paths.
+* The reset sweep on the final netlists runs with zero delay, so it shows
+  the logic's answer to a reset at every phase but not timing inside the
+  netlist, which is the sign-off's crossing and timing checks; and it leaves
+  out the RTL run's checks of internal nets (reset alignment, handshake
+  payloads), which a flat netlist does not keep (run record t01).
 * The corner power figures use the flow's one SPEF at every corner, and the
   register files at their specified power at every corner.
 * Register-file timing and power rest on the kit's typical-only view and on
@@ -181,7 +176,9 @@ datasheet for placing two copies on the chip.
 `make ci` is the test command: model tests, the sign-off command's function
 checks with coverage and mutants, the proof of ECO 1's RTL patch, the
 two-macro chain bench, the latency and four-state checks, the reset check,
-the table window checks, the flow through detailed placement, the
+the table window checks, the reset edge guard's failure test, the grade's
+function checks with coverage and mutants at 833 ps and its core reset
+evidence at four periods, the flow through detailed placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 of the constraints, the floorplan, scan and pin checks, and each check's
 failure test; then the 1.2 GHz grade's flow through detailed placement, its
@@ -191,7 +188,8 @@ needs and calls it. `make` builds release 1.0's layout, then ECO 1 on it
 (`make eco1`) after proving the patched RTL copy equal to the frozen RTL,
 and then the 1.2 GHz grade (`make g1200-gds`). `make signoff` builds all
 three from a clean checkout, runs the project's own checks on both final
-layouts, then the whole sign-off of each configuration,
+layouts (the reset sweep on each final netlist among them), then the whole
+sign-off of each configuration,
 `signoff/laredo_nlc.toml` (release 1.0), `signoff/laredo_nlc_eco1.toml`
 (ECO 1) and `signoff/laredo_nlc_1200.toml` (the grade), and last the corner
 power of both final layouts.
