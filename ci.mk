@@ -17,9 +17,10 @@ model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 # The sign-off command's own function checks, coverage included since RTL
-# freeze; the grade's run at its own clock into a folder of its own
+# freeze; the grade's run at its own clock into a folder of its own, after
+# its RTL copy is made, since the design file names the copy
 FUNCTION_OUT ?= build/signoff/ci-function
-function-checks:
+function-checks: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(FUNCTION_OUT) -j $(SIGNOFF_JOBS)
 
