@@ -16,30 +16,31 @@ north to south by abutment. The specification is in `doc/spec.rst` and
 
 ## Status
 
-**Release 1.2** is commit a380c8f. It holds two speed grades of one
-outline and pin set. The **1.0625 GHz part is signed off**; the **1.2 GHz
-grade is not**, because the released testbench fails one of its tests at
-833 ps from a race of its own (below). Both were built and checked from a
-fresh clone (run record s15 to g05):
+**Release 1.2.1** is commit 498fe1b. It holds two speed grades of one
+outline and pin set, and **both are signed off**: the 1.0625 GHz part and
+the 1.2 GHz grade. The design is release 1.2's; only the testbenches
+changed, to remove a race of the bench itself at 833 ps that had held the
+grade open (run record t01). Both were built and checked from a fresh clone
+(run record s20 to g08):
 
-* `make signoff` (69 min 43 s) rebuilt release 1.0's layout, ECO 1's and the
-  grade's, each with the same final DEF as before, and signed off all three:
-  release 1.0 and ECO 1 SIGNOFF PASS (runs s15 and s16), the grade SIGNOFF
-  OPEN with 25 checks passed and the bench, gate-level, coverage and mutant
-  checks open (run g04). The own checks passed 26 of 26 on the part's final
-  layout and 29 of 30 on the grade's, where the table window check fails on
-  the same bench race. It exits with an error for that listed miss.
-* `signoff run signoff/laredo_nlc_eco1.toml --release` (run s17):
-  SIGNOFF PASS, 30 checks, 7 min 41 s.
-* `signoff run signoff/laredo_nlc_1200.toml --release` (run g05): SIGNOFF
-  FAIL on the four open rows, 25 checks passed.
+* `make signoff` (80 min 37 s) rebuilt release 1.0's layout, ECO 1's and the
+  grade's, each with the same final DEF as in release 1.2, and signed off
+  all three: release 1.0 SIGNOFF PASS with 29 checks (run s20), ECO 1 with
+  31 (s21) and the grade with 30 (g07). The own checks passed 29 of 29 on
+  the part's final layout and 33 of 33 on the grade's.
+* `signoff run signoff/laredo_nlc_eco1.toml --release` (run s22):
+  SIGNOFF PASS, 31 checks, 7 min 39 s.
+* `signoff run signoff/laredo_nlc_1200.toml --release` (run g08):
+  SIGNOFF PASS, 30 checks, 7 min 51 s.
 
-Apart from the checks that the bench race holds open, the grade meets its
-targets, given beside the part's in the table below: setup +35.5 ps at 833 ps, hold +10.6 ps, its ports inside the
-part's budgets in ps, the clock tree, 10.4% SLVT, 0.97% drop at 55.3 mW, the
-part's pins and outline, the latencies and the Liberty check. It is release
-1.1's RTL synthesized at 833 ps with SLVT priced at a third of the part's,
-laid out with the part's floorplan and flow (run records g01 to g03).
+The grade meets its targets, given beside the part's in the table below:
+setup +35.5 ps at 833 ps, hold +10.6 ps, its ports inside the part's budgets
+in ps, the clock tree, 10.4% SLVT, 0.97% drop at 55.3 mW, the part's pins
+and outline, the latencies, the Liberty check, and coverage and mutants
+measured at 833 ps. It is release 1.1's RTL synthesized at 833 ps with SLVT
+priced at a third of the part's, laid out with the part's floorplan and flow
+(run records g01 to g03). Release 1.2 (commit a380c8f) signed off the part
+only (run record s15 to g05).
 
 ECO 1 rebuilds the select of one register of the register port, so that the
 Liberty models agree with the routed timing on all 8,184 arcs (run record
@@ -55,11 +56,15 @@ design is flat, so flat timing across a hierarchy does not apply.
 Each figure names the run that measured it. For the part, run r07 is
 release 1.0's layout (commit af755ef) and run e01 the whole sign-off of ECO
 1's layout and the own checks on it (commit 1840efc, own checks at 7b3ce63);
-the release runs s11 to s13 at c7c274a and s15 to s17 at a380c8f gave
-every figure again. For the grade, run g01 is its layout (commit e8c7da3)
-and the own checks on it, g02 its first sign-off and the corner power, and
-g03 its recorded sign-off (commit e4f71a8, run records g01 and g02); the
-release runs g04 and g05 at a380c8f gave every figure again.
+the release runs s11 to s13 at c7c274a, s15 to s17 at a380c8f and s20 to
+s22 at 498fe1b gave every figure again. For the grade, run g01 is its layout
+(commit e8c7da3) and the own checks on it, g02 its first sign-off and the
+corner power, and g03 its recorded sign-off (commit e4f71a8, run records g01
+and g02); the release runs g04 and g05 at a380c8f gave every figure again.
+Run t01 is the bench fix and its checks, and s18, s19 and g06 the whole
+sign-off of the three configurations with the fixed bench (commit f04b2ac,
+run record t01); the release runs g07 and g08 at 498fe1b gave every grade
+figure again.
 
 | Target | Specification | Part, 1.0625 GHz | Run | Grade, 1.2 GHz | Run |
 |---|---|---|---|---|---|
