@@ -219,11 +219,11 @@ go to `build/`.
 | `doc/` | specification, interface, design review, integration notes |
 | `model/` | bit-exact reference model |
 | `rtl/`, `macros/` | RTL; behavioural models of the register files and the clock-gate cell |
-| `tb/`, `tests/` | benches, model tests, generated cases and their generator |
+| `tb/`, `tests/` | benches, model tests, generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
 | `formal/` | harness of the proof of the surviving mutant |
 | `constraints/` | SDC by mode; the 1.2 GHz grade's mode files in `constraints/grade_1200` |
 | `flow/`, `scripts/` | layout stages, ECO 1's stage and the project's own checks |
 | `eco/` | ECO 1 in RTL form, its design file and the proof's refused copy |
-| `signoff/` | sign-off configurations, the locked limits of both grades, the pending rows |
+| `signoff/` | sign-off configurations, the locked limits of both grades, the pending file (empty) |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
