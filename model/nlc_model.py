@@ -46,7 +46,8 @@ def signed(v, n):
 # Register map
 # ---------------------------------------------------------------------------
 
-ID_VALUE = 0x4E4C0200
+ID_BASE = 0x4E4C0000
+PART_VERSION = 0x02
 LATENCY_RESET = 24
 FILL_LIMIT = 127
 COUNT_BITS = 15
@@ -418,10 +419,13 @@ class Reader:
 
 class LaredoModel:
 
-    def __init__(self, sample_w=12):
+    def __init__(self, sample_w=12, version=PART_VERSION):
         if not 10 <= sample_w <= 13:
             raise ValueError("SAMPLE_W must be 10 to 13")
+        if not 0 <= version <= 0xFF:
+            raise ValueError("the version field has 8 bits")
         self.sample_w = sample_w
+        self.version = version
         self.reader_a = Reader(sample_w)
         self.reader_b = Reader(sample_w)
         self.readers = (self.reader_a, self.reader_b)
@@ -453,7 +457,7 @@ class LaredoModel:
 
     def reg_read(self, addr):
         if addr == ADDR_ID:
-            return ID_VALUE | self.sample_w, False
+            return ID_BASE | self.version << 8 | self.sample_w, False
         if addr == ADDR_STATUS:
             a, b = self.readers
             status = (int(self.core_ready) | a.ta_state << 1 | b.ta_state << 2

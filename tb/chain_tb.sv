@@ -27,6 +27,8 @@ module chain_tb;
   localparam logic [9:0] ADDR_TARGET = 10'h102;
   localparam logic [9:0] ADDR_GAINS  = 10'h201;
 
+  localparam logic [7:0]  PART_VERSION = 8'h02;
+
   localparam logic [31:0] NORTH_TARGET = 32'h0C1C_2C3C;
   localparam logic [31:0] SOUTH_TARGET = 32'h0D1D_2D3D;
 
@@ -115,6 +117,12 @@ module chain_tb;
   int          errors = 0;
   int unsigned core_cycle = 0;
   string       phase = "power-on";
+
+  // Version field of ID, from +version=HH where the RTL copy has its own
+  logic [7:0] version = PART_VERSION;
+
+  initial
+    void'($value$plusargs("version=%h", version));
 
   task automatic fail(input string message);
     errors++;
@@ -312,7 +320,7 @@ module chain_tb;
     expect_access(1'b0, 2'd1, ADDR_TARGET, 32'd0, SOUTH_TARGET, 1'b0, "read south");
     access(1'b0, 2'd0, ADDR_ID, 32'd0, got, a);
     id = a.rdata;
-    if (!got || a.err !== 1'b0 || id[31:8] !== 24'h4E4C02 || id[7:0] < 8'd10 || id[7:0] > 8'd13)
+    if (!got || a.err !== 1'b0 || id[31:8] !== {16'h4E4C, version} || id[7:0] < 8'd10 || id[7:0] > 8'd13)
       fail($sformatf("north ID: got %b err %b rdata %h", got, a.err, a.rdata));
     expect_access(1'b0, 2'd1, ADDR_ID, 32'd0, id, 1'b0, "south ID");
     expect_access(1'b1, 2'd1, ADDR_STATUS, 32'd1, 32'd0, 1'b1, "write of a read-only register in south");
@@ -496,7 +504,8 @@ module chain_tb;
 
   initial begin
     wait (clocks_started);
-    $display("chain of two macros, clk period %0.3f ns, reg_clk period %0.3f ns", clk_period_ns, REG_PERIOD_NS);
+    $display("chain of two macros, clk period %0.3f ns, reg_clk period %0.3f ns, ID version %h", clk_period_ns,
+             REG_PERIOD_NS, version);
     power_on();
     hop_routing();
     beyond_chain(2);

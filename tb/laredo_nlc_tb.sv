@@ -1272,6 +1272,7 @@ module laredo_nlc_tb;
   // =========================================================================
 
   initial begin
+    string cases;
     string path;
     string line;
     int status;
@@ -1281,7 +1282,10 @@ module laredo_nlc_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    path = {"tests/cases/", test_name, ".txt"};
+    // Another release's cases, such as those of an RTL copy, from +cases=FOLDER
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
+    path = {cases, "/", test_name, ".txt"};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $display("ERROR cannot open %s", path);

@@ -20,7 +20,8 @@ module xcheck_tb;
   localparam int  TRAFFIC_CYCLES    = 400;
   localparam int  MAX_REPORTS       = 20;
 
-  localparam logic [31:0] ID_VALUE  = 32'h4E4C_020D;
+  localparam logic [7:0]  PART_VERSION = 8'h02;
+  localparam logic [7:0]  SAMPLE_W     = 8'd13;
 
   `include "nlc_bench_common.svh"
 
@@ -49,6 +50,12 @@ module xcheck_tb;
   // =========================================================================
   // Checks
   // =========================================================================
+
+  // Version field of ID, from +version=HH where the RTL copy has its own
+  logic [7:0] version = PART_VERSION;
+
+  initial
+    void'($value$plusargs("version=%h", version));
 
   int errors = 0;
   int core_checks = 0;
@@ -232,7 +239,7 @@ module xcheck_tb;
     wait_ready("power-on reset");
 
     // configuration and traffic
-    expect_access(1'b0, 10'h000, 32'd0, 1'b0, ID_VALUE);
+    expect_access(1'b0, 10'h000, 32'd0, 1'b0, {16'h4E4C, version, SAMPLE_W});
     expect_access(1'b1, 10'h002, 32'd6, 1'b0, 32'd0);
     expect_access(1'b1, 10'h101, 32'h0000_4333, 1'b0, 32'd0);
     expect_access(1'b1, 10'h204, 32'h0010_0020, 1'b0, 32'd0);
