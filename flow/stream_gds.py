@@ -53,7 +53,11 @@ def main():
     if empty:
         sys.exit(f"stream_gds: {len(empty)} cells have no layout, first {sorted(empty)[:5]}")
 
-    layout.write(args.out)
+    # Zero dates in BGNLIB and BGNSTR, so that the same DEF always streams
+    # to the same bytes and a rebuild can be compared with a release
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     instances = sum(1 for _ in top.each_inst())
     print(f"stream_gds: {top.name} with {instances} instances of {layout.cells() - 1} cells to {args.out}")
 
