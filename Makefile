@@ -16,6 +16,19 @@ else ifneq ($(GRADE),)
 $(error unknown speed grade $(GRADE))
 endif
 
+# Revision: empty for the part, B for revision B with spare cells, whose
+# settings and build folders revb.mk gives. It is a revision of the part,
+# not of the grade.
+REVISION ?=
+ifeq ($(REVISION),B)
+ifneq ($(GRADE),)
+$(error revision B is a revision of the 1.0625 GHz part, not of grade $(GRADE))
+endif
+include revb.mk
+else ifneq ($(REVISION),)
+$(error unknown revision $(REVISION))
+endif
+
 BUILD           ?= build/flow
 RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
 PYTHON          ?= python3
@@ -31,8 +44,8 @@ BENCH_PERIOD_NS ?= 0.941
 
 .DEFAULT_GOAL := all
 .PHONY: all
-ifeq ($(GRADE),)
-all: gds eco1 g1200-gds
+ifeq ($(GRADE)$(REVISION),)
+all: gds eco1 g1200-gds revb-gds
 else
 all: gds
 endif
@@ -42,6 +55,10 @@ endif
 g1200-%:
 	$(MAKE) --no-print-directory GRADE=1200 $*
 
+# Any target of revision B, such as make revb-gds or make revb-own-checks
+revb-%:
+	$(MAKE) --no-print-directory REVISION=B $*
+
 include flow/flow.mk
 include tools/tools.mk
 include ci.mk
@@ -49,6 +66,7 @@ include checks.mk
 include project.mk
 include eco.mk
 include views.mk
+include benches.mk
 include formal.mk
 
 # ---------------------------------------------------------------------------
@@ -92,7 +110,7 @@ $(XCHECK_DIR)/cells/%.v:
 # The RTL run is optimistic where an unknown condition picks a branch, so
 # the netlist run is the one that binds.
 xcheck-rtl: tb/xcheck_tb.sv $(RTL_FILES) $(RTL_MODELS)
-	@$(call sim_list,$(XCHECK_DIR)/rtl.f,$(RTL_MODELS) $(RTL_FILES) tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS))
+	@$(call sim_list,$(XCHECK_DIR)/rtl.f,$(RTL_MODELS) $(RTL_FILES) tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS) $(BENCH_VERSION))
 	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/rtl.f) > $(XCHECK_DIR)/rtl.log 2>&1; \
 	    status=$$?; $(call check_verdict,XCHECK,$(XCHECK_DIR)/rtl.log,x-check of the RTL)
 
@@ -103,7 +121,7 @@ xcheck-netlist: tb/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_MACROS) $(XCHECK_CELL
 	@mkdir -p $(XCHECK_DIR)
 	cp $(XCHECK_NETLIST) $(XCHECK_DIR)/netlist.v
 	@$(call sim_list,$(XCHECK_DIR)/netlist.f,$(XCHECK_CELLS) $(XCHECK_CELL_COPIES) $(XCHECK_MACROS) \
-	    $(XCHECK_DIR)/netlist.v tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS))
+	    $(XCHECK_DIR)/netlist.v tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS) $(BENCH_VERSION))
 	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/netlist.f) > $(XCHECK_DIR)/netlist.log 2>&1; \
 	    status=$$?; $(call check_verdict,XCHECK,$(XCHECK_DIR)/netlist.log,x-check of the netlist)
 
@@ -115,7 +133,8 @@ test-xcheck: tb/xcheck_tb.sv $(RTL_FILES) $(RTL_MODELS)
 	@sed -i "/flags_carry\[s\] <= '0;/d" $(XCHECK_DIR)/planted/nlc_reader.sv
 	@! cmp -s rtl/nlc_reader.sv $(XCHECK_DIR)/planted/nlc_reader.sv || { echo "the planted fault did not apply"; exit 1; }
 	@$(call sim_list,$(XCHECK_DIR)/planted.f,$(RTL_MODELS) \
-	    $(addprefix $(XCHECK_DIR)/planted/,$(notdir $(RTL_FILES))) tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS))
+	    $(addprefix $(XCHECK_DIR)/planted/,$(notdir $(RTL_FILES))) tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS) \
+	    $(BENCH_VERSION))
 	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/planted.f) > $(XCHECK_DIR)/planted.log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -ne 0 ] && grep -q "^ERROR .*_erase unknown" $(XCHECK_DIR)/planted.log; then \

@@ -123,10 +123,13 @@ test-slvt-share: $(CELL_CASE)
 	cat $(CHECK_DIR)/slvt_share_bad.txt; \
 	$(call refused,test-slvt-share,$(CHECK_DIR)/slvt_share_bad.txt,$$status,slvt_share: FAILED 40.00% of 10 standard cells$(check_comma) limit 28%)
 
+# Cells inserted after the floorplan (spare cells) count at the start too.
+UTILISATION_ADDED ?=
 utilisation:
-	@$(call fetch,$(CHECK_FLOORPLAN) $(CHECK_DEF))
+	@$(call fetch,$(CHECK_FLOORPLAN) $(CHECK_DEF) $(UTILISATION_ADDED))
 	@$(PYTHON) scripts/utilisation.py --settings $(CHECK_SETTINGS) --lef $(CHECK_LEFS) \
 	    --floorplan $(call in_copy,$(CHECK_FLOORPLAN)) --def $(call in_copy,$(CHECK_DEF)) \
+	    $(if $(UTILISATION_ADDED),--added $(call in_copy,$(UTILISATION_ADDED))) \
 	    | tee $(CHECK_DIR)/utilisation.txt
 
 test-utilisation: $(CELL_CASE)

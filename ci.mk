@@ -28,7 +28,7 @@ chain-bench:
 	@mkdir -p $(SIM_DIR)
 	$(call sim_bench,chain_tb,$(SIM_DIR)/chain,tb/chain_tb.sv $(BENCH_FILES)) > $(SIM_DIR)/chain_build.log 2>&1 \
 	    || { tail -n 30 $(SIM_DIR)/chain_build.log; exit 1; }
-	$(SIM_DIR)/chain/chain_tb +test=chain +period_ns=$(BENCH_PERIOD_NS) > $(SIM_DIR)/chain.log 2>&1; \
+	$(SIM_DIR)/chain/chain_tb +test=chain +period_ns=$(BENCH_PERIOD_NS) $(BENCH_VERSION) > $(SIM_DIR)/chain.log 2>&1; \
 	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(SIM_DIR)/chain.log | tail -n 1); echo "chain bench: $$verdict"; \
 	    test "$$verdict" = "BENCH PASS" && ! grep -q "BENCH FAIL" $(SIM_DIR)/chain.log \
 	    || { grep -E "FAIL|ERROR|mismatch" $(SIM_DIR)/chain.log | head -n 20; exit 1; }

@@ -82,20 +82,25 @@ WINDOW_SEEDS  ?= 1 2 3 4 5 6 7 8
 WINDOW_TESTS   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 WINDOW_LABELS  = u_table.window_only_when_open|u_table.window_one_at_a_time
 
+# An RTL copy with its own version field is run on its own cases
+WINDOW_CASES      ?=
+WINDOW_CASE_FILES ?=
+
 # $(call window_runs,FOLDER,TESTS) runs the bench built in FOLDER once for
 # each test and seed, and counts in failed the runs that do not pass
 # cleanly and in fired those that name a window assertion.
 window_runs = runs=0; failed=0; fired=0; \
     for seed in $(WINDOW_SEEDS); do for test in $(2); do \
         log=$(1)/$${test\#+test=}.$$seed.log; \
-        $(1)/laredo_nlc_tb $$test +period_ns=$(BENCH_PERIOD_NS) $(SIM_RANDOM_START)$$seed > $$log 2>&1; status=$$?; \
+        $(1)/laredo_nlc_tb $$test $(if $(WINDOW_CASES),+cases=$(WINDOW_CASES)) +period_ns=$(BENCH_PERIOD_NS) \
+            $(SIM_RANDOM_START)$$seed > $$log 2>&1; status=$$?; \
         runs=$$((runs + 1)); \
         if grep -qE "$(WINDOW_LABELS)" $$log; then fired=$$((fired + 1)); fi; \
         if [ $$status -ne 0 ] || [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1)" != "BENCH PASS" ]; then \
             failed=$$((failed + 1)); fi; \
     done; done
 
-window-checks: tb/laredo_nlc_tb.sv $(BENCH_FILES)
+window-checks: tb/laredo_nlc_tb.sv $(BENCH_FILES) $(WINDOW_CASE_FILES)
 	@rm -rf $(WINDOW_DIR)/rtl && mkdir -p $(WINDOW_DIR)/rtl
 	@$(call sim_bench,laredo_nlc_tb,$(WINDOW_DIR)/rtl,tb/laredo_nlc_tb.sv $(BENCH_FILES)) \
 	    > $(WINDOW_DIR)/rtl.build.log 2>&1 || { tail -n 30 $(WINDOW_DIR)/rtl.build.log; exit 1; }
@@ -106,7 +111,7 @@ window-checks: tb/laredo_nlc_tb.sv $(BENCH_FILES)
 # The window refusal is taken out of a copy of the register bank, so that a
 # window write with TABLE_EN set reaches a closed table. Every run of the
 # window case must then stop on the assertion.
-test-window-checks: tb/laredo_nlc_tb.sv $(BENCH_FILES)
+test-window-checks: tb/laredo_nlc_tb.sv $(BENCH_FILES) $(WINDOW_CASE_FILES)
 	@rm -rf $(WINDOW_DIR)/planted && mkdir -p $(WINDOW_DIR)/planted/rtl
 	@cp $(RTL_FILES) $(WINDOW_DIR)/planted/rtl/
 	@sed -i 's/^\(\s*\)|| (window && !win_open_sel);/\1;/' $(WINDOW_DIR)/planted/rtl/nlc_regs.sv

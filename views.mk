@@ -318,13 +318,13 @@ PIN_REFERENCE_LAYOUT ?= $(ECO_PNR_DIR)
 PIN_CANDIDATE_LEF     = $(VIEWS_DIR)/$(DESIGN).lef
 PIN_COMPARE           = $(PYTHON) scripts/compare_lef_pins.py --reference $(PIN_REFERENCE_LEF)
 
-# The reference is made by a make of its own in part mode. The grade's
-# folders and settings are exported, and the part's makefiles would take
-# them from the environment, so they are removed first. Release 1.1's layout
-# is held as old, so that a newer flow script never rebuilds the release for
-# a compare.
-pin_reference = env -u VIEWS_DIR -u SDC_DIR -u RTL_FILES -u SYNTH_LEAK_PRICE $(MAKE) --no-print-directory GRADE= \
-                    -o $(PIN_REFERENCE_LAYOUT)/final.def $(PIN_REFERENCE_LEF)
+# The reference is made by a make of its own in part mode. The grade's or
+# revision's folders and settings are exported, and the part's makefiles
+# would take them from the environment, so they are removed first. Release
+# 1.1's layout is held as old, so that a newer flow script never rebuilds the
+# release for a compare.
+pin_reference = env -u VIEWS_DIR -u SDC_DIR -u RTL_FILES -u SYNTH_LEAK_PRICE -u STITCH_INPUT -u THREADS \
+                    $(MAKE) --no-print-directory GRADE= REVISION= -o $(PIN_REFERENCE_LAYOUT)/final.def $(PIN_REFERENCE_LEF)
 
 .PHONY: lef-pin-compare test-lef-pin-compare
 

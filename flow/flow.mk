@@ -97,7 +97,18 @@ $(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/2_power.odb flow/scan_swap.tcl $(FLOW_COM
 $(PNR_DIR)/4_global_place.odb: $(PNR_DIR)/3_scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(call timed,4_global_place,$(PNR) flow/global_place.tcl)
 
-$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
+# A revision may edit the placed design ahead of stitching (STITCH_INPUT).
+# The spare stage is revision B's.
+export STITCH_INPUT ?= 4_global_place
+
+# The spare cells count in the starting utilisation, whose window the
+# utilisation script holds.
+$(PNR_DIR)/4_spares.odb: $(PNR_DIR)/4_global_place.odb flow/spares.tcl scripts/utilisation.py $(FLOW_COMMON)
+	$(call timed,4_spares,$(PNR) flow/spares.tcl && \
+	    $(PYTHON) scripts/utilisation.py --settings flow/floorplan.toml --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	        --floorplan $(PNR_DIR)/1_floorplan.def --def $(PNR_DIR)/4_spares.def --added $(PNR_DIR)/spares.tsv)
+
+$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/$(STITCH_INPUT).odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call timed,5_scan_stitch,$(PNR) flow/scan_stitch.tcl)
 
 $(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON)
@@ -152,7 +163,8 @@ picture: $(PNR_DIR)/$(PICTURE_STAGE).odb flow/picture.tcl
 check-floorplan: $(PNR_DIR)/6_detail_place.odb scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --settings flow/floorplan.toml \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	    --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/6_detail_place.def
+	    --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/6_detail_place.def \
+	    $(if $(UTILISATION_ADDED),--added $(UTILISATION_ADDED))
 
 # The bad case must be refused for exactly its planted faults.
 BAD_CASE_FAULTS = utilisation, macro_orientation, keepout, pin_sides, pin_layers, pin_twins, routing_layers, scan_clocks

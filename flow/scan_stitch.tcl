@@ -2,7 +2,13 @@
 # scan_stitch.tcl : scan chains stitched by location
 # ---------------------------------------------------------------------------
 source flow/common.tcl
-load_stage 4_global_place
+
+# Global placement, or the stage that edited it (STITCH_INPUT)
+set input_stage 4_global_place
+if {[info exists ::env(STITCH_INPUT)]} {
+    set input_stage $::env(STITCH_INPUT)
+}
+load_stage $input_stage
 
 set block       [ord::get_db_block]
 set core_chains 8

@@ -3,6 +3,7 @@
 # check_floorplan.py : placed layout against floorplan and scan targets
 # ---------------------------------------------------------------------------
 import argparse
+import csv
 import pathlib
 import re
 import sys
@@ -54,17 +55,18 @@ def is_macro(component, library):
 # ---------------------------------------------------------------------------
 # Outline and utilisation
 # ---------------------------------------------------------------------------
-def check_outline(report, settings, library, floorplan):
+def check_outline(report, settings, library, floorplan, added_area):
     target = settings["outline"]
     tolerance = target["tolerance"]
     core = core_box(floorplan, library)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     totals = role_totals(floorplan, library)
-    cells, macros, taps = totals["cell"]["area"], totals["macro"]["area"], totals["tap"]["area"]
+    cells, macros, taps = totals["cell"]["area"] + added_area, totals["macro"]["area"], totals["tap"]["area"]
     utilisation = (cells + macros) / core_area
     report.check("utilisation", abs(utilisation - target["utilisation"]) <= tolerance,
                  f"{100 * utilisation:.2f}% of the core at the floorplan ({100 * (cells + macros + taps) / core_area:.2f}%"
-                 f" with taps), target {100 * target['utilisation']:.0f}%")
+                 f" with taps), target {100 * target['utilisation']:.0f}%"
+                 + (f", {added_area / 1e6:.1f} um2 of cells inserted later included" if added_area else ""))
     die = floorplan.die
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     report.check("aspect", abs(aspect - target["aspect"]) <= tolerance * target["aspect"],
@@ -349,6 +351,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--added", help="table of cells inserted after the floorplan (spare cells), which count"
+                        " in the utilisation; its instance and master columns are read")
     args = parser.parse_args()
 
     settings = tomllib.load(open(args.settings, "rb"))
@@ -362,8 +366,21 @@ def main():
         if design.units != 1000:
             raise SystemExit(f"check_floorplan: DEF units {design.units}, expected 1000 per um")
 
+    # Cells of the table that the floorplan lacks count as if placed there
+    added_area = 0
+    if args.added:
+        with open(args.added) as file:
+            rows = [row for row in csv.DictReader(file, delimiter="\t") if row["instance"] not in floorplan.components]
+        missing = [row["instance"] for row in rows if row["instance"] not in placed.components]
+        if not rows or missing:
+            raise SystemExit(f"check_floorplan: {args.added} lists no added cells, or cells the placed DEF lacks"
+                             f" ({missing[:3]})")
+        for row in rows:
+            master = library.masters[placed.components[row["instance"]]["master"]]
+            added_area += round(master.width * 1000) * round(master.height * 1000)
+
     report = Report()
-    check_outline(report, settings, library, floorplan)
+    check_outline(report, settings, library, floorplan, added_area)
     check_macros(report, settings, library, placed)
     check_pins(report, settings, placed)
     check_layers(report, settings, placed)

@@ -3,6 +3,7 @@
 # utilisation.py : cells and macros over the core, start and final
 # ---------------------------------------------------------------------------
 import argparse
+import csv
 import pathlib
 import sys
 import tomllib
@@ -32,6 +33,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF")
+    parser.add_argument("--added", help="table of cells inserted after the floorplan (spare cells), which count"
+                        " at the start; its instance and master columns are read")
     args = parser.parse_args()
 
     outline = tomllib.load(open(args.settings, "rb"))["outline"]
@@ -44,6 +47,25 @@ def main():
         if design.units != 1000:
             raise SystemExit(f"utilisation: DEF units {design.units} in the {stage} DEF, expected 1000 per um")
     start, final = (figures(design, library) for design in designs.values())
+
+    # Cells of the table that the floorplan lacks join the start's cells
+    if args.added:
+        with open(args.added) as file:
+            rows = list(csv.DictReader(file, delimiter="\t"))
+        if not rows:
+            raise SystemExit(f"utilisation: {args.added} lists no cells")
+        added = [row for row in rows if row["instance"] not in designs["floorplan"].components]
+        unknown = {row["master"] for row in added} - set(library.masters)
+        if unknown:
+            raise SystemExit(f"utilisation: no LEF for {sorted(unknown)[:5]} in {args.added}")
+        area = sum(round(library.masters[row["master"]].width * 1000) * round(library.masters[row["master"]].height * 1000)
+                   for row in added)
+        core_area = start["core_um2"] * 1e6
+        start["cells_um2"] += area / 1e6
+        start["utilisation"] += area / core_area
+        start["with_taps"] += area / core_area
+        print(f"{len(added)} cells of {args.added} ({area / 1e6:.1f} um2) count at the start,"
+              f" {len(rows) - len(added)} others were there already")
 
     # Standard cells and macros over the core; taps are shown beside, fill is never counted
     print(f"{'stage':10} {'cells um2':>10} {'macros um2':>11} {'core um2':>10} {'utilisation':>12} {'with taps':>10}")
