@@ -31,6 +31,9 @@ if {[info exists ::env(PICTURE_AREA)]} {
 if {[info exists ::env(PICTURE_MARK)]} {
     append view "\nselect -type Inst -name {$::env(PICTURE_MARK)} -highlight 0\n"
 }
+if {[info exists ::env(PICTURE_NETS)]} {
+    append view "\nselect -type Net -name {$::env(PICTURE_NETS)} -highlight 1\n"
+}
 if {[info exists ::env(PICTURE_AREA)]} {
     append view "save_image -area {$::env(PICTURE_AREA)} -width 1200 $image"
 } else {

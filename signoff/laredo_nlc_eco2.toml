@@ -1,0 +1,149 @@
+# ---------------------------------------------------------------------------
+# laredo_nlc_eco2.toml : sign-off configuration of ECO 2 on revision B
+# ---------------------------------------------------------------------------
+include = "signoff/laredo_nlc_revb.limits.toml"
+design  = "eco/design_eco2.json"
+
+# The patched RTL copy's synthesis is the reference of the equivalence
+# check, and the layout is revision B's released database with the edit.
+[files]
+synth = "build/eco2/synth/laredo_nlc.v"
+def   = "build/eco2/pnr/final.def"
+gds   = "build/eco2/pnr/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# The typical view is a run-time copy without the macros' own power (made
+# by scripts/macro_power_liberty.py), so the 3 mW given for each is its whole
+# power in the drop analysis.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+lib   = { typical = "build/revb/macros/fakeregfile_128x64.lib" }
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+lib   = { typical = "build/revb/macros/fakeregfile_64x64.lib" }
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Activity of the sustained traffic alone, between the figures that the
+# workload run prints. The supplies are fed over the M7 straps, which are the
+# block's pins.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+reason = "asynchronous assertion, release through the reset synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "the register handshake's request and acknowledge levels and the core-ready level, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.request_write", "u_regport.request_wdata", "u_regport.request_address"]
+to     = ["u_regs.command_write", "u_regs.command_wdata", "u_regs.command_address"]
+reason = "held from before the request level rises until the acknowledge is seen; the core loads them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_rdata", "u_regs.response_error"]
+to     = ["u_regport.own_rdata", "u_regport.rdata_stage", "u_regport.err_stage", "u_regport.own_error"]
+reason = "held from before the acknowledge level rises until the request falls; the port takes them on the synchronised acknowledge"
+
+# ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+[[extra_bench]]
+top      = "chain_tb"
+files    = ["build/eco2/bench/tb/chain_tb.sv"]
+plusargs = ["+test=chain +version=04"]
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "nlc_regs"
+text   = ["default: begin"]
+reason = "the access sequence state holds one of its five coded values from reset on, so no input reaches the default arm"
+
+# ---------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
+# Frozen start
+# ---------------------------------------------------------------------------
+# A metal-only change: no cell is added, removed, moved or resized, fill
+# included, and M5 to M7 with the vias from M4 up stay as released. The
+# used spare flops keep their names, so no cell is listed as an exception.
+[frozen]
+start  = "build/revb/pnr/final.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M5", "M6", "M7", "V4", "V5", "V6", "V7"]
+reason = "ECO 2 changes M1 to M4 and their vias only, on revision B's released base"
+
+# Planned size of the edit: 31 nets of revision B and 20 new ones
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 51
+
+# ---------------------------------------------------------------------------
+# Faults
+# ---------------------------------------------------------------------------
+# A set in the cycle of a STATUS read must survive the read's clear, and a
+# core reset must clear both bits. Each patch applies to the ECO copy of
+# the RTL, so it is planted after make builds that copy.
+[[fault]]
+name  = "eco2_clear_beats_set"
+build = "make eco2-rtl && patch -p2 -d build/eco2/rtl < tests/faults/eco2_clear_beats_set.patch"
+fails = "bench:run/test=status,cases=cases"
+
+[[fault]]
+name  = "eco2_reset_keeps_bit"
+build = "make eco2-rtl && patch -p2 -d build/eco2/rtl < tests/faults/eco2_reset_keeps_bit.patch"
+fails = "bench:run/test=core_reset,cases=cases"
