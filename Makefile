@@ -45,7 +45,7 @@ BENCH_PERIOD_NS ?= 0.941
 .DEFAULT_GOAL := all
 .PHONY: all
 ifeq ($(GRADE)$(REVISION),)
-all: gds eco1 g1200-gds revb-gds
+all: gds eco1 g1200-gds revb-gds eco2
 else
 all: gds
 endif
@@ -59,6 +59,10 @@ g1200-%:
 revb-%:
 	$(MAKE) --no-print-directory REVISION=B $*
 
+# Any target on ECO 2's layout, such as make eco2-own-checks
+eco2-%:
+	$(MAKE) --no-print-directory REVISION=B LAYOUT=eco2 $*
+
 include flow/flow.mk
 include tools/tools.mk
 include ci.mk
@@ -67,6 +71,7 @@ include project.mk
 include eco.mk
 include views.mk
 include benches.mk
+include eco2.mk
 include formal.mk
 
 # ---------------------------------------------------------------------------
@@ -156,6 +161,13 @@ test-latency:
 	    status=$$?; over=$$(grep -c "over the limit" $(LATENCY_DIR)/lowered/latency.log); \
 	    if [ $$status -ne 0 ] && [ "$$over" = 2 ]; then echo "latency at limits 11 and 6: failed, as it must"; \
 	    else echo "latency at limits 11 and 6: not caught (exit $$status, $$over paths over)"; exit 1; fi
+
+# ECO 2's checks read ECO 2's RTL copy. The rules above were read with
+# revision B's, whose layout is ECO 2's fixed base and is never built from
+# ECO 2's RTL.
+ifeq ($(LAYOUT),eco2)
+RTL_FILES := $(ECO2_RTL_FILES)
+endif
 
 # The reset sweeps use the cell models above, so they are read last
 include resets.mk

@@ -4,6 +4,8 @@
 SIGNOFF_CONFIG ?= signoff/laredo_nlc.toml
 SIGNOFF_ECO_CONFIG = signoff/laredo_nlc_eco1.toml
 SIGNOFF_GRADE_CONFIG = signoff/laredo_nlc_1200.toml
+SIGNOFF_REVB_CONFIG = signoff/laredo_nlc_revb.toml
+SIGNOFF_ECO2_CONFIG = signoff/laredo_nlc_eco2.toml
 SIGNOFF_JOBS  ?= 8
 SIM_DIR       ?= build/sim
 BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
@@ -19,8 +21,9 @@ model-test:
 # The sign-off command's own function checks, coverage included since RTL
 # freeze; the grade's run at its own clock into a folder of its own, after
 # its RTL copy is made, since the design file names the copy
-FUNCTION_OUT ?= build/signoff/ci-function
-function-checks: $(RTL_FILES)
+FUNCTION_OUT    ?= build/signoff/ci-function
+FUNCTION_INPUTS ?=
+function-checks: $(RTL_FILES) $(FUNCTION_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(FUNCTION_OUT) -j $(SIGNOFF_JOBS)
 
@@ -55,7 +58,9 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
            test-reset-guard g1200-function-checks g1200-core-reset-race \
            place timing equivalence early check-floorplan test-check-floorplan \
            placed-checks test-pin-match \
-           g1200-place g1200-timing g1200-equivalence g1200-early g1200-check-floorplan g1200-placed-checks
+           g1200-place g1200-timing g1200-equivalence g1200-early g1200-check-floorplan g1200-placed-checks \
+           revb-function-checks eco2-function-checks test-eco2-bench \
+           revb-place revb-equivalence revb-early revb-check-floorplan revb-placed-checks
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -82,9 +82,11 @@ WINDOW_SEEDS  ?= 1 2 3 4 5 6 7 8
 WINDOW_TESTS   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 WINDOW_LABELS  = u_table.window_only_when_open|u_table.window_one_at_a_time
 
-# An RTL copy with its own version field is run on its own cases
+# An RTL copy with its own version field is run on its own cases, and one
+# with its own bench changes on its own bench copy
 WINDOW_CASES      ?=
 WINDOW_CASE_FILES ?=
+WINDOW_BENCH_DIR  ?= tb
 
 # $(call window_runs,FOLDER,TESTS) runs the bench built in FOLDER once for
 # each test and seed, and counts in failed the runs that do not pass
@@ -100,9 +102,9 @@ window_runs = runs=0; failed=0; fired=0; \
             failed=$$((failed + 1)); fi; \
     done; done
 
-window-checks: tb/laredo_nlc_tb.sv $(BENCH_FILES) $(WINDOW_CASE_FILES)
+window-checks: $(WINDOW_BENCH_DIR)/laredo_nlc_tb.sv $(BENCH_FILES) $(WINDOW_CASE_FILES)
 	@rm -rf $(WINDOW_DIR)/rtl && mkdir -p $(WINDOW_DIR)/rtl
-	@$(call sim_bench,laredo_nlc_tb,$(WINDOW_DIR)/rtl,tb/laredo_nlc_tb.sv $(BENCH_FILES)) \
+	@$(call sim_bench,laredo_nlc_tb,$(WINDOW_DIR)/rtl,-I$(WINDOW_BENCH_DIR) $(WINDOW_BENCH_DIR)/laredo_nlc_tb.sv $(BENCH_FILES)) \
 	    > $(WINDOW_DIR)/rtl.build.log 2>&1 || { tail -n 30 $(WINDOW_DIR)/rtl.build.log; exit 1; }
 	@$(call window_runs,$(WINDOW_DIR)/rtl,$(WINDOW_TESTS)); \
 	echo "window-checks: $$runs bench runs from random start values, $$failed failed, $$fired with a window assertion"; \
@@ -111,12 +113,12 @@ window-checks: tb/laredo_nlc_tb.sv $(BENCH_FILES) $(WINDOW_CASE_FILES)
 # The window refusal is taken out of a copy of the register bank, so that a
 # window write with TABLE_EN set reaches a closed table. Every run of the
 # window case must then stop on the assertion.
-test-window-checks: tb/laredo_nlc_tb.sv $(BENCH_FILES) $(WINDOW_CASE_FILES)
+test-window-checks: $(WINDOW_BENCH_DIR)/laredo_nlc_tb.sv $(BENCH_FILES) $(WINDOW_CASE_FILES)
 	@rm -rf $(WINDOW_DIR)/planted && mkdir -p $(WINDOW_DIR)/planted/rtl
 	@cp $(RTL_FILES) $(WINDOW_DIR)/planted/rtl/
 	@sed -i 's/^\(\s*\)|| (window && !win_open_sel);/\1;/' $(WINDOW_DIR)/planted/rtl/nlc_regs.sv
 	@! cmp -s rtl/nlc_regs.sv $(WINDOW_DIR)/planted/rtl/nlc_regs.sv || { echo "the planted fault did not apply"; exit 1; }
-	@$(call sim_bench,laredo_nlc_tb,$(WINDOW_DIR)/planted,tb/laredo_nlc_tb.sv \
+	@$(call sim_bench,laredo_nlc_tb,$(WINDOW_DIR)/planted,-I$(WINDOW_BENCH_DIR) $(WINDOW_BENCH_DIR)/laredo_nlc_tb.sv \
 	    $(filter-out $(RTL_FILES),$(BENCH_FILES)) $(addprefix $(WINDOW_DIR)/planted/rtl/,$(notdir $(RTL_FILES)))) \
 	    > $(WINDOW_DIR)/planted.build.log 2>&1 || { tail -n 30 $(WINDOW_DIR)/planted.build.log; exit 1; }
 	@$(call window_runs,$(WINDOW_DIR)/planted,+test=window); \

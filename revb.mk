@@ -26,12 +26,14 @@ REVB_RTL_DIR    = $(REVB_DIR)/rtl
 REVB_PATCHES    = eco/eco1_regport.patch revb/revision.patch
 RTL_FILES       = $(sort $(addprefix $(REVB_RTL_DIR)/,$(notdir $(FROZEN_RTL)) nlc_revision.sv))
 
+ifneq ($(LAYOUT),eco2)
 $(RTL_FILES) &: $(FROZEN_RTL) $(REVB_PATCHES)
 	@rm -rf $(REVB_RTL_DIR) && mkdir -p $(REVB_RTL_DIR)
 	cp $(FROZEN_RTL) $(REVB_RTL_DIR)/
 	for patch in $(REVB_PATCHES); do \
 	    patch --no-backup-if-mismatch -p2 -d $(REVB_RTL_DIR) < $$patch || exit 1; \
 	done
+endif
 
 .PHONY: rtl
 rtl: $(RTL_FILES)
@@ -42,7 +44,7 @@ rtl: $(RTL_FILES)
 # Spare cells go in between global placement and scan stitching, so that
 # the spare flops join the chains by location.
 export STITCH_INPUT = 4_spares
-SPARE_TABLE         = $(FINAL_DIR)/spares.tsv
+SPARE_TABLE         = $(REVB_DIR)/pnr/spares.tsv
 UTILISATION_ADDED   = $(SPARE_TABLE)
 
 # ---------------------------------------------------------------------------
@@ -59,8 +61,10 @@ HANDOFF_LAYOUT_TARGET = gds
 HANDOFF_SPEF_SOURCE   = flow/final.tcl
 HANDOFF_GRADE         = 1.0625 GHz part revision B, clk 941 ps
 HANDOFF_PREFIX        = revb-
+HANDOFF_SPARES        = $(SPARE_TABLE)
 EARLY_OUT             = build/signoff/revb-ci-early
 FUNCTION_OUT          = build/signoff/revb-ci-function
+FUNCTION_INPUTS       = $(REVB_CASES)
 
 # ---------------------------------------------------------------------------
 # Own checks of the layout
@@ -115,3 +119,32 @@ spare-picture: $(FINAL_DIR)/final.odb flow/picture.tcl
 	$(call timed,8_picture_spares,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_MARK="spare*" \
 	    PICTURE_IMAGE=$(SPARE_PICTURE) openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl)
 	convert $(SPARE_PICTURE) -resize 640x runs/b01_revb_final.png
+
+# ---------------------------------------------------------------------------
+# ECO 2's layout (make eco2-<target>)
+# ---------------------------------------------------------------------------
+# ECO 2 is metal alone on revision B, so its checks read revision B's plan,
+# floorplan and chains, and ECO 2's final layout, RTL copy (set at the end
+# of the Makefile, after the flow's rules took revision B's), bench copy and
+# cases. The spare check holds revision B's untouched spares; ECO 2's own
+# use of them is in the spare table of its hand-off.
+ifeq ($(LAYOUT),eco2)
+ECO2_DIR              = build/eco2
+FINAL_DIR             = $(ECO2_DIR)/pnr
+CHECKS_ROOT           = $(ECO2_DIR)/checks
+VIEWS_DIR             = $(ECO2_DIR)/views
+SIM_DIR               = $(ECO2_DIR)/sim
+WINDOW_BENCH_DIR      = $(ECO2_DIR)/bench/tb
+WINDOW_CASES          = $(ECO2_DIR)/cases
+WINDOW_CASE_FILES     = $(ECO2_CASES)
+SIGNOFF_CONFIG        = signoff/laredo_nlc_eco2.toml
+POWER_CONFIG          = $(SIGNOFF_CONFIG)
+HANDOFF_LAYOUT_TARGET = eco2-layout
+HANDOFF_SPEF_SOURCE   = flow/eco2_final.tcl
+HANDOFF_GRADE         = 1.0625 GHz part revision B with ECO 2, clk 941 ps
+HANDOFF_PREFIX        = eco2-
+FUNCTION_OUT          = build/signoff/eco2-ci-function
+FUNCTION_INPUTS       = $(ECO2_CASES) $(ECO2_BENCH_COPY)
+LAYOUT_CHECKS         = eco2-layout-proof lef-pin-compare test-lef-pin-compare \
+                        eco2-base-check test-eco2-base-check
+endif

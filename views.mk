@@ -259,13 +259,19 @@ HANDOFF_FILES = \
     $(foreach mode,$(VIEW_MODES),$(mode)_resolved.sdc:handoff:flow/handoff.tcl) \
     $(foreach case,$(VIEW_CASES),$(DESIGN)_$(case).lib:views:flow/timing_model.tcl) \
     liberty_check.txt:handoff:scripts/compare_liberty.py \
-    lef_check.txt:handoff:scripts/check_lef.py
+    lef_check.txt:handoff:scripts/check_lef.py \
+    $(if $(HANDOFF_SPARES),spare_cells.tsv:handoff:scripts/spare_table.py)
+
+# A layout with spare cells hands over their table with their use
+HANDOFF_SPARES ?=
 
 handoff: THREADS = $(VIEW_THREADS)
 handoff: views $(VIEW_REFERENCE) $(VIEWS_DIR)/input/final.odb $(VIEWS_DIR)/input/final.def \
         flow/handoff.tcl scripts/compare_liberty.py scripts/check_lef.py
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(addprefix $(VIEWS_DIR)/$(DESIGN).,gds lef spef) $(VIEW_MODELS) $(HANDOFF_DIR)/
+	$(if $(HANDOFF_SPARES),$(PYTHON) scripts/spare_table.py --table $(HANDOFF_SPARES) --def $(VIEWS_DIR)/input/final.def \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --out $(HANDOFF_DIR)/spare_cells.tsv)
 	@for mode in $(VIEW_MODES); do \
 	    { echo "# $$mode.sdc of $(DESIGN), constraints/laredo_nlc.sdc inlined by make handoff"; \
 	      sed -e '/^source constraints\/laredo_nlc\.sdc$$/{' -e 'r constraints/laredo_nlc.sdc' -e 'd' -e '}' \

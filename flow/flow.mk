@@ -45,6 +45,10 @@ export SDC_DIR   ?= constraints
 export SDC_FILE   = $(SDC_DIR)/func.sdc
 export RTL_FILES
 SYNTH_NETLIST     = $(SYNTH_DIR)/$(DESIGN).v
+
+# Synthesis reads the RTL of the layout's own level, even where checks of a
+# later level change RTL_FILES (ECO 2 on revision B)
+$(SYNTH_NETLIST): RTL_FILES := $(RTL_FILES)
 SDC_FILES         = $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc constraints/laredo_nlc.sdc
 FLOW_COMMON       = flow/common.tcl tools/pnr_hooks.tcl $(SDC_FILES)
 PLAN              = $(PNR_DIR)/plan.tcl

@@ -107,4 +107,4 @@ reason = "the access sequence state holds one of its five coded values from rese
 [[fault]]
 patch = "tests/faults/out_valid_clocked_reset.patch"
 build = "make revb-rtl"
-fails = "bench:run/test=core_reset"
+fails = "bench:run/test=core_reset,cases=cases"
