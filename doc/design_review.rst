@@ -237,3 +237,59 @@ the grade's first sign-off run.
      - serious
      - Fixed in the benches (run record t01): no assertion or release of ``rst_n`` or ``reg_rst_n`` shares a time step with any edge of ``clk`` or ``reg_clk``, at any period, and a guard in the shared include stops any run in which one does. The design, which forces ``out_valid`` low asynchronously, did not change.
      - The guard and its failure test (``make test-reset-guard``: without the falling-edge rule, ``test=core_reset`` stops on the guard at 833 ps); the fault entry of ECO 1's and the grade's sign-off, whose patch stops ``rst_n`` from forcing ``out_valid`` low without a clock and fails ``test=core_reset`` at 941 and 833 ps; ``make g1200-core-reset-race`` (release 1.2's bench still fails at 833 ps, the present one passes at 832, 833, 834 and 941 ps)
+
+6 Review of revision B and ECO 2
+================================
+
+Revision B adds spare cells and a version field that metal can set to the
+1.0625 GHz part, and ECO 2 adds two bits to ``STATUS`` on it in metal alone
+(spec section 11, interface section 3.4). Their plan was worked through the
+specification, interface and integration notes of the built design and the
+sign-off's frozen-layout, equivalence and ECO checks, in operation, at
+resets and mode changes and against the budgets. The table gives each case,
+its fix and the check that covers it.
+
+.. list-table:: Findings of the review of revision B and ECO 2
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - Revision B was not among the layouts that rebuild bit for bit. A rebuild that moves one cell by a site gives ECO 2 another start, the frozen-layout check compares the ECO with that rebuild and passes, and the new metal no longer fits the released base masks.
+     - serious
+     - Revision B's released DEF and GDS are the fixed base of ECO 2. Their checksums are kept in the repository, and make stops before the ECO when a rebuild differs (spec section 11.4).
+     - ``make eco2-base-check``, which stops before the ECO when the rebuilt DEF or GDS differs from the released checksums; its failure test ``make test-eco2-base-check``
+   * - 35
+     - With a write-one-to-clear bit, software reads 1 and writes the clear about 6 ``reg_clk`` cycles later. An asperity that starts and ends in that gap sets a bit that is already 1, the clear removes it, and the next poll reads 0, which is the case that the bit exists for.
+     - serious
+     - The bits clear on a read that the core performs, at the edge that takes the returned value, and a set on that edge is kept for the next read (interface section 3.4).
+     - ``test=status`` of ECO 2's bench (a set on the read's edge reads 1 at the next read, swept over 37 read phases); the fault entry ``tests/faults/eco2_clear_beats_set.patch`` in ``signoff/laredo_nlc_eco2.toml``, in which the clear wins and the bench must fail
+   * - 36
+     - ``STATUS`` is read-only, and a write of a read-only register is answered with ``rs_err``, so every write-one-to-clear would be answered with an error although it took effect.
+     - minor
+     - None needed once the bits clear on a read. ``STATUS`` stays read-only, and a write to it is refused as before and clears nothing (interface sections 2.2 and 3.4).
+     - The write of ``STATUS`` in ``test=status`` of ECO 2's bench (answered with ``rs_err``, bits unchanged)
+   * - 37
+     - With ``TA_ON`` below ``TA_OFF`` a group's flags can be 1, 1, 0, 0, so the flag state held at the end of the cycle is 0, and a bit set from it stays 0 although two samples were erased.
+     - serious
+     - The bit is set from the OR of the group's four flags (interface section 3.4).
+     - ``test=status`` of ECO 2's bench sets each bit from each of the four sample positions alone
+   * - 38
+     - Renaming the used spare flip-flops and listing them as exceptions of the frozen-layout check takes the only two cells whose inputs ECO 2 rewires out of the placement and base-layer comparison, so a one-site shift of either would pass. Equivalence matches renamed registers anyway.
+     - moderate
+     - The spare flip-flops keep their names, and ECO 2's frozen-layout table lists no exception, so every cell stays held.
+     - ``[frozen]`` in ``signoff/laredo_nlc_eco2.toml``, with no ``except``
+   * - 39
+     - Every spare flip-flop is a ``clk`` sink, so a fix in the register port like ECO 1 that needs a ``reg_clk`` register would change the ``reg_clk`` tree or put a ``reg_clk`` flop in a ``clk`` chain.
+     - moderate
+     - Clusters at the register port also hold a spare flip-flop on ``reg_clk``, in chain 8 (spec section 11.2).
+     - The ``reg_clk`` spare flip-flops in chain 8, listed in the hand-off's spare table (integration notes section 9); the scan shift check through chain 8
+
+Also recomputed, and holding: one point of the 11,429 um2 core is about
+114 um2, so at the part's 54.1% the starting window leaves about 103 um2,
+and 25 to 30 clusters of 1.56 um2, or 1.93 um2 at the register port, with
+the bit cells' 0.70 um2 come to 40 to 58 um2, inside the 90 um2 that the
+specification allows (spec section 11.3).

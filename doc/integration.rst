@@ -556,8 +556,142 @@ the M7 straps under a grade copy, and 1.08% under a part copy. The workload
 power at each corner is given in *Laredo-NLC nonlinear compensation macro*,
 section 10.3.
 
-7 Not checked
-=============
+7 Revision B
+============
+
+Revision B is the 1.0625 GHz part built again with spare cells and a
+version field that metal can set (*Laredo-NLC nonlinear compensation
+macro*, section 11). It keeps the part's outline, pins, power straps,
+register chain and scan chains, so it takes the part's place in the chip,
+and sections 1 and 5.2 hold for it. The hop timing of section 5.1 was
+measured on the part only. Its LEF abstract, compared with the
+part's, gives the same 347 pins in 369 equal shapes (run b02). The spare
+flip-flops lengthen the scan chains to 608 or 609 flip-flops in each of chains 0 to 7 (602 or 603 in the part) and 161 in chain 8 (159). Software
+tells the releases apart by the version field of ``ID`` (*Laredo-NLC
+interface*, section 3.1). ECO 2 is made on revision B's layout by the
+procedure of section 8, and its hand-off has the same views as revision
+B's.
+
+8 Fixes in metal on revision B
+==============================
+
+A fix on revision B's layout changes wiring only. No cell is added,
+removed, moved or resized, fill included, so the base masks are used again
+and only the changed metal and via masks are made anew. ECO 2 is the first
+such fix, and every later fix follows the same procedure.
+
+8.1 Layers
+----------
+
+The table gives what a fix may change on each layer of one copy.
+
+.. list-table:: Layers in a fix
+   :header-rows: 1
+
+   * - Layers
+     - In a fix
+   * - Device layers, V0 and the cells
+     - held: the same cells in the same places, fill included
+   * - M1, V1, M2, V2, M3, V3, M4
+     - the fix's nets may change, every other net keeps its wires, and the pin shapes on M3 and M4 are held
+   * - V4, M5, V5, M6, V6, M7
+     - held, with the power straps and the supply pins
+   * - V7, M8, V8, M9
+     - nothing drawn (section 1.4)
+
+A fix therefore needs at most four metal masks (M1 to M4) and three via
+masks (V1 to V3).
+
+8.2 Spare cells and bit cells
+-----------------------------
+
+A fix takes the spare cells nearest to the logic that it changes. The spare
+table (section 9) gives each cell's place and whether an earlier fix has
+used it.
+
+A spare gate is used by taking its inputs off the cluster's tie-low cell
+and wiring them, and its output, to the fix's nets. An input that the fix
+needs at 1 goes to the cluster's tie-high cell, and one that it needs at 0
+stays where it is.
+
+A spare flip-flop is used by moving its D input from the tie-low cell to the
+fix's logic and wiring its output, QN, which is inverted, to the fix's
+loads. Its clock, scan enable and scan input stay as they are, and QN keeps
+its link to the next flop of its chain, so neither the clock tree nor a scan
+chain changes. A register on ``reg_clk`` takes the ``reg_clk`` flip-flop of a
+register-port cluster, which sits in chain 8. The spare flip-flops have no
+reset pin, so a fix that needs a register with a reset puts a spare gate in
+front of D that forces the reset value from the domain's retimed reset, the
+reset that every synchronous reset of the design takes.
+
+Used cells keep their instance names. The equivalence check matches a
+register of the RTL to a spare flip-flop of another name, and with no
+renamed cell the frozen-layout check holds every cell, the used ones
+included.
+
+Every fix also sets the next version in ``ID`` bits 15:8. Bit k moves by
+taking its net off one cell of its pair, ``u_regs.u_revision.g_bit[k].u_high``
+(1) or ``u_regs.u_revision.g_bit[k].u_low`` (0), onto the other, by a via or
+a short wire beside the pair. ECO 2 changes the version from 0x03 to 0x04,
+which moves bits 0 and 1 to their tie-low cells and bit 2 to its tie-high
+cell. A following fix reads 0x05, which moves bit 0 back to its tie-high
+cell.
+
+8.3 Checks of a fix
+-------------------
+
+Before a fix, make rebuilds revision B and compares its final DEF and GDS
+with the released checksums kept in the repository. For ECO 2 this is
+``make eco2-base-check``, which stops make before the ECO when either file
+differs, and its failure test ``make test-eco2-base-check`` shows it
+refusing a base that differs. The rebuild repeats byte for byte because the
+layout's thread count is pinned and the GDS is written with fixed
+timestamps.
+
+The RTL and bench changes of a fix are patches that make applies to copies,
+as for ECO 1, so ``rtl/`` and revision B's patch stay as they are. The
+fix's sign-off configuration (``signoff/laredo_nlc_eco2.toml`` for ECO 2)
+includes revision B's limits, which are the part's, and adds the fix's own
+goals and a ``[frozen]`` table with these settings:
+
+* ``start`` is revision B's released final layout.
+* ``keep`` holds ``base_layers``, ``placement``, ``ports``, ``pins``,
+  ``pin_order`` and ``outline``.
+* ``layers`` holds M5, M6 and M7 and the vias V4, V5 and V6.
+* There is no ``except``, so every cell is held, the used spares included.
+
+Setup, hold, crossings, scan shift and every other check must pass on the
+fix's layout at the part's limits, and the fix's netlist is proved equal to
+its patched RTL.
+
+9 Spare-cell table
+==================
+
+Each hand-off folder of revision B and of ECO 2 holds ``spare_cells.tsv``, a
+tab-separated table with one row for each spare cell and each tie cell of a
+cluster. The table gives its columns.
+
+.. list-table:: Columns of the spare-cell table
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - cluster
+     - the cluster that holds the cell
+   * - cell
+     - instance name and master, and for a flip-flop its clock (``clk`` or ``reg_clk``)
+   * - place
+     - the cell's origin in um from the die's south-west corner
+   * - tie
+     - the tie net on the cell's inputs (on D for a flip-flop), or the net that a tie cell drives
+   * - use after ECO 2
+     - free, or the net that ECO 2 drives from the cell
+
+In revision B's hand-off every spare cell reads free. The revision bit cells
+are not listed, because each is found by its instance name (section 8.2).
+
+10 Not checked
+==============
 
 The following were not checked, or rest on estimates:
 

@@ -248,34 +248,24 @@ after it arrives, without a handshake.
 
    * - Case
      - Outcome
-   * - a second request for this macro while the
-     - the second is answered with
-   * - first is in progress
-     - ``rs_err`` and has no effect; the first completes unchanged
-   * - a passing response and this macro's own
-     - the passing response leaves
-   * - response in one cycle
-     - first; the own response leaves in the next cycle with no passing response
-   * - a refusal while an earlier own response
-     - the refusal is dropped and the
-   * - still waits to leave
-     - request is not answered
-   * - two writes of one table entry by updates
-     - both take effect, in decision
-   * - on consecutive cycles
-     - order (spec section 3.5)
-   * - a table lookup and a write of its entry on
-     - the lookup returns the written
-   * - one edge
-     - value
+   * - a second request for this macro while the first is in progress
+     - the second is answered with ``rs_err`` and has no effect; the first completes unchanged
+   * - a passing response and this macro's own response in one cycle
+     - the passing response leaves first; the own response leaves in the next cycle with no passing response
+   * - a refusal while an earlier own response still waits to leave
+     - the refusal is dropped and the request is not answered
+   * - two writes of one table entry by updates on consecutive cycles
+     - both take effect, in decision order (spec section 3.5)
+   * - a table lookup and a write of its entry on one edge
+     - the lookup returns the written value
    * - a table update and a window access
      - cannot meet: window access is refused unless adaptation of that reader is off and drained
-   * - a ``COEF`` write and a coefficient update
-     - the written value stands; the
-   * - on one edge
-     - update is dropped
+   * - a ``COEF`` write and a coefficient update on one edge
+     - the written value stands; the update is dropped
    * - a ``DEC_LATENCY`` write in mid-traffic
      - the new latency applies and adaptation pauses until the fill condition holds again
+   * - a set of ``STATUS`` bit 5 or 6 on the edge of a ``STATUS`` read that clears it (ECO 2 of revision B)
+     - the set is kept for the next read (section 3.4)
 
 3 Registers
 ===========
@@ -286,6 +276,11 @@ after it arrives, without a handshake.
 The 10-bit address selects a 32-bit word. Reader A's registers are at
 ``0x100`` and reader B's at ``0x200``, with the same offsets. Reset values
 apply after a core reset. Fields not listed read 0 and ignore writes.
+
+The map holds for every release, and only ``ID`` and ``STATUS`` differ
+between them, as their rows state. The releases are the part and the 1.2 GHz
+grade (releases 1.0 to 1.2), revision B (release 1.3) and ECO 2 of revision
+B (release 1.3's ECO 2 layout).
 
 
 .. list-table:: Common registers
@@ -298,11 +293,11 @@ apply after a core reset. Fields not listed read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4E4C, [15:8] version 0x02, [7:0] ``SAMPLE_W``
+     - [31:16] 0x4E4C, [15:8] version, [7:0] ``SAMPLE_W``. The version is 0x02 in the part and the grade, 0x03 in revision B and 0x04 in ECO 2 of revision B
    * - 0x001
      - ``STATUS``
      - RO
-     - [0] core ready, [1] reader A flag state, [2] reader B flag state, [3] reader A table window open, [4] reader B table window open
+     - [0] core ready, [1] reader A flag state, [2] reader B flag state, [3] reader A table window open, [4] reader B table window open, [5] reader A asperity seen, [6] reader B asperity seen. Bits 5 and 6 are those of ECO 2 of revision B (section 3.4) and read 0 in every earlier release
    * - 0x002
      - ``DEC_LATENCY``
      - RW
@@ -390,6 +385,50 @@ Each access of ``TABLE_LO`` or ``TABLE_HI`` while the window is closed is
 answered with ``rs_err`` and has no effect, and ``TABLE_INDEX`` is always
 accessible.
 
+3.4 Asperity record
+-------------------
+
+In ECO 2 of revision B, ``STATUS`` bit 5 (reader A) and bit 6 (reader B)
+record that the reader's asperity detector raised an erasure flag since the
+bit was last read. Software that polls the register chain then sees an
+asperity even when it is shorter than the polling interval.
+
+The bit is set from the OR of the four flags of a group, not from the held
+flag state of bit 1 or 2. A group whose flags are 1, 1, 0, 0 therefore sets
+it, although the held state ends at 0. The detector holds the flags of group
+n in its flag register from edge n+3 (spec section 2.3), so a group with any
+flag at 1 sets the bit at edge n+4. The bit is 1 from cycle n+5 on, seven
+cycles before the group's flags are on ``out_*_erase`` in cycle n+12.
+
+The register bank performs a read at one core edge, the edge at which it
+takes the value to be returned. That edge falls after the request is on
+``rn_req`` and before the answer is on ``rs_ack``, and cannot be located
+more closely from the pins. The table gives the effect of each access and
+event on bits 5 and 6.
+
+.. list-table:: Effects on STATUS bits 5 and 6
+   :header-rows: 1
+
+   * - Access or event
+     - Effect
+   * - any flag of group n at 1
+     - the reader's bit is set at edge n+4
+   * - read of ``STATUS`` performed at edge e
+     - returns both bits as they are in the cycle that ends at edge e, and clears both at edge e, except a bit that is set at edge e, which stays 1
+   * - write of ``STATUS``
+     - refused with ``rs_err`` (section 2.2), no effect on the bits
+   * - read or write of any other register
+     - no effect
+   * - request that passes this macro for another one on the chain
+     - no effect
+   * - read of ``STATUS`` refused because the macro is busy or the core not ready
+     - no effect
+
+A set is therefore taken by the first read of ``STATUS`` that the core
+performs at a later edge. That read returns it, unless a register reset cuts
+off its answer, and no later read returns it again. Sections 4.1 and 4.2
+give what each reset does to the bits.
+
 4 Resets
 ========
 
@@ -428,6 +467,10 @@ release the core takes a request only once it has seen the request level low,
 so no access is repeated. A request in the first cycle after ready is seen is
 served normally.
 
+In ECO 2 of revision B the core reset clears ``STATUS`` bits 5 and 6 on the
+same edge as the other registers of the core. The detector resets with them,
+so groups in flight at the reset set nothing afterwards.
+
 4.2 Register reset alone
 ------------------------
 
@@ -442,3 +485,8 @@ not answered. The release passes a two-stage synchroniser and a retiming stage,
 so requests on the first three rising edges of ``reg_clk`` after ``reg_rst_n``
 rises are lost, and a request on the fourth edge, the first cycle out of reset,
 is taken normally.
+
+In ECO 2 of revision B a register reset alone leaves ``STATUS`` bits 5 and 6
+as they are. A read of ``STATUS`` that the core performs and whose answer the
+register reset cuts off clears the bits without returning them, so the
+asperities that they recorded are not reported.

@@ -633,3 +633,174 @@ SS from the same activity (``make power-corners``, run record g02).
 The grade's SLVT cells raise its leakage by 80% at TT and 60% at SS, which
 remains under 0.5% of its power. The rest of the 6.6 mW is switching at the
 higher clock rate and the register files' 4 mW.
+
+11 Revision B
+=============
+
+Neither speed grade carries spare cells, so a change of function after
+tape-out would need new base masks. Revision B is the 1.0625 GHz part built
+again with spare cells and a version field that metal can set, so that later
+fixes need new metal masks only. It is release 1.1's RTL (the frozen RTL with
+ECO 1's patch) with one change, made as a patch that make applies to a copy,
+and it keeps the part's clock, outline, pins, power grid, floorplan and flow
+settings. Its level is ``laredo_nlc_revb``, and its sign-off limits are the
+part's. The RTL of release 1.0, and the layouts of the part, ECO 1 and the
+grade, are unchanged and still rebuild bit for bit.
+
+ECO 2 is the first fix of this kind. It adds two bits to ``STATUS`` in metal
+alone (*Laredo-NLC interface*, section 3.4), and the integration notes give
+the procedure that it and every later fix follow.
+
+11.1 Version field
+------------------
+
+Bits 15:8 of ``ID`` are read from ``nlc_revision`` in the register bank. Each
+of its eight bit cells is a tie-high cell (``g_bit[k].u_high``) and a tie-low
+cell (``g_bit[k].u_low``) placed side by side and kept through synthesis and
+layout. The net of bit k is on one of the two, and a bit reads 1 when it is
+on the tie-high cell. A via or a short wire moves the net to the other cell,
+so a fix sets the version without a change of cells. Revision B
+reads version 0x03, and the part and the grade read 0x02.
+
+11.2 Spare cells
+----------------
+
+The spare cells stand in clusters, each of which holds the cells that a small
+fix needs, listed below. Every cell is the kit's x1 drive of its kind, the
+smallest that the flow uses, and the widths count sites of 0.054 x 0.270 um
+(0.01458 um2).
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width, sites
+     - Area, um2
+     - Connection
+   * - ``NAND2x1``
+     - 2
+     - 6
+     - 0.175
+     - inputs tied low, output open
+   * - ``NOR2x1``
+     - 2
+     - 6
+     - 0.175
+     - inputs tied low, output open
+   * - ``INVx1``
+     - 2
+     - 3
+     - 0.087
+     - input tied low, output open
+   * - ``AO22x1``
+     - 1
+     - 9
+     - 0.131
+     - inputs tied low, output open
+   * - ``XOR2x1``
+     - 1
+     - 12
+     - 0.175
+     - inputs tied low, output open
+   * - ``SDFHx1`` scan flip-flop
+     - 2
+     - 25
+     - 0.729
+     - ``clk``, D tied low, scan chain 0 to 7
+   * - ``TIELOx1``
+     - 1
+     - 3
+     - 0.044
+     - drives every gate input and D of the cluster
+   * - ``TIEHIx1``
+     - 1
+     - 3
+     - 0.044
+     - output open, for a fix that needs a 1
+   * - Cluster
+     - 12
+     - 107
+     - 1.560
+     -
+
+A cluster at the register port also holds one ``SDFHx1`` on ``reg_clk``, with
+its D tied low and its scan path in chain 8, and takes 132 sites (1.925 um2).
+A fix in the register port, such as ECO 1, can then add a ``reg_clk``
+register without a change to the ``reg_clk`` tree or a ``reg_clk`` flop in a
+core chain.
+
+The spare flip-flops are sinks of the ungated core clock like any other
+register, and their scan enable is ``scan_en``. They have no reset pin. The
+clusters are inserted after global placement and before the chains are
+stitched, so the tree and the stitching take the spare flip-flops as they
+take every other register, and a fix that uses one changes neither the tree
+nor a chain. Every spare gate and bit cell is kept through repair, so none is
+resized or removed.
+
+Revision B holds about 1% of the logic's cells as spares. Release 1.1's RTL
+synthesizes to about 24,700 cells, so about 250 spare cells, or 25 clusters
+of ten, are planned. The clusters stand at the points of a grid over the
+standard-cell rows, none in a macro channel or a macro's halo. The grid is
+denser where control logic sits, which is the register bank and port at the
+west end of the centre band and each reader's asperity detector and
+adaptation control, since small fixes fall mostly there.
+
+The built layout has 26 clusters, two of them at the register port, with
+262 spare gates and flip-flops and 52 tie cells (run b02).
+
+11.3 Area and starting utilisation
+----------------------------------
+
+The outline is fixed, so the spare and bit cells count in the starting
+utilisation, which must stay within 53% plus or minus 2 points. The table
+derives their budget.
+
+.. list-table:: Area budget of the spare and bit cells
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Core
+     - 11,429 um2
+     - 126.738 x 90.180 um
+   * - One point of utilisation
+     - 114 um2
+     - 1% of the core
+   * - Part at the start
+     - 54.1%
+     - (3,468 + 2,715) / 11,429 (section 7)
+   * - Room up to 55%
+     - 103 um2
+     - 0.9 points
+   * - Allowed to spare and bit cells
+     - 90 um2
+     - 13 um2 stays free for synthesis of revision B's RTL, which may come out larger than the part's
+   * - Bit cells
+     - 0.70 um2
+     - 16 tie cells of 3 sites
+   * - Planned spare cells
+     - 39 to 47 um2
+     - 25 to 30 clusters of 1.560 um2, plus 0.365 um2 for each register-port cluster
+   * - Planned start
+     - 54.4% to 54.5%
+     - 54.1% plus 40 to 48 um2 at 114 um2 per point
+
+In the built layout the spare cells take 41.3 um2 and the bit cells
+0.70 um2, 42.0 um2 in
+all, and the starting utilisation with them counted is
+54.40% (run b02).
+
+11.4 Fixed base of ECO 2
+------------------------
+
+Revision B's layout is released with release 1.3, and its final DEF and GDS
+are then the fixed base of ECO 2. Their checksums are kept in the repository.
+The layout's thread count is pinned, so that the router repeats its wires,
+and the GDS is written with fixed timestamps, so that a rebuild from the same
+DEF is byte-equal. Before ECO 2, make compares the rebuilt DEF and GDS with
+the released checksums and stops when either differs. A rebuild that moved a
+single cell would give the ECO a start that the released base masks do not
+hold, and the frozen-layout check, which compares the ECO with the database
+that it started from, would not see the move.
