@@ -119,12 +119,14 @@ xcheck-rtl: tb/xcheck_tb.sv $(RTL_FILES) $(RTL_MODELS)
 	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/rtl.f) > $(XCHECK_DIR)/rtl.log 2>&1; \
 	    status=$$?; $(call check_verdict,XCHECK,$(XCHECK_DIR)/rtl.log,x-check of the RTL)
 
-# The netlist is copied first because synthesis may rewrite it meanwhile
+# The netlist is copied first because synthesis may rewrite it meanwhile.
+# A layout's netlist loses its fill and tap cells, which have no pins.
 xcheck-netlist: tb/xcheck_tb.sv $(XCHECK_NETLIST) $(XCHECK_MACROS) $(XCHECK_CELL_COPIES)
 	@test $(words $(XCHECK_CELLS)) -eq $(words $(XCHECK_CELL_GROUPS)) \
 	    || { echo "cell models missing in $(XCHECK_CELL_DIR)"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)
-	cp $(XCHECK_NETLIST) $(XCHECK_DIR)/netlist.v
+	@awk '/^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_\\.\[\]]+ \(\);$$/ { next } { print }' \
+	    $(XCHECK_NETLIST) > $(XCHECK_DIR)/netlist.v
 	@$(call sim_list,$(XCHECK_DIR)/netlist.f,$(XCHECK_CELLS) $(XCHECK_CELL_COPIES) $(XCHECK_MACROS) \
 	    $(XCHECK_DIR)/netlist.v tb/xcheck_tb.sv +period_ns=$(BENCH_PERIOD_NS) $(BENCH_VERSION))
 	@$(call sim_gates,xcheck_tb,$(XCHECK_DIR)/netlist.f) > $(XCHECK_DIR)/netlist.log 2>&1; \

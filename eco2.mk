@@ -53,7 +53,7 @@ ECO2_BASE_CHECKED  = $(ECO2_PNR_DIR)/base.checked
 
 # $(call base_check,FOLDER) compares the DEF and GDS in FOLDER with the
 # released checksums.
-base_check = cd $(1) && sed 's| [^ ]*/| |' $(CURDIR)/$(ECO2_RELEASED) | sha256sum --check --strict
+base_check = ( cd $(1) && sed 's| [^ ]*/| |' $(CURDIR)/$(ECO2_RELEASED) | sha256sum --check --strict )
 
 eco2-base-check: $(ECO2_BASE_CHECKED)
 

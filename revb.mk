@@ -134,6 +134,7 @@ FINAL_DIR             = $(ECO2_DIR)/pnr
 CHECKS_ROOT           = $(ECO2_DIR)/checks
 VIEWS_DIR             = $(ECO2_DIR)/views
 SIM_DIR               = $(ECO2_DIR)/sim
+XCHECK_NETLIST        = $(FINAL_DIR)/final.v
 WINDOW_BENCH_DIR      = $(ECO2_DIR)/bench/tb
 WINDOW_CASES          = $(ECO2_DIR)/cases
 WINDOW_CASE_FILES     = $(ECO2_CASES)
