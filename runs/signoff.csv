@@ -50,3 +50,37 @@ laredo_nlc_eco1,setup_slack_ns,0.043875
 laredo_nlc_eco1,synth_cells,24707
 laredo_nlc_eco1,timed_endpoints,21888
 laredo_nlc_eco1,wire_length_um,153612
+laredo_nlc_eco2,bench_cycles,17576
+laredo_nlc_eco2,bench_samples_per_cycle,8
+laredo_nlc_eco2,bench_workload_end_ns,15712
+laredo_nlc_eco2,bench_workload_start_ns,657
+laredo_nlc_eco2,cell_area_um2,4143.4
+laredo_nlc_eco2,core_area_um2,11429.2
+laredo_nlc_eco2,die_area_um2,11902.4
+laredo_nlc_eco2,excepted_endpoints,448
+laredo_nlc_eco2,exceptions,7
+laredo_nlc_eco2,hold_slack_ns,0.011931
+laredo_nlc_eco2,max_delays_ns,0.941
+laredo_nlc_eco2,period_ns,0.941
+laredo_nlc_eco2,power_mw,48.7285
+laredo_nlc_eco2,setup_slack_ns,0.029147
+laredo_nlc_eco2,synth_cells,24750
+laredo_nlc_eco2,timed_endpoints,22000
+laredo_nlc_eco2,wire_length_um,151609
+laredo_nlc_revb,bench_cycles,17576
+laredo_nlc_revb,bench_samples_per_cycle,8
+laredo_nlc_revb,bench_workload_end_ns,15712
+laredo_nlc_revb,bench_workload_start_ns,657
+laredo_nlc_revb,cell_area_um2,4143.4
+laredo_nlc_revb,core_area_um2,11429.2
+laredo_nlc_revb,die_area_um2,11902.4
+laredo_nlc_revb,excepted_endpoints,448
+laredo_nlc_revb,exceptions,7
+laredo_nlc_revb,hold_slack_ns,0.011933
+laredo_nlc_revb,max_delays_ns,0.941
+laredo_nlc_revb,period_ns,0.941
+laredo_nlc_revb,power_mw,48.7274
+laredo_nlc_revb,setup_slack_ns,0.029145
+laredo_nlc_revb,synth_cells,24328
+laredo_nlc_revb,timed_endpoints,21996
+laredo_nlc_revb,wire_length_um,151204
