@@ -59,7 +59,7 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
            place timing equivalence early check-floorplan test-check-floorplan \
            placed-checks test-pin-match \
            g1200-place g1200-timing g1200-equivalence g1200-early g1200-check-floorplan g1200-placed-checks \
-           revb-function-checks eco2-function-checks test-eco2-bench \
+           revb-function-checks eco2-function-checks revb-test-eco2-bench \
            revb-place revb-equivalence revb-early revb-check-floorplan revb-placed-checks
 
 ci:

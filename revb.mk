@@ -26,14 +26,12 @@ REVB_RTL_DIR    = $(REVB_DIR)/rtl
 REVB_PATCHES    = eco/eco1_regport.patch revb/revision.patch
 RTL_FILES       = $(sort $(addprefix $(REVB_RTL_DIR)/,$(notdir $(FROZEN_RTL)) nlc_revision.sv))
 
-ifneq ($(LAYOUT),eco2)
 $(RTL_FILES) &: $(FROZEN_RTL) $(REVB_PATCHES)
 	@rm -rf $(REVB_RTL_DIR) && mkdir -p $(REVB_RTL_DIR)
 	cp $(FROZEN_RTL) $(REVB_RTL_DIR)/
 	for patch in $(REVB_PATCHES); do \
 	    patch --no-backup-if-mismatch -p2 -d $(REVB_RTL_DIR) < $$patch || exit 1; \
 	done
-endif
 
 .PHONY: rtl
 rtl: $(RTL_FILES)

@@ -7,7 +7,9 @@ cycle it takes four 8-bit samples from each reader, removes the baseline
 estimate and an adapted asymmetry term, adds a pattern-dependent offset from a
 256-entry table and drives four 10-bit samples with erasure flags per reader.
 Decisions from the detector train the three loops. The chip stacks two copies
-north to south by abutment. The specification is in `doc/spec.rst` and
+north to south by abutment. Revision B is the part built again with 26
+clusters of spare cells and a version field that metal can set, and ECO 2
+adds two asperity bits to `STATUS` on it in metal alone. The specification is in `doc/spec.rst` and
 `doc/interface.rst`, the integration notes in `doc/integration.rst`.
 
 ![Routed layout of run r07, release 1.0's layout, which ECO 1 changes in one window of 6 x 1.2 um](runs/r07_final.png)
@@ -16,22 +18,33 @@ north to south by abutment. The specification is in `doc/spec.rst` and
 
 ## Status
 
-**Release 1.2.1** is commit 498fe1b. It holds two speed grades of one
-outline and pin set, and **both are signed off**: the 1.0625 GHz part and
-the 1.2 GHz grade. The design is release 1.2's; only the testbenches
-changed, to remove a race of the bench itself at 833 ps that had held the
-grade open (run record t01). Both were built and checked from a fresh clone
-(run record s20 to g08):
+**Release 1.3** adds revision B and ECO 2 to the part and the grade of
+release 1.2.1; the three earlier layouts are unchanged (final DEFs
+c96e4369495e711f, 8fa4fa1c2d69abd3, 1d63f7fe1991427a). Release 1.3 is being rebuilt from a fresh clone; the figures below come from the runs named in each row.
 
-* `make signoff` (80 min 37 s) rebuilt release 1.0's layout, ECO 1's and the
-  grade's, each with the same final DEF as in release 1.2, and signed off
-  all three: release 1.0 SIGNOFF PASS with 29 checks (run s20), ECO 1 with
-  31 (s21) and the grade with 30 (g07). The own checks passed 29 of 29 on
-  the part's final layout and 33 of 33 on the grade's.
-* `signoff run signoff/laredo_nlc_eco1.toml --release` (run s22):
-  SIGNOFF PASS, 31 checks, 7 min 39 s.
-* `signoff run signoff/laredo_nlc_1200.toml --release` (run g08):
-  SIGNOFF PASS, 30 checks, 7 min 51 s.
+* **Revision B** (run record b01 and b02) is release 1.1's RTL with
+  `revb/revision.patch`, which reads the version field of `ID` (0x03) from
+  eight tie-cell bit cells, laid out with the part's floorplan, pins, clock,
+  grid and flow and 26 spare clusters inserted after global placement: 262
+  spare gates and flip-flops and 52 tie cells, 42.0 um2 with the bit cells,
+  starting utilisation 54.40%. Run b02: SIGNOFF PASS with 29 checks, setup
+  +29.1 ps, hold +11.9 ps; the own checks 33 of 33. Its released DEF and
+  GDS checksums are in `revb/released.sha256`.
+* **ECO 2** (run record e02) adds `STATUS` bits 5 and 6, which record an
+  asperity flag of reader A or B until a read of `STATUS`, and version 0x04,
+  as `eco/eco2_status.patch` with `eco/eco2_tests.patch` for the model and
+  benches, and `flow/eco2.tcl` on revision B's released database: 20 spare
+  gates, two spare flops and three bit cells reconnected, 51 nets routed in
+  M2 to M4 with every other net's wiring held. Run e02: SIGNOFF PASS with
+  30 checks, no cell added, removed, moved or resized, M5 to M7 and their
+  vias unchanged, 48 nets rerouted, both fault patches caught by the bench.
+  The own checks pass but one: the project's own equivalence proof of the
+  ECO's netlist ends INCONCLUSIVE (open items).
+
+Release 1.2.1 (commit 498fe1b) signed off the part and the grade from a
+fresh clone (run record s20 to g08): `make signoff` rebuilt release 1.0's
+layout, ECO 1's and the grade's and signed off all three (s20, s21, g07),
+and the `--release` runs of ECO 1 (s22) and the grade (g08) passed.
 
 The grade meets its targets, given beside the part's in the table below:
 setup +35.5 ps at 833 ps, hold +10.6 ps, its ports inside the part's budgets
@@ -39,8 +52,7 @@ in ps, the clock tree, 10.4% SLVT, 0.97% drop at 55.3 mW, the part's pins
 and outline, the latencies, the Liberty check, and coverage and mutants
 measured at 833 ps. It is release 1.1's RTL synthesized at 833 ps with SLVT
 priced at a third of the part's, laid out with the part's floorplan and flow
-(run records g01 to g03). Release 1.2 (commit a380c8f) signed off the part
-only (run record s15 to g05).
+(run records g01 to g03).
 
 ECO 1 rebuilds the select of one register of the register port, so that the
 Liberty models agree with the routed timing on all 8,184 arcs (run record
@@ -97,6 +109,36 @@ figure again.
 | Equivalence of the final netlist | equal to the RTL | ECO 1's netlist equal to the patched RTL | `make eco1-layout-proof`, e01 | equal to release 1.1's RTL | `make g1200-grade-layout-proof`, g01 |
 | Table window checks from random start values | no assertion before reset | 80 runs, none fired | `make window-checks`, e01 | 80 of 80 runs pass, none fired | `make g1200-window-checks`, t01 |
 
+Revision B and ECO 2 are held to the part's limits (the locked revision B
+file is the part's). Run b02 is revision B's recorded sign-off and the own
+checks on its layout (commit 948d653), e02 ECO 2's recorded sign-off and
+the own checks on its layout (commit 948d653, ECO stage of 9d4ce20).
+
+| Target | Specification | Revision B | Run | ECO 2 of revision B | Run |
+|---|---|---|---|---|---|
+| Core clock | 941 ps | 941 ps | b02 | 941 ps | e02 |
+| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, b02 | 8.000 | bench `test=workload`, e02 |
+| Sample in to sample out, decision in to baseline | at most 13 and 8 cycles | 12 and 7 | `make revb-latency`, b02 | 12 and 7 | `make eco2-latency`, e02 |
+| Version field of `ID` | 0x03 in revision B, 0x04 after ECO 2 | 0x03 | bench, b02 | 0x04 | bench, e02 |
+| `STATUS` bits 5 and 6 | interface section 3.4 | read 0 | bench, b02 | set, held and cleared as specified; a set on the read's edge kept | bench `test=status`, e02 |
+| Spare and bit cells | about 1% of the cells, at most about 90 um2 | 26 clusters, 262 gates and flops, 52 ties, 16 bit cells, 42.0 um2 | `make revb-spare-cells`, b02 | 20 gates and 2 flops of 5 clusters used | spare table of the hand-off, e02 |
+| Outline, starting utilisation | 11,902 um2, 53% within 2 points, spares counted | 54.40% | `make revb-utilisation`, b02 | unchanged | frozen `outline`, e02 |
+| Pins | the part's | 347 pins, 369 shapes, equal | `make revb-lef-pin-compare`, b02 | equal | `make eco2-lef-pin-compare`, e02 |
+| Setup, all modes and corners | slack >= 0 | +29.1 ps (func, SS) | b02 | +29.1 ps (func, SS) | e02 |
+| Hold, all modes and corners | slack >= 0 | +11.9 ps (FF) | b02 | +11.9 ps (FF) | e02 |
+| Insertion delay and skew of `clk` at SS | at most 350 and 80 ps | 209.9 ps, 33.3 ps | `make revb-clock-report`, b02 | 209.9 ps, 33.3 ps | `make eco2-clock-report`, e02 |
+| SLVT share | at most 28% | 4.63% of 28,037 cells | `make revb-slvt-share`, b02 | 4.63% | `make eco2-slvt-share`, e02 |
+| Power at the workload, TT | reported | 48.7 mW | b02 | 48.7 mW | e02 |
+| Static IR drop | at most 2% per rail | 0.85% (VSS) | b02 | 0.85% (VSS) | e02 |
+| DRC, LVS, routing, crossings | clean | clean | b02 | clean | e02 |
+| Coverage, mutants | sign-off limits | 839 of 839 lines, 286 of 286 branches; 29 of 30, 20 of 20 | b02 | 846 of 846 lines, 288 of 288 branches; 29 of 30, 20 of 20 | e02 |
+| Equivalence | equal to the RTL | the final netlist equal to revision B's RTL | `make revb-revb-layout-proof`, b02 | 5,020 registers equal to the patched RTL's synthesis; the own proof INCONCLUSIVE | e02; `make eco2-layout-proof` |
+| Metal-only change | no cell changed, M5 to M7 and their vias held | | | 0 cells added, removed, moved, resized; 48 nets rerouted of 51 planned; frozen 14 of 14 | e02 |
+| Released base | a rebuild equals the released DEF and GDS | af70918a456920ef, 55f13293c6de05ef | `revb/released.sha256` | the ECO stops on a moved cell | `make test-eco2-base-check`, e02 |
+| Scan chains | every chain shifts | 9 chains, 608 to 609 and 161 flops | `make revb-scan-shift`, b02 | the same chains | `make eco2-scan-shift`, e02 |
+| Resets, four-state, window checks | no fault | pass | `make revb-own-checks`, b02 | pass | `make eco2-own-checks`, e02 |
+| Liberty models against routed timing | within 5 ps or 2% | 8,184 arcs, none over, largest 7.33 ps of 9.02 allowed | `make revb-liberty-check`, b02 | 8,184 arcs, none over | `make eco2-liberty-check`, e02 |
+
 The plan first estimated 47,000 cells, before any synthesis. Both legal
 sample widths near the top of the range came out near half of it (22,208
 cells at 12 bits, 23,448 at 13), because the asymmetry corrector's squarers
@@ -111,7 +153,8 @@ view, and the drop analysis counts each register file at the specified
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.2's grade stood open on a race of the
+`signoff/pending` is empty. The one own check that fails is listed first
+below. Release 1.2's grade stood open on a race of the
 testbench itself at 833 ps: it moved `rst_n` assertions off the rising clock
 edges only, and two landed on a falling edge, where it checks `out_valid`.
 The benches now keep every reset edge out of the time step of every clock
@@ -119,6 +162,22 @@ edge and guard that rule in every run; the design did not change (run record
 t01, design review row 33).
 
 These were not run, rest on estimates, or are known weaknesses:
+
+* The project's own equivalence proof of ECO 2's final netlist against the
+  patched RTL (`make eco2-layout-proof`, in `make eco2-own-checks`) ends
+  INCONCLUSIVE (exit 2), "no relation between the registers was found". The
+  same checker proves the patched RTL's synthesis and revision B's layout,
+  and sign-off's equivalence check proves ECO 2's netlist (5,020 registers,
+  run e02); the renamed spare flops carrying the two new bits are the
+  likely cause, which was not confirmed (run record e02).
+* Revision B's setup margin (+29.1 ps) is 14.8 ps below the part's. The
+  spare stage keeps clusters off cells of near-critical paths; its share in
+  the loss rests on one comparison at global route (run record b01 and b02).
+* The corner power (`make power-corners`) and the hop timing across an
+  abutted pair were not run on revision B or ECO 2.
+* ECO 2's mapping onto spare gates was made by hand from nets found by
+  random simulation (`scripts/eco_find_nets.py`); only the equivalence
+  check confirms it.
 
 * The model writer shortens a port's minimum data delay in the shift models
   where the port reaches a flop both directly and through a gate whose other
@@ -166,8 +225,11 @@ These were not run, rest on estimates, or are known weaknesses:
 ## Hand-off views
 
 `make handoff` builds the part's hand-off into `build/views/handoff` from its
-final layout, ECO 1's, and `make g1200-handoff` the grade's into
-`build/g1200/views/handoff`. Each holds the GDS, the LEF abstract, the timing netlist and one with physical
+final layout, ECO 1's, `make g1200-handoff` the grade's into
+`build/g1200/views/handoff`, `make revb-handoff` revision B's into
+`build/revb/views/handoff` and `make eco2-handoff` ECO 2's into
+`build/eco2/views/handoff`. The last two add `spare_cells.tsv`, the spare
+and bit cells with their places, ties and use. Each holds the GDS, the LEF abstract, the timing netlist and one with physical
 cells and supply pins for the chip's LVS, SPEF, the SDC of each mode (as
 written in `constraints/` and resolved by the timer), Liberty models at SS,
 TT and FF in both modes, the Liberty comparison report, the LEF pin check and
@@ -188,22 +250,32 @@ equivalence check of the placed netlist against the RTL, the early sign-off
 of the constraints, the floorplan, scan and pin checks, and each check's
 failure test; then the 1.2 GHz grade's flow through detailed placement, its
 placed timing, the equivalence of its placed netlist with its RTL, its early
-sign-off and its floorplan, scan and pin checks. `.ci/run` installs what it
-needs and calls it. `make` builds release 1.0's layout, then ECO 1 on it
-(`make eco1`) after proving the patched RTL copy equal to the frozen RTL,
-and then the 1.2 GHz grade (`make g1200-gds`). `make signoff` builds all
-three from a clean checkout, runs the project's own checks on both final
-layouts (the reset sweep on each final netlist among them), then the whole
-sign-off of each configuration,
+sign-off and its floorplan, scan and pin checks; then the function checks
+with coverage and mutants of revision B and of ECO 2, ECO 2's bench on
+revision B's RTL and on its two fault patches (each must fail), and
+revision B's flow through detailed placement with the spare stage, the
+equivalence of its placed netlist, its early sign-off and its floorplan,
+scan and pin checks. `.ci/run` installs what it needs and calls it. `make`
+builds release 1.0's layout, then ECO 1 on it (`make eco1`) after proving
+the patched RTL copy equal to the frozen RTL, the 1.2 GHz grade (`make
+g1200-gds`), revision B (`make revb-gds`) and ECO 2 on it (`make eco2`),
+which first compares the rebuilt revision B with `revb/released.sha256`.
+`make signoff` builds all five from a clean checkout, runs the project's
+own checks on the four final layouts (the reset sweep on each final netlist
+among them), then the whole sign-off of each configuration,
 `signoff/laredo_nlc.toml` (release 1.0), `signoff/laredo_nlc_eco1.toml`
-(ECO 1) and `signoff/laredo_nlc_1200.toml` (the grade), and last the corner
-power of both final layouts.
+(ECO 1), `signoff/laredo_nlc_1200.toml` (the grade),
+`signoff/laredo_nlc_revb.toml` (revision B) and
+`signoff/laredo_nlc_eco2.toml` (ECO 2), and last the corner power of the
+part's and the grade's final layouts.
 
 The grade is release 1.1's RTL (the frozen RTL with ECO 1's patch),
 synthesized at 833 ps. `make GRADE=1200 TARGET`, or `make g1200-TARGET`
 from the part's command line, runs any target of the grade; its settings
 are in `grade.mk`, its mode files in `constraints/grade_1200` and its
-build folders under `build/g1200`.
+build folders under `build/g1200`. Likewise `make revb-TARGET` runs a
+target of revision B (`revb.mk`, `build/revb`) and `make eco2-TARGET` a
+check on ECO 2's layout (`eco2.mk`, `build/eco2`).
 
 The project needs the sign-off command `signoff`, the ASAP7 kit as installed
 with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
@@ -218,12 +290,13 @@ go to `build/`.
 |---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `model/` | bit-exact reference model |
-| `rtl/`, `macros/` | RTL; behavioural models of the register files and the clock-gate cell |
+| `rtl/`, `macros/` | RTL; behavioural models of the register files, the clock-gate cell and the tie cells |
 | `tb/`, `tests/` | benches, model tests, generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
 | `formal/` | harness of the proof of the surviving mutant |
 | `constraints/` | SDC by mode; the 1.2 GHz grade's mode files in `constraints/grade_1200` |
-| `flow/`, `scripts/` | layout stages, ECO 1's stage and the project's own checks |
-| `eco/` | ECO 1 in RTL form, its design file and the proof's refused copy |
-| `signoff/` | sign-off configurations, the locked limits of both grades, the pending file (empty) |
+| `flow/`, `scripts/` | layout stages, the spare stage, the stages of ECO 1 and ECO 2 and the project's own checks |
+| `eco/` | ECO 1 and ECO 2 in RTL form (ECO 2 also its model and bench changes), their design files and the proof's refused copy |
+| `revb/` | revision B's RTL patch and the released checksums of its layout |
+| `signoff/` | sign-off configurations, the locked limits of both grades and of revision B, the pending file (empty) |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
