@@ -155,7 +155,7 @@ The table compares ECO 2 with revision B (run b02).
 The own checks of the part ran on ECO 2's layout (``make
 eco2-own-checks``). All passed but the proof of the final netlist with the
 project's equivalence checker (``make eco2-layout-proof``), which ended
-INCONCLUSIVE (exit 2): it found no relation between the registers, while it
+without a verdict (exit 2), with 84 registers of the reference left without a partner, while it
 proves the synthesis of the same RTL and revision B's own layout. Sign-off's
 equivalence check, which matches the renamed spare flops, proves it. The
 miss stays in the list of own checks. ``make test-eco2-base-check`` moves

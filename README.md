@@ -39,7 +39,7 @@ c96e4369495e711f, 8fa4fa1c2d69abd3, 1d63f7fe1991427a). Release 1.3 is being rebu
   30 checks, no cell added, removed, moved or resized, M5 to M7 and their
   vias unchanged, 48 nets rerouted, both fault patches caught by the bench.
   The own checks pass but one: the project's own equivalence proof of the
-  ECO's netlist ends INCONCLUSIVE (open items).
+  ECO's netlist ends without a verdict (open items).
 
 Release 1.2.1 (commit 498fe1b) signed off the part and the grade from a
 fresh clone (run record s20 to g08): `make signoff` rebuilt release 1.0's
@@ -132,7 +132,7 @@ the own checks on its layout (commit 948d653, ECO stage of 9d4ce20).
 | Static IR drop | at most 2% per rail | 0.85% (VSS) | b02 | 0.85% (VSS) | e02 |
 | DRC, LVS, routing, crossings | clean | clean | b02 | clean | e02 |
 | Coverage, mutants | sign-off limits | 839 of 839 lines, 286 of 286 branches; 29 of 30, 20 of 20 | b02 | 846 of 846 lines, 288 of 288 branches; 29 of 30, 20 of 20 | e02 |
-| Equivalence | equal to the RTL | the final netlist equal to revision B's RTL | `make revb-revb-layout-proof`, b02 | 5,020 registers equal to the patched RTL's synthesis; the own proof INCONCLUSIVE | e02; `make eco2-layout-proof` |
+| Equivalence | equal to the RTL | the final netlist equal to revision B's RTL | `make revb-revb-layout-proof`, b02 | 5,020 registers equal to the patched RTL's synthesis; the own proof without a verdict | e02; `make eco2-layout-proof` |
 | Metal-only change | no cell changed, M5 to M7 and their vias held | | | 0 cells added, removed, moved, resized; 48 nets rerouted of 51 planned; frozen 14 of 14 | e02 |
 | Released base | a rebuild equals the released DEF and GDS | af70918a456920ef, 55f13293c6de05ef | `revb/released.sha256` | the ECO stops on a moved cell | `make test-eco2-base-check`, e02 |
 | Scan chains | every chain shifts | 9 chains, 608 to 609 and 161 flops | `make revb-scan-shift`, b02 | the same chains | `make eco2-scan-shift`, e02 |
@@ -165,7 +165,8 @@ These were not run, rest on estimates, or are known weaknesses:
 
 * The project's own equivalence proof of ECO 2's final netlist against the
   patched RTL (`make eco2-layout-proof`, in `make eco2-own-checks`) ends
-  INCONCLUSIVE (exit 2), "no relation between the registers was found". The
+  without a verdict (exit 2), with 84 registers of the reference left
+  without a partner (its log lines are in `tools/README.rst`, section 3). The
   same checker proves the patched RTL's synthesis and revision B's layout,
   and sign-off's equivalence check proves ECO 2's netlist (5,020 registers,
   run e02); the renamed spare flops carrying the two new bits are the
