@@ -26,6 +26,10 @@ denser over that control logic:
     spares: 42.0 um2 in all, 0.37 points of the core, limit 90 um2; 25205 logic cells before
     utilisation: PASS start 54.40% (target 53%), final 60.01%
 
+The final layout, with the spare cells marked (``make revb-spare-picture``):
+
+.. image:: b01_revb_final.png
+
 The spare flip-flops took their place in the chains by location: chains 0
 to 7 hold 608 or 609 flip-flops (602 or 603 in the part) and chain 8 holds
 161, the two ``reg_clk`` spares among them. The 16 bit cells stand in
