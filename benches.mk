@@ -133,3 +133,11 @@ test-eco2-bench: $(ECO2_BENCH_COPY) $(ECO2_CASES) $(BENCH_MODELS) $(REVB_RTL_DIR
 	done
 	@$(call bench_refused,clear_beats_set,$(ECO2_FAULT_DIR)/clear_beats_set.rtl,$(ECO2_CASE_DIR),status)
 	@$(call bench_refused,reset_keeps_bit,$(ECO2_FAULT_DIR)/reset_keeps_bit.rtl,$(ECO2_CASE_DIR),status)
+
+# ---------------------------------------------------------------------------
+# Inputs of the sign-off's function checks
+# ---------------------------------------------------------------------------
+# Revision B's and ECO 2's design files name these folders, so the checks
+# of those levels wait for them (FUNCTION_INPUTS, set in revb.mk).
+FUNCTION_INPUTS ?=
+function-checks: $(FUNCTION_INPUTS)

@@ -20,10 +20,10 @@ model-test:
 
 # The sign-off command's own function checks, coverage included since RTL
 # freeze; the grade's run at its own clock into a folder of its own, after
-# its RTL copy is made, since the design file names the copy
+# its RTL copy is made, since the design file names the copy. A level with
+# its own cases or bench copy waits for them too (benches.mk).
 FUNCTION_OUT    ?= build/signoff/ci-function
-FUNCTION_INPUTS ?=
-function-checks: $(RTL_FILES) $(FUNCTION_INPUTS)
+function-checks: $(RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(FUNCTION_OUT) -j $(SIGNOFF_JOBS)
 
