@@ -153,8 +153,9 @@ view, and the drop analysis counts each register file at the specified
 
 ## Open items
 
-`signoff/pending` is empty. The one own check that fails is listed first
-below. Release 1.2's grade stood open on a race of the
+`signoff/pending` holds one row, of the project's own: the equivalence
+proof of ECO 2's netlist with the project's checker, the one own check that
+fails, listed first below. No sign-off check is open. Release 1.2's grade stood open on a race of the
 testbench itself at 833 ps: it moved `rst_n` assertions off the rising clock
 edges only, and two landed on a falling edge, where it checks `out_valid`.
 The benches now keep every reset edge out of the time step of every clock
@@ -298,6 +299,6 @@ go to `build/`.
 | `flow/`, `scripts/` | layout stages, the spare stage, the stages of ECO 1 and ECO 2 and the project's own checks |
 | `eco/` | ECO 1 and ECO 2 in RTL form (ECO 2 also its model and bench changes), their design files and the proof's refused copy |
 | `revb/` | revision B's RTL patch and the released checksums of its layout |
-| `signoff/` | sign-off configurations, the locked limits of both grades and of revision B, the pending file (empty) |
+| `signoff/` | sign-off configurations, the locked limits of both grades and of revision B, the pending file (one own row) |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
