@@ -26,3 +26,7 @@ s21-release-1.2.1-part,498fe1b,final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3
 g07-release-1.2.1-grade,498fe1b,final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.6,0.0,0,0,4155.7,10.4
 b02-revb,948d653,final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
 e02-eco2,948d653,eco_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
+b03-release-1.3-revb,0dab17a,final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
+e03-release-1.3-eco2,0dab17a,eco_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
+s24-release-1.3-part,0dab17a,final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4120.0,5.0
+g09-release-1.3-grade,0dab17a,final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.6,0.0,0,0,4155.7,10.4

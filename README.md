@@ -18,9 +18,16 @@ adds two asperity bits to `STATUS` on it in metal alone. The specification is in
 
 ## Status
 
-**Release 1.3** adds revision B and ECO 2 to the part and the grade of
-release 1.2.1; the three earlier layouts are unchanged (final DEFs
-c96e4369495e711f, 8fa4fa1c2d69abd3, 1d63f7fe1991427a). Release 1.3 is being rebuilt from a fresh clone; the figures below come from the runs named in each row.
+**Release 1.3** is commit 0dab17a. It adds revision B and ECO 2 to the
+part and the grade of release 1.2.1, and **all five layouts are signed
+off**. From a fresh clone with an empty build folder and HOME, `make
+signoff` (2 h 27 min) rebuilt release 1.0's layout, ECO 1's and the grade's
+with their earlier final DEFs (c96e4369495e711f, 8fa4fa1c2d69abd3,
+1d63f7fe1991427a), revision B with its released DEF and GDS and ECO 2 on
+it, and gave SIGNOFF PASS on all five (runs s23, s24, g09, b03, e03); the
+`--release` runs of revision B (b04) and ECO 2 (e04) passed too (run record
+s23 to e04). It exited 2 on the one own check that is a listed miss, the
+project's own equivalence proof of ECO 2's netlist (open items).
 
 * **Revision B** (run record b01 and b02) is release 1.1's RTL with
   `revb/revision.patch`, which reads the version field of `ID` (0x03) from
@@ -76,7 +83,7 @@ and g02); the release runs g04 and g05 at a380c8f gave every figure again.
 Run t01 is the bench fix and its checks, and s18, s19 and g06 the whole
 sign-off of the three configurations with the fixed bench (commit f04b2ac,
 run record t01); the release runs g07 and g08 at 498fe1b gave every grade
-figure again.
+figure again, and s23, s24 and g09 at 0dab17a every figure of both.
 
 | Target | Specification | Part, 1.0625 GHz | Run | Grade, 1.2 GHz | Run |
 |---|---|---|---|---|---|
@@ -112,7 +119,8 @@ figure again.
 Revision B and ECO 2 are held to the part's limits (the locked revision B
 file is the part's). Run b02 is revision B's recorded sign-off and the own
 checks on its layout (commit 948d653), e02 ECO 2's recorded sign-off and
-the own checks on its layout (commit 948d653, ECO stage of 9d4ce20).
+the own checks on its layout (commit 948d653, ECO stage of 9d4ce20); the
+release runs b03, b04, e03 and e04 at 0dab17a gave every figure again.
 
 | Target | Specification | Revision B | Run | ECO 2 of revision B | Run |
 |---|---|---|---|---|---|
