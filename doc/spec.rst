@@ -804,3 +804,131 @@ the released checksums and stops when either differs. A rebuild that moved a
 single cell would give the ECO a start that the released base masks do not
 hold, and the frozen-layout check, which compares the ECO with the database
 that it started from, would not see the move.
+
+12 Revision C
+=============
+
+Revision C is the next full-mask revision of the 1.0625 GHz part. Its RTL is
+ECO 2's (release 1.1's RTL with revision B's and ECO 2's patches) with the
+power changes below, as a patch that make applies to a copy, and the version
+field reads 0x05. ``STATUS`` bits 5 and 6 are ordinary registers of the
+register bank, placed and routed as any other. Function, throughput (8
+samples a cycle), latencies (12 and 7 cycles), outline and pins are the
+part's, and so are the sign-off limits of the level ``laredo_nlc_revc``.
+Revision B's floorplan, pins, grid, spare stage and flow are kept, with the
+flow changes below. The earlier layouts and ``rtl/`` are unchanged.
+
+The figure of merit is the standard cells' power on the workload, the
+sign-off's ``power_mw`` less ``macro_power_mw``. ECO 2's layout gives
+48.73 mW, of which the register files count 30.14 mW, so 18.59 mW for the
+cells. Revision C must bring it to 16.73 mW or less, 90% of ECO 2's, with
+worst setup slack in the functional mode at SS of +20 ps or more, so that a
+later metal fix has room, hold met at FF in both modes, and the SLVT share
+and the leakage at SS not above ECO 2's.
+
+12.1 Where the power goes
+-------------------------
+
+Run c01 broke down ECO 2's workload power. Registers take 8.9 mW, two thirds
+of it in their clock pins, which draw 1.29 uW a register at 1.0625 GHz
+whether the data moves or not. The clock tree takes 2.7 mW, logic 5.9 mW,
+hold buffers 0.54 mW and setup repair's rebuffer cells 0.35 mW. Leakage is
+under 0.1% of the total, so the recovery is in dynamic power.
+
+On the workload, decisions return in every cycle and adaptation runs, so the
+ten gates of the readers are open in 98% to 99.6% of the cycles. A new gate
+whose enable is high in nearly every cycle saves nothing and adds the power
+of its own clock pin. The register-file read enables are not changed for
+power either, because the register files count at a fixed 3 mW each and no
+saving would show.
+
+12.2 Measures and their estimates
+---------------------------------
+
+The measures were chosen from that breakdown, and their estimates were
+recorded before any was built. An estimate counts 1.29 uW for each register
+bit in a cycle in which its clock is stopped, 0.25 uW of the tree's
+switching for its clock pin, and 0.4 uW (closed) to 2.6 uW (open) for each
+new gate.
+
+.. list-table:: Measures of revision C
+   :header-rows: 1
+
+   * - Measure
+     - What changes
+     - Estimate, mW
+   * - C1 gates on load-enable registers
+     - Core-clock registers that already hold under a load enable and load
+       rarely on the workload get a gate on that enable: the register bank's
+       response and command registers on ``clk`` and the clear and fill
+       counters, about 135 bits.
+     - 0.20
+   * - C2 change-enable gates
+     - Quiet registers that load in every cycle get a gate whose enable is
+       "the value to be loaded differs from the value held": the baseline's
+       and detector's configuration copies, the gain selections and the
+       erase-flag carries (about 330 bits), and the asymmetry coefficient's
+       lane copies, whose lane gate is open 98% of the time but whose value
+       changes in under a quarter of the cycles (96 bits).
+     - 0.58
+   * - C3 ring for the pattern unit's sample delay
+     - The four 52-bit registers that carry a group from stage 5 to stage 9
+       become a ring of four entries, one written in each cycle behind its
+       own gate and read four cycles later, so one entry is clocked a cycle
+       in place of four.
+     - 0.36
+   * - C4 clock tree
+     - Leaf buffers and leaf load set from the tree's own report, with fewer
+       and smaller leaf buffers within the insertion-delay and skew limits.
+     - 0.30
+   * - C5 hold repair
+     - The kit's delay cells for hold repair, and a lower skew between the
+       registers of the paths that need it, in place of chains of BUFx2 and
+       BUFx4.
+     - 0.27
+   * - C6 sizing after closure
+     - Cells on paths with setup slack beyond the kept margin are downsized,
+       and rebuffer cells that are no longer needed removed.
+     - 0.30
+   * - Total
+     - 
+     - 2.01
+
+The total is 8% above the 1.86 mW needed. Where the built measures fall
+short, the next set comes from the same breakdown, taken again on revision
+C's layout.
+
+12.3 Rules for a new gate
+-------------------------
+
+Each new gate is an ``nlc_icg`` instance, as the present ones are. Its
+enable is ORed with its domain's retimed reset, so that a reset loads the
+registers behind it, and its test enable is ``scan_en``, so that shift
+clocks every register. The enable must arrive before the gate's own clock
+edge, which leads the registers' by the tree below the gate, and the clock
+gating checks are part of setup.
+
+A gate goes only on a register that already holds its value under the same
+enable in ECO 2's RTL. The register's next-state function is then unchanged,
+and the register-matched proof against ECO 2's RTL stands. A change-enable
+(C2) meets the rule in every state: where the enable is low the value to be
+loaded equals the value held, so loading and holding agree. Its mutant that
+holds the gate open behaves exactly as ECO 2's RTL, and the proof shows it
+equivalent. A mutant that holds a C1 gate open changes the function wherever
+the register's input differs from its value, and the bench must catch it.
+
+A gate on any other register changes the register's next-state function.
+It needs a sequential proof at the unit's ports, and it is built only where
+the breakdown shows a saving worth that proof. C3 is the only such change.
+
+Where a stage of the decision path or of the table is gated, its enable
+follows the stage that consumes its data. The decision register and its
+one-cycle history load on ``dec_valid`` alone, the baseline's update stages
+take the loop's update condition without the freeze term, since flagged
+errors still update the baseline at its fast gain, and the freeze term stays
+on the asymmetry coefficient's and the table update's gates. The adaptation
+copy's read registers and read enable are enabled by an update in flight or
+by an accepted register read of the table, which uses that copy's read port.
+Revision C gates none of these stages, because their enables are high in
+nearly every cycle of the workload (section 12.1). The single-cycle loops
+(baseline accumulate and table forwarding) keep their structure.
