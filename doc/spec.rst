@@ -890,13 +890,19 @@ new gate.
      - Cells on paths with setup slack beyond the kept margin are downsized,
        and rebuffer cells that are no longer needed removed.
      - 0.30
+   * - C7 rings for the other delay lines
+     - The same ring for the asperity detector's window stages (4 x 40
+       bits, read all at once), the corrector's raw-sample delay (3 x 52
+       bits) and the baseline estimate's carries (10 x 13 bits).
+     - 0.73
    * - Total
      - 
-     - 2.01
+     - 2.74
 
-The total is 8% above the 1.86 mW needed. Where the built measures fall
-short, the next set comes from the same breakdown, taken again on revision
-C's layout.
+C1 to C6 add up to 2.01 mW, 8% above the 1.86 mW needed. C7 was added once
+C3's sequential proof had passed, and brings the margin to 47%. Where the
+built measures fall short, the next set comes from the same breakdown,
+taken again on revision C's layout.
 
 12.3 Rules for a new gate
 -------------------------
@@ -919,7 +925,7 @@ the register's input differs from its value, and the bench must catch it.
 
 A gate on any other register changes the register's next-state function.
 It needs a sequential proof at the unit's ports, and it is built only where
-the breakdown shows a saving worth that proof. C3 is the only such change.
+the breakdown shows a saving worth that proof. C3 and C7 are such changes.
 
 Where a stage of the decision path or of the table is gated, its enable
 follows the stage that consumes its data. The decision register and its
