@@ -124,3 +124,92 @@ tools-present:
 	@for command in $(TOOL_COMMANDS); do \
 	    command -v $$command >/dev/null || { echo "missing tool: $$command"; exit 1; }; \
 	done
+
+# ---------------------------------------------------------------------------
+# Sequential proof of one unit from a reset
+# ---------------------------------------------------------------------------
+# The candidate's files are synthesized at the unit and compared with a
+# reference of the golden's files at the unit's ports, with registers free,
+# from the reset held for the given ticks, so that a unit whose registers
+# hold other states can still be proved equal. A target sets the unit:
+#   UNIT_PROOF_TOP         module
+#   UNIT_PROOF_PARAMETERS  name=value words for the top
+#   UNIT_PROOF_CLOCK       clock inputs
+#   UNIT_PROOF_RESET       name=level words of the reset
+#   UNIT_PROOF_CYCLES      ticks for which the reset is held
+#   UNIT_PROOF_CONSTANTS   name=value words of inputs held
+unit_proof_map = {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))}
+unit_proof_list = [$(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))]
+
+export UNIT_PROOF_JOB
+define UNIT_PROOF_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(UNIT_PROOF_TOP)'
+verilog_design2_top: '$(UNIT_PROOF_TOP)'
+liberty_files: $(call unit_proof_list,$(LIBS_SS))
+coarse_cells: true
+golden_x: free
+registers: free
+mode: reset
+reset: $(call unit_proof_map,$(UNIT_PROOF_RESET))
+reset_cycles: $(UNIT_PROOF_CYCLES)
+clock: $(call unit_proof_list,$(UNIT_PROOF_CLOCK))
+constants: $(call unit_proof_map,$(UNIT_PROOF_CONSTANTS))
+hints: ['in/stages']
+threads: $(THREADS)
+budget_wall_s: 900
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+
+# $(call unit_proof_run,FOLDER,GOLDEN,CANDIDATE) leaves the run's output in
+# FOLDER.log and the checker's exit code in status. A netlist or reference
+# that is not built stops the recipe, so that no other exit passes for the
+# checker's.
+define unit_proof_run
+rm -rf $(1) && mkdir -p $(1)/in && printf '%s\n' "$$UNIT_PROOF_JOB" > $(1)/job.yaml; \
+( $(SYNTH) --top $(UNIT_PROOF_TOP) $(addprefix -G,$(UNIT_PROOF_PARAMETERS)) $(addprefix --lib ,$(LIBS_SS)) \
+      --same-polarity $(foreach cell,$(DONT_USE_CELLS),--dont-use '$(cell)') --stages $(1)/in/stages -o $(1)/in/netlist.v $(3) && \
+  $(SYNTH) ref --top $(UNIT_PROOF_TOP) $(addprefix -G,$(UNIT_PROOF_PARAMETERS)) $(addprefix --lib ,$(LIBS_SS)) \
+      --findings $(1)/in/ref.found -o $(1)/in/ref.v $(2) ) > $(1).log 2>&1 \
+    || { tail -n 20 $(1).log; echo "$(1): the netlist or the reference was not built, see $(1).log"; exit 1; }; \
+( cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml ) >> $(1).log 2>&1; status=$$?; \
+grep -h "Verdict" $(1).log || echo "$(1): no verdict line, see $(1).log"
+endef
+
+# $(call unit_reset_proof,FOLDER,GOLDEN,CANDIDATE) passes only on exit 0.
+define unit_reset_proof
+	@$(call unit_proof_run,$(1),$(2),$(3)); \
+	if [ $$status -ne 0 ]; then echo "$(1): not proved (exit $$status, $(1).log)"; exit 1; fi
+endef
+
+# $(call unit_reset_refused,FOLDER,GOLDEN,CANDIDATE) passes only when the
+# proof ends with exit 1, a difference found.
+define unit_reset_refused
+	@$(call unit_proof_run,$(1),$(2),$(3)); \
+	if [ $$status -eq 1 ]; then echo "$(1): the proof found the difference (exit 1), as it must"; \
+	else echo "$(1): the proof did not refuse the candidate (exit $$status, $(1).log)"; exit 1; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Hints with registers moved to other flip-flops
+# ---------------------------------------------------------------------------
+# $(call moved_register_hints,STAGES,TABLE,FOLDER) copies the stages of a
+# synthesis to FOLDER/stages, where the register ladder gives each register
+# of TABLE (register and instance, tab-separated, with a header line) the
+# instance that holds it in the layout, and lists the changed rows in
+# FOLDER/moved.txt. Every register of the table must be a kept one of the
+# ladder. The checker believes none of it, and a wrong instance only leaves
+# its register undecided.
+define moved_register_hints
+	@rm -rf $(3)/stages $(3)/moved.txt && mkdir -p $(3) && cp -r $(1) $(3)/stages
+	@awk -F'\t' -v OFS='\t' -v moved=$(3)/moved.txt.new \
+	    'NR == FNR { if ($$1 !~ /^#/ && $$1 != "register") instance[$$1] = $$2; next } \
+	    $$1 in instance && $$2 == "kept" { $$3 = instance[$$1]; done[$$1] = 1; print > moved } { print } \
+	    END { for (register in instance) if (!(register in done)) { print "no kept register " register " in the ladder" > "/dev/stderr"; exit 1 } }' \
+	    $(2) $(1)/ladder.txt > $(3)/stages/ladder.txt.new
+	@mv $(3)/stages/ladder.txt.new $(3)/stages/ladder.txt && mv $(3)/moved.txt.new $(3)/moved.txt
+	@cat $(3)/moved.txt
+endef
