@@ -119,9 +119,36 @@ $(ECO2_PNR_DIR)/final.gds: $(ECO2_PNR_DIR)/final.odb flow/stream_gds.py
 # ---------------------------------------------------------------------------
 # Proof of the edited netlist against the patched RTL
 # ---------------------------------------------------------------------------
-.PHONY: eco2-layout-proof
-eco2-layout-proof: $(ECO2_PNR_DIR)/final.v $(ECO2_RTL_FILES) scripts/netlist_drop_ports.py
-	$(call equivalence_proof,eco2_layout_vs_patched,$(ECO2_DIR)/proof_layout,$(ECO2_PNR_DIR)/final.v,$(ECO2_RTL_FILES),build/revb/synth/stages)
+# The hints are the stages of the patched copy's synthesis, which name the
+# two seen bits by the flops that synthesis made for them. The edit holds
+# them in spare flops of revision B, so the hints are given the flop that
+# flow/eco2.tcl drives from each bit's next-state net. Without that the
+# search leaves read_value_q[5] and [6] undecided and ends with no verdict.
+ECO2_PROOF_DIR   = $(ECO2_DIR)/proof_layout
+ECO2_PROOF_HINTS = $(ECO2_DIR)/proof_hints
+ECO2_REGISTERS   = u_regs.status_seen_a=eco2_next_a u_regs.status_seen_b=eco2_next_b
+
+.PHONY: eco2-layout-proof test-eco2-layout-proof
+
+$(ECO2_PROOF_HINTS)/registers.tsv: $(ECO2_PNR_DIR)/final.v scripts/eco_register_map.py scripts/eco_find_nets.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_register_map.py --netlist $< --out $@ $(ECO2_REGISTERS)
+
+$(ECO2_PROOF_HINTS)/moved.txt: $(ECO2_SYNTH_NETLIST) $(ECO2_PROOF_HINTS)/registers.tsv
+	$(call moved_register_hints,$(ECO2_SYNTH_DIR)/stages,$(ECO2_PROOF_HINTS)/registers.tsv,$(ECO2_PROOF_HINTS))
+
+eco2-layout-proof: $(ECO2_PNR_DIR)/final.v $(ECO2_RTL_FILES) $(ECO2_PROOF_HINTS)/moved.txt scripts/netlist_drop_ports.py
+	$(call equivalence_proof,eco2_layout_vs_patched,$(ECO2_PROOF_DIR),$(ECO2_PNR_DIR)/final.v,$(ECO2_RTL_FILES),$(ECO2_PROOF_HINTS)/stages)
+
+# A copy of the final netlist whose hold term of both seen bits
+# (spare13_nor2_1) is an OR2 must be refused.
+ECO2_PROOF_BAD_DIR = $(ECO2_DIR)/proof_bad
+test-eco2-layout-proof: $(ECO2_PNR_DIR)/final.v $(ECO2_RTL_FILES) $(ECO2_PROOF_HINTS)/moved.txt scripts/netlist_drop_ports.py
+	@mkdir -p $(ECO2_PROOF_BAD_DIR)
+	@awk '!done && /^ *NOR2x1_ASAP7_75t_R spare13_nor2_1 / { sub(/NOR2x1/, "OR2x2"); print "mutated:", $$0 > "/dev/stderr"; done = 1 } { print } \
+	    END { if (!done) { print "no NOR2x1 spare13_nor2_1 found" > "/dev/stderr"; exit 1 } }' \
+	    $(ECO2_PNR_DIR)/final.v > $(ECO2_PROOF_BAD_DIR)/final_or.v
+	$(call equivalence_refused,eco2_layout_bad,$(ECO2_PROOF_BAD_DIR)/proof,$(ECO2_PROOF_BAD_DIR)/final_or.v,$(ECO2_RTL_FILES),$(ECO2_PROOF_HINTS)/stages)
 
 # ---------------------------------------------------------------------------
 # Close view of the edit, before and after

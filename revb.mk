@@ -144,6 +144,6 @@ HANDOFF_GRADE         = 1.0625 GHz part revision B with ECO 2, clk 941 ps
 HANDOFF_PREFIX        = eco2-
 FUNCTION_OUT          = build/signoff/eco2-ci-function
 FUNCTION_INPUTS       = $(ECO2_CASES) $(ECO2_BENCH_COPY)
-LAYOUT_CHECKS         = eco2-layout-proof lef-pin-compare test-lef-pin-compare \
+LAYOUT_CHECKS         = eco2-layout-proof test-eco2-layout-proof lef-pin-compare test-lef-pin-compare \
                         eco2-base-check test-eco2-base-check
 endif
