@@ -158,7 +158,8 @@ project's equivalence checker (``make eco2-layout-proof``), which ended
 without a verdict (exit 2), with 84 registers of the reference left without a partner, while it
 proves the synthesis of the same RTL and revision B's own layout. Sign-off's
 equivalence check, which matches the renamed spare flops, proves it. The
-miss stays in the list of own checks. ``make test-eco2-base-check`` moves
+miss stays in the list of own checks (run e05 later found the cause in
+the proof's hints and mended it). ``make test-eco2-base-check`` moves
 one spare cell by a site in a copy of the base and is refused, and ``make
 eco2-layout`` with that copy as its base stops before the ECO::
 
