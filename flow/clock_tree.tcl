@@ -38,14 +38,25 @@ puts "clock tree: [expr {[llength $macro_pins] / 2}] register-file clock pins ta
 # ---------------------------------------------------------------------------
 # LVT buffers only. The skew bound keeps the builder from spending skew on
 # data paths, so that port registers stay near the mean arrival. The sink
-# slew is aimed at SS, which leaves the 60 ps limit at TT some room.
+# slew is aimed at SS, which leaves the 60 ps limit at TT some room. A
+# revision may aim at a slower edge at the registers and name the leaf
+# buffers (CTS_*), so that each leaf drives more registers and the tree
+# takes less power.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_skew_ps 30
-set sink_slew_ps 50
+set sink_slew_ps [flow_setting CTS_SINK_SLEW 50]
+set slew_aim_ps  [flow_setting CTS_SLEW_AIM ""]
+set leaf_buffer  [flow_setting CTS_LEAF_BUFFER ""]
+
+set leaf_options {}
+if {$leaf_buffer ne ""} {
+    set leaf_options [list -sink_clustering_buffer $leaf_buffer]
+}
 clock_tree_synthesis \
     -buf_list $tree_buffers \
     -root_buf BUFx16f_ASAP7_75t_L \
-    {*}[tree_bounds $tree_skew_ps $sink_slew_ps]
+    {*}$leaf_options \
+    {*}[tree_bounds $tree_skew_ps $sink_slew_ps $slew_aim_ps]
 
 # ---------------------------------------------------------------------------
 # Register files on the register tree

@@ -15,6 +15,29 @@ foreach lib [concat $::env(LIBS_SS) $::env(LIBS_FF) $::env(MACRO_LIBS)] {
     read_liberty $lib
 }
 
+# A setting of a revision from the environment, else the default that
+# every earlier layout was built with
+proc flow_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Hold repair. A revision may free delay cells for this step alone
+# (HOLD_BUFFERS), which the platform's pattern bars everywhere else, and
+# have only the ends under the margin repaired (HOLD_MISSED_ONLY).
+proc repair_hold {margin} {
+    set cells [flow_setting HOLD_BUFFERS ""]
+    if {$cells ne ""} {
+        unset_dont_use $cells
+    }
+    repair_timing -hold -hold_margin $margin {*}[hold_options [flow_setting HOLD_MISSED_ONLY 0]]
+    if {$cells ne ""} {
+        set_dont_use $cells
+    }
+}
+
 proc stage_settings {} {
     global plan_signal_layers plan_clock_layers
     source $::env(PLATFORM_DIR)/setRC.tcl

@@ -88,17 +88,18 @@ save_stage 11_eco
 # Sign-off read up to 8 ps less slack than this extraction, so ends under
 # that much are repaired too.
 set eco_margin 8
+set eco_hold_margin [flow_setting HOLD_MARGIN_ECO $eco_margin]
 extracted_timing $pnr_dir/eco_before.spef
 lassign [worst_slacks] setup_slack hold_slack
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps before repair" $setup_slack $hold_slack]
 
-if {$setup_slack < $eco_margin || $hold_slack < $eco_margin} {
+if {$setup_slack < $eco_margin || $hold_slack < $eco_hold_margin} {
     global_route -start_incremental
     if {$setup_slack < $eco_margin} {
         repair_timing -setup -setup_margin $eco_margin
     }
-    if {$hold_slack < $eco_margin} {
-        repair_timing -hold -hold_margin $eco_margin
+    if {$hold_slack < $eco_hold_margin} {
+        repair_hold $eco_hold_margin
     }
     detailed_placement
     global_route -end_incremental

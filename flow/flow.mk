@@ -124,7 +124,7 @@ $(PNR_DIR)/7_clock_tree.odb: $(PNR_DIR)/6_detail_place.odb flow/clock_tree.tcl $
 $(PNR_DIR)/8_repair_timing.odb: $(PNR_DIR)/7_clock_tree.odb flow/repair_timing.tcl $(FLOW_COMMON)
 	$(call timed,8_repair_timing,$(PNR) flow/repair_timing.tcl)
 
-$(PNR_DIR)/9_global_route.odb: $(PNR_DIR)/8_repair_timing.odb flow/global_route.tcl $(FLOW_COMMON)
+$(PNR_DIR)/9_global_route.odb: $(PNR_DIR)/8_repair_timing.odb flow/global_route.tcl flow/power_recovery.tcl $(FLOW_COMMON)
 	$(call timed,9_global_route,$(PNR) flow/global_route.tcl)
 
 $(PNR_DIR)/10_detail_route.odb: $(PNR_DIR)/9_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)

@@ -16,7 +16,14 @@ report_stage 9_global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+
+# A revision may give slack beyond a margin back for power (POWER_RECOVERY).
+# Hold is repaired afterwards, on the new cells.
+if {[flow_setting POWER_RECOVERY 0]} {
+    source flow/power_recovery.tcl
+}
+
+repair_hold [flow_setting HOLD_MARGIN_GROUTE 10]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_9_incremental.rpt
 global_connect

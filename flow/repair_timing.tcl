@@ -12,9 +12,9 @@ repair_design
 # what routing and extraction take from the placement's estimate; hold at
 # the input ports came out 8 ps worse at sign-off than here.
 set setup_margin 10
-set hold_margin  15
+set hold_margin  [flow_setting HOLD_MARGIN_CTS 15]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_connect
 
 detailed_placement

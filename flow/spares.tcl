@@ -286,6 +286,25 @@ proc at_port {x y} {
     return [expr {$x >= $port_x0 && $x <= $port_x1 && $y >= $port_y0 && $y <= $port_y1}]
 }
 
+# The register port needs a cluster with a reg_clk flop. Where the busiest
+# points miss its place, its busiest free point comes right after the base
+# grid, ahead of the other busy points, and the last of them is dropped.
+set port_points 0
+foreach point $points {
+    incr port_points [at_port {*}$point]
+}
+if {!$port_points && [llength $points] > [llength $base]} {
+    foreach candidate [lsort -integer -decreasing -index 2 $candidates] {
+        lassign $candidate x y score
+        if {[at_port $x $y] && [far_from_all $x $y [lrange $points 0 end-1]]} {
+            set points [linsert [lrange $points 0 end-1] [llength $base] [list $x $y]]
+            puts [format "spares: register port point %.1f %.1f um taken in place of the last busy point" \
+                [to_um $x] [to_um $y]]
+            break
+        }
+    }
+}
+
 # Fewer clusters, the least busy first, while the area would pass its limit
 set bit_cells_area [expr {8 * ([master_area $tie_high] + [master_area $tie_low])}]
 proc planned_area {points} {
@@ -340,8 +359,8 @@ proc place_in_row {row x insts} {
 # ---------------------------------------------------------------------------
 # Nets of the spare flops
 # ---------------------------------------------------------------------------
-# The ungated core clock is the net that clocks the register bank's read
-# data, which must be the clk port's own net ahead of the tree. The register
+# The ungated core clock is the net that clocks reader A's input register,
+# which must be the clk port's own net ahead of the tree. The register
 # clock is found the same way from the register port.
 proc clock_net {register port} {
     set found [find_insts [list $register]]
@@ -355,7 +374,7 @@ proc clock_net {register port} {
     }
     return $net
 }
-set core_clock     [clock_net {u_regs.read_value_q*} clk]
+set core_clock     [clock_net {u_reader_a.x0*} clk]
 set register_clock [clock_net {u_regport.rdata_stage*} reg_clk]
 set scan_enable    [[$block findBTerm scan_en] getNet]
 
