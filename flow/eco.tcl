@@ -58,21 +58,37 @@ proc marker_nets {report} {
 # ---------------------------------------------------------------------------
 # Router markers: their nets are routed again from their guides
 # ---------------------------------------------------------------------------
-set nets [marker_nets $reports/route_drc.rpt]
-puts "eco: [llength $nets] nets at router markers: $nets"
-foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "a router marker names net $name, which is not in the design"
+# A revision may allow further rounds (ECO_ROUTE_ROUNDS), each on the nets
+# that the last round's markers name, where a pin's first access point is
+# left at a marker.
+set rounds [flow_setting ECO_ROUTE_ROUNDS 1]
+set markers $reports/route_drc.rpt
+for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [marker_nets $markers]
+    puts "eco: [llength $nets] nets at router markers: $nets"
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "a router marker names net $name, which is not in the design"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {![llength $nets]} {
+        break
     }
-}
-if {[llength $nets]} {
+    if {$round > 1} {
+        file copy -force $markers $reports/eco_drc_markers_[expr {$round - 1}].rpt
+    }
     route_again $reports/eco_drc_markers.rpt
+    set markers $reports/eco_drc_markers.rpt
+    set left [router_markers $markers]
     puts "eco: [router_markers $reports/eco_drc_markers.rpt] router violations left"
+    if {!$left} {
+        break
+    }
 }
 
 # The routed design is saved ahead of extraction, which in OpenROAD drops

@@ -32,8 +32,10 @@ proc output_slack {cell} {
     return $slack
 }
 
-proc output_slews {cell} {
-    return [lmap pin [output_pins $cell] {get_property $pin slew_max}]
+# Edges at every pin of a cell: the outputs' for the cell itself, the
+# inputs' for the nets that drive it, which a larger input pin slows
+proc pin_slews {cell} {
+    return [lmap pin [get_pins -of_objects $cell] {get_property $pin slew_max}]
 }
 
 proc slews_kept {before after bound} {
@@ -85,9 +87,9 @@ puts "power recovery: [llength $candidates] LVT and SLVT cells with more than $r
 # A swap stays only while the paths through the cell keep the margin and the
 # worst slack of the design does not fall below it. The second test is
 # needed because a slower edge at one input of a gate is carried to its
-# output for the paths from its other inputs too. The output edges must also
-# stay under the slew bound, or no slower than they were, since no repair of
-# slew follows.
+# output for the paths from its other inputs too. The edges at the cell's
+# pins, its inputs' too, must also stay under the slew bound, or no slower
+# than they were, since no repair of slew follows.
 set floor [expr {min($recovery_margin, [sta::worst_slack -max])}]
 set swaps 0
 foreach round {1 2} {
@@ -98,10 +100,10 @@ foreach round {1 2} {
         if {$slower eq "" || [output_slack $cell] <= $recovery_margin} {
             continue
         }
-        set slews [output_slews $cell]
+        set slews [pin_slews $cell]
         replace_cell $cell $slower
         if {[output_slack $cell] < $recovery_margin || [sta::worst_slack -max] < $floor
-            || ![slews_kept $slews [output_slews $cell] $recovery_slew]} {
+            || ![slews_kept $slews [pin_slews $cell] $recovery_slew]} {
             replace_cell $cell $master
         } else {
             incr swaps
