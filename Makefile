@@ -17,7 +17,8 @@ $(error unknown speed grade $(GRADE))
 endif
 
 # Revision: empty for the part, B for revision B with spare cells, whose
-# settings and build folders revb.mk gives. It is a revision of the part,
+# settings and build folders revb.mk gives, C for revision C with power
+# recovered, whose settings revc.mk gives. A revision is one of the part,
 # not of the grade.
 REVISION ?=
 ifeq ($(REVISION),B)
@@ -25,9 +26,17 @@ ifneq ($(GRADE),)
 $(error revision B is a revision of the 1.0625 GHz part, not of grade $(GRADE))
 endif
 include revb.mk
+else ifeq ($(REVISION),C)
+ifneq ($(GRADE),)
+$(error revision C is a revision of the 1.0625 GHz part, not of grade $(GRADE))
+endif
 else ifneq ($(REVISION),)
 $(error unknown revision $(REVISION))
 endif
+
+# Revision C's RTL copy is made from every command line, and its settings
+# hold when REVISION is C.
+include revc.mk
 
 BUILD           ?= build/flow
 RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
@@ -45,7 +54,7 @@ BENCH_PERIOD_NS ?= 0.941
 .DEFAULT_GOAL := all
 .PHONY: all
 ifeq ($(GRADE)$(REVISION),)
-all: gds eco1 g1200-gds revb-gds eco2
+all: gds eco1 g1200-gds revb-gds eco2 revc-gds
 else
 all: gds
 endif
@@ -63,6 +72,10 @@ revb-%:
 eco2-%:
 	$(MAKE) --no-print-directory REVISION=B LAYOUT=eco2 $*
 
+# Any target of revision C, such as make revc-gds or make revc-own-checks
+revc-%:
+	$(MAKE) --no-print-directory REVISION=C $*
+
 include flow/flow.mk
 include tools/tools.mk
 include ci.mk
@@ -72,6 +85,8 @@ include eco.mk
 include views.mk
 include benches.mk
 include eco2.mk
+include revc_proof.mk
+include revc_ring.mk
 include formal.mk
 
 # ---------------------------------------------------------------------------

@@ -1,14 +1,17 @@
 # ---------------------------------------------------------------------------
-# benches.mk : bench cases and runs of revision B and ECO 2
+# benches.mk : bench cases and runs of revision B, ECO 2 and revision C
 # ---------------------------------------------------------------------------
 # The cases of an RTL copy carry its own SAMPLE_W and version field, and the
 # chain bench gets the version as +version. ECO 2's model, case generator
-# and benches are a copy of the part's with eco/eco2_tests.patch applied.
+# and benches are a copy of the part's with eco/eco2_tests.patch applied,
+# and revision C has a copy of its own, made the same way.
 REVB_RTL_DIR    ?= build/revb/rtl
 ECO2_RTL_DIR    ?= build/eco2/rtl
 REVB_CASE_DIR   ?= build/revb/cases
 ECO2_CASE_DIR   ?= build/eco2/cases
 ECO2_BENCH_DIR  ?= build/eco2/bench
+REVC_CASE_DIR   ?= build/revc/cases
+REVC_BENCH_DIR  ?= build/revc/bench
 BENCH_RUN_DIR   ?= build/benches
 ECO2_TEST_PATCH  = eco/eco2_tests.patch
 
@@ -29,10 +32,13 @@ design_tests = $(shell sed -n 's/^ *"+test=\([A-Za-z0-9_]*\)[ "].*/\1/p' $(1))
 
 REVB_TESTS  = $(call design_tests,design_revb.json)
 ECO2_TESTS  = $(call design_tests,eco/design_eco2.json)
+REVC_TESTS  = $(call design_tests,design_revc.json)
 REVB_CASES  = $(patsubst %,$(REVB_CASE_DIR)/%.txt,$(REVB_TESTS))
 ECO2_CASES  = $(patsubst %,$(ECO2_CASE_DIR)/%.txt,$(ECO2_TESTS))
+REVC_CASES  = $(patsubst %,$(REVC_CASE_DIR)/%.txt,$(REVC_TESTS))
 
-.PHONY: revb-cases eco2-bench-sources eco2-cases revb-bench eco2-bench test-eco2-bench
+.PHONY: revb-cases eco2-bench-sources eco2-cases revb-bench eco2-bench test-eco2-bench \
+        revc-bench-sources revc-cases revc-bench
 
 # ---------------------------------------------------------------------------
 # Cases
@@ -59,6 +65,23 @@ eco2-cases: $(ECO2_CASES)
 $(ECO2_CASES) &: $(ECO2_BENCH_COPY) $(ECO2_RTL_DIR)/laredo_nlc.sv $(ECO2_RTL_DIR)/nlc_revision.sv
 	@rm -rf $(ECO2_CASE_DIR)
 	$(PYTHON) $(ECO2_BENCH_DIR)/tests/gen_cases.py --rtl $(ECO2_RTL_DIR) --out $(ECO2_CASE_DIR)
+
+REVC_BENCH_COPY = $(addprefix $(REVC_BENCH_DIR)/,tests/gen_cases.py $(MODEL_SOURCES) $(BENCH_SOURCES))
+
+revc-bench-sources: $(REVC_BENCH_COPY)
+
+$(REVC_BENCH_COPY) &: $(CASE_SOURCES) $(BENCH_SOURCES) $(ECO2_TEST_PATCH)
+	@rm -rf $(REVC_BENCH_DIR) && mkdir -p $(REVC_BENCH_DIR)/model $(REVC_BENCH_DIR)/tests $(REVC_BENCH_DIR)/tb
+	cp $(MODEL_SOURCES) $(REVC_BENCH_DIR)/model/
+	cp tests/gen_cases.py $(REVC_BENCH_DIR)/tests/
+	cp $(BENCH_SOURCES) $(REVC_BENCH_DIR)/tb/
+	patch --no-backup-if-mismatch -p1 -d $(REVC_BENCH_DIR) < $(ECO2_TEST_PATCH)
+
+revc-cases: $(REVC_CASES)
+
+$(REVC_CASES) &: $(REVC_BENCH_COPY) $(REVC_RTL_DIR)/laredo_nlc.sv $(REVC_RTL_DIR)/nlc_revision.sv
+	@rm -rf $(REVC_CASE_DIR)
+	$(PYTHON) $(REVC_BENCH_DIR)/tests/gen_cases.py --rtl $(REVC_RTL_DIR) --out $(REVC_CASE_DIR)
 
 # ---------------------------------------------------------------------------
 # Bench runs on an RTL copy
@@ -97,6 +120,10 @@ revb-bench: $(REVB_CASES) $(BENCH_SOURCES) $(BENCH_MODELS)
 eco2-bench: $(ECO2_CASES) $(ECO2_BENCH_COPY) $(BENCH_MODELS)
 	@$(call bench_runs,$(BENCH_RUN_DIR)/eco2,$(ECO2_BENCH_DIR)/tb,$(ECO2_RTL_DIR),$(ECO2_CASE_DIR),$(ECO2_TESTS)); \
 	echo "eco2-bench: $$failed of $(words $(ECO2_TESTS) chain) runs failed$$failures"; test $$failed -eq 0
+
+revc-bench: $(REVC_CASES) $(REVC_BENCH_COPY) $(BENCH_MODELS)
+	@$(call bench_runs,$(BENCH_RUN_DIR)/revc,$(REVC_BENCH_DIR)/tb,$(REVC_RTL_DIR),$(REVC_CASE_DIR),$(REVC_TESTS)); \
+	echo "revc-bench: $$failed of $(words $(REVC_TESTS) chain) runs failed$$failures"; test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
 # ECO 2's bench on RTL without the function or with a fault
@@ -137,7 +164,8 @@ test-eco2-bench: $(ECO2_BENCH_COPY) $(ECO2_CASES) $(BENCH_MODELS) $(REVB_RTL_DIR
 # ---------------------------------------------------------------------------
 # Inputs of the sign-off's function checks
 # ---------------------------------------------------------------------------
-# Revision B's and ECO 2's design files name these folders, so the checks
-# of those levels wait for them (FUNCTION_INPUTS, set in revb.mk).
+# The design files of revision B, ECO 2 and revision C name these folders,
+# so the checks of those levels wait for them (FUNCTION_INPUTS, set in
+# revb.mk and revc.mk).
 FUNCTION_INPUTS ?=
 function-checks: $(FUNCTION_INPUTS)

@@ -6,6 +6,7 @@ SIGNOFF_ECO_CONFIG = signoff/laredo_nlc_eco1.toml
 SIGNOFF_GRADE_CONFIG = signoff/laredo_nlc_1200.toml
 SIGNOFF_REVB_CONFIG = signoff/laredo_nlc_revb.toml
 SIGNOFF_ECO2_CONFIG = signoff/laredo_nlc_eco2.toml
+SIGNOFF_REVC_CONFIG = signoff/laredo_nlc_revc.toml
 SIGNOFF_JOBS  ?= 8
 SIM_DIR       ?= build/sim
 BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
@@ -60,7 +61,9 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
            placed-checks test-pin-match \
            g1200-place g1200-timing g1200-equivalence g1200-early g1200-check-floorplan g1200-placed-checks \
            revb-function-checks eco2-function-checks revb-test-eco2-bench \
-           revb-place revb-equivalence revb-early revb-check-floorplan revb-placed-checks
+           revb-place revb-equivalence revb-early revb-check-floorplan revb-placed-checks \
+           revc-function-checks \
+           revc-place revc-equivalence revc-early revc-check-floorplan revc-placed-checks
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -326,10 +326,11 @@ PIN_COMPARE           = $(PYTHON) scripts/compare_lef_pins.py --reference $(PIN_
 
 # The reference is made by a make of its own in part mode. The grade's or
 # revision's folders and settings are exported, and the part's makefiles
-# would take them from the environment, so they are removed first. Release
-# 1.1's layout is held as old, so that a newer flow script never rebuilds the
-# release for a compare.
-pin_reference = env -u VIEWS_DIR -u SDC_DIR -u RTL_FILES -u SYNTH_LEAK_PRICE -u STITCH_INPUT -u THREADS \
+# would take them from the environment, so they are removed first, with a
+# revision's flow settings (FLOW_SETTINGS). Release 1.1's layout is held as
+# old, so that a newer flow script never rebuilds the release for a compare.
+pin_reference = env -u VIEWS_DIR -u SDC_DIR -u RTL_FILES -u SYNTH_LEAK_PRICE -u STITCH_INPUT \
+                    -u THREADS$(foreach setting,$(FLOW_SETTINGS), -u $(setting)) \
                     $(MAKE) --no-print-directory GRADE= REVISION= -o $(PIN_REFERENCE_LAYOUT)/final.def $(PIN_REFERENCE_LEF)
 
 .PHONY: lef-pin-compare test-lef-pin-compare
