@@ -264,7 +264,7 @@ after it arrives, without a handshake.
      - the written value stands; the update is dropped
    * - a ``DEC_LATENCY`` write in mid-traffic
      - the new latency applies and adaptation pauses until the fill condition holds again
-   * - a set of ``STATUS`` bit 5 or 6 on the edge of a ``STATUS`` read that clears it (ECO 2 of revision B)
+   * - a set of ``STATUS`` bit 5 or 6 on the edge of a ``STATUS`` read that clears it (ECO 2 of revision B, revision C)
      - the set is kept for the next read (section 3.4)
 
 3 Registers
@@ -279,8 +279,8 @@ apply after a core reset. Fields not listed read 0 and ignore writes.
 
 The map holds for every release, and only ``ID`` and ``STATUS`` differ
 between them, as their rows state. The releases are the part and the 1.2 GHz
-grade (releases 1.0 to 1.2), revision B (release 1.3) and ECO 2 of revision
-B (release 1.3's ECO 2 layout).
+grade (releases 1.0 to 1.2), revision B (release 1.3), ECO 2 of revision
+B (release 1.3's ECO 2 layout) and revision C (release 1.4).
 
 
 .. list-table:: Common registers
@@ -293,11 +293,11 @@ B (release 1.3's ECO 2 layout).
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4E4C, [15:8] version, [7:0] ``SAMPLE_W``. The version is 0x02 in the part and the grade, 0x03 in revision B and 0x04 in ECO 2 of revision B
+     - [31:16] 0x4E4C, [15:8] version, [7:0] ``SAMPLE_W``. The version is 0x02 in the part and the grade, 0x03 in revision B, 0x04 in ECO 2 of revision B and 0x05 in revision C
    * - 0x001
      - ``STATUS``
      - RO
-     - [0] core ready, [1] reader A flag state, [2] reader B flag state, [3] reader A table window open, [4] reader B table window open, [5] reader A asperity seen, [6] reader B asperity seen. Bits 5 and 6 are those of ECO 2 of revision B (section 3.4) and read 0 in every earlier release
+     - [0] core ready, [1] reader A flag state, [2] reader B flag state, [3] reader A table window open, [4] reader B table window open, [5] reader A asperity seen, [6] reader B asperity seen. Bits 5 and 6 are those of ECO 2 of revision B and of revision C (section 3.4) and read 0 in every earlier release
    * - 0x002
      - ``DEC_LATENCY``
      - RW
@@ -388,8 +388,8 @@ accessible.
 3.4 Asperity record
 -------------------
 
-In ECO 2 of revision B, ``STATUS`` bit 5 (reader A) and bit 6 (reader B)
-record that the reader's asperity detector raised an erasure flag since the
+In ECO 2 of revision B and in revision C, ``STATUS`` bit 5 (reader A) and
+bit 6 (reader B) record that the reader's asperity detector raised an erasure flag since the
 bit was last read. Software that polls the register chain then sees an
 asperity even when it is shorter than the polling interval.
 
@@ -467,7 +467,8 @@ release the core takes a request only once it has seen the request level low,
 so no access is repeated. A request in the first cycle after ready is seen is
 served normally.
 
-In ECO 2 of revision B the core reset clears ``STATUS`` bits 5 and 6 on the
+In ECO 2 of revision B and in revision C the core reset clears ``STATUS``
+bits 5 and 6 on the
 same edge as the other registers of the core. The detector resets with them,
 so groups in flight at the reset set nothing afterwards.
 
@@ -486,7 +487,7 @@ so requests on the first three rising edges of ``reg_clk`` after ``reg_rst_n``
 rises are lost, and a request on the fourth edge, the first cycle out of reset,
 is taken normally.
 
-In ECO 2 of revision B a register reset alone leaves ``STATUS`` bits 5 and 6
-as they are. A read of ``STATUS`` that the core performs and whose answer the
+In ECO 2 of revision B and in revision C a register reset alone leaves
+``STATUS`` bits 5 and 6 as they are. A read of ``STATUS`` that the core performs and whose answer the
 register reset cuts off clears the bits without returning them, so the
 asperities that they recorded are not reported.

@@ -17,7 +17,7 @@ c76968cab5f81aa4): the power check's groups and per-instance table
 gate-level workload run (``activity/activity.tcl``, between the workload's
 start and end marks) and the exported netlist (``layout/final.v``).
 ``scripts/power_breakdown.py`` reads the three and prints the tables below;
-``make revc-power-breakdown`` runs it on the latest ECO 2 sign-off run.
+``make eco2-power-breakdown`` runs it on the latest ECO 2 sign-off run.
 
 The standard cells take 48.73 mW less the register files' 30.14 mW, so
 18.59 mW. The target of revision C is 16.73 mW, a saving of 1.86 mW.
