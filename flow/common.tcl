@@ -24,6 +24,19 @@ proc flow_setting {name default} {
     return $default
 }
 
+# Repair of slew and load. A revision may aim a margin below the limits
+# (REPAIR_SLEW_MARGIN, in percent of the slew limit), since the router's
+# wires come out longer than the estimate; without it the limits are aimed at
+# as they stand.
+proc repair_slew {} {
+    set margin [flow_setting REPAIR_SLEW_MARGIN ""]
+    if {$margin eq ""} {
+        repair_design
+    } else {
+        repair_design -slew_margin $margin
+    }
+}
+
 # Hold repair. A revision may free delay cells for this step alone
 # (HOLD_BUFFERS), which the platform's pattern bars everywhere else, and
 # have only the ends under the margin repaired (HOLD_MISSED_ONLY).

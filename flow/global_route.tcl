@@ -14,7 +14,7 @@ report_stage 9_global_route_first
 
 # Repair on the routed wires, with the routes updated where cells changed
 global_route -start_incremental
-repair_design
+repair_slew
 repair_timing -setup -setup_margin 5
 
 # A revision may give slack beyond a margin back for power (POWER_RECOVERY).

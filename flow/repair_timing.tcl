@@ -6,7 +6,7 @@ load_stage_modes 7_clock_tree
 estimate_parasitics -placement
 
 # Slew and load behind the tree, the register files' clock buffers included
-repair_design
+repair_slew
 
 # Setup at SS and hold at both corners, in both modes. The margins cover
 # what routing and extraction take from the placement's estimate; hold at
