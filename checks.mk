@@ -16,11 +16,15 @@ check_comma       := ,
 # The proofs of the final netlist and the checks of a grade's pins follow
 # the layout: ECO 1's for the part, grade.mk's for a speed grade.
 LAYOUT_CHECKS ?= eco1-layout-proof test-eco1-rtl-proof
+
+# The proofs of the RTL: the detector's mutant proof of the part's RTL,
+# unless a revision names its own.
+RTL_PROOFS ?= mutant-proof test-mutant-proof
 OWN_CHECKS = scan-shift test-scan-shift pin-match test-pin-match slvt-share test-slvt-share \
              utilisation test-utilisation clock-report test-clock-report xcheck latency resets test-resets \
              resets-netlist test-resets-netlist test-reset-guard \
              liberty-check test-liberty-check check-lef test-check-lef \
-             mutant-proof test-mutant-proof window-checks test-window-checks \
+             $(RTL_PROOFS) window-checks test-window-checks \
              $(LAYOUT_CHECKS) out-valid-paths test-out-valid-paths
 
 .PHONY: own-checks scan-shift test-scan-shift pin-match test-pin-match pin-case \

@@ -94,7 +94,7 @@ test-reset-guard: tb/laredo_nlc_tb.sv tb/nlc_bench_common.svh $(BENCH_FILES)
 # its exit code in status. An edit that changes nothing stops the test.
 plant_fault = rm -rf $(RESETS_DIR)/$(1) && mkdir -p $(RESETS_DIR)/$(1) && cp $(RTL_FILES) $(RESETS_DIR)/$(1)/ && \
     sed -i $(3) $(RESETS_DIR)/$(1)/$(2) && \
-    { ! cmp -s rtl/$(2) $(RESETS_DIR)/$(1)/$(2) || { echo "$(1): the planted fault did not apply"; exit 1; }; } && \
+    { ! cmp -s $(filter %/$(2),$(RTL_FILES)) $(RESETS_DIR)/$(1)/$(2) || { echo "$(1): the planted fault did not apply"; exit 1; }; } && \
     $(call sim_list,$(RESETS_DIR)/$(1).f,$(RESETS_MODELS) \
         $(addprefix $(RESETS_DIR)/$(1)/,$(notdir $(RTL_FILES))) tb/reset_tb.sv +period_ns=$(BENCH_PERIOD_NS)) && \
     { $(call sim_gates,reset_tb,$(RESETS_DIR)/$(1).f) > $(RESETS_DIR)/$(1).log 2>&1; status=$$?; }
@@ -106,6 +106,11 @@ caught = missing=""; \
     if [ $$status -ne 0 ] && [ -z "$$missing" ]; then echo "$(1): failed, as it must"; \
     else echo "$(1): not caught (exit $$status, no error for$$missing)"; exit 1; fi
 
+# The reset put back on the response data. Where the response registers sit
+# behind a gate that the answer opens (revision C), the gate must open at
+# the reset too, so revc.mk gives its own form.
+RESPONSE_RESET_FAULT ?= "s/^\(\s*\)if (answer) begin/\1if (rst) begin\n\1  response_rdata <= '0;\n\1end else if (answer) begin/"
+
 # Two faults: the synchroniser output wired straight to the synchronous
 # resets, as before the retiming stage, and a reset put back on the response
 # data. The first must break the alignment of both reset nets, the second the
@@ -115,7 +120,7 @@ test-resets: tb/reset_tb.sv $(RTL_FILES) $(RESETS_MODELS)
 	    $(call caught,resets with an unaligned reset,$(RESETS_DIR)/unaligned.log, \
 	        "u_dut.rst changed to . [0-9]+ ps after a rising clk edge" \
 	        "u_dut.reg_rst changed to . [0-9]+ ps after a rising reg_clk edge")
-	@$(call plant_fault,response_reset,nlc_regs.sv,"s/^\(\s*\)if (answer) begin/\1if (rst) begin\n\1  response_rdata <= '0;\n\1end else if (answer) begin/"); \
+	@$(call plant_fault,response_reset,nlc_regs.sv,$(RESPONSE_RESET_FAULT)); \
 	    $(call caught,resets with a reset on the response data,$(RESETS_DIR)/response_reset.log, \
 	        "response changed .* while the acknowledge level was high" \
 	        "answered with err 0 rdata 00000000. expected rs_err or the value")

@@ -94,9 +94,14 @@ export ECO_ROUTE_ROUNDS      = 3
 export POWER_RECOVERY        = 1
 export POWER_RECOVERY_MARGIN = 20
 
+# Slew repaired to 10% below the limit: the first layout of revision C had
+# nine inverter inputs on one net 0.2 to 3.7 ps over the 320 ps limit at SS
+# after routing, where the flow's estimate had them within it (run c03)
+export REPAIR_SLEW_MARGIN    = 10
+
 FLOW_SETTINGS = SYNTH_EFFORT CTS_SLEW_AIM CTS_SINK_SLEW CTS_LEAF_BUFFER HOLD_BUFFERS HOLD_MARGIN_CTS \
                 HOLD_MARGIN_GROUTE HOLD_MARGIN_ECO HOLD_MISSED_ONLY ECO_ROUTE_ROUNDS POWER_RECOVERY \
-                POWER_RECOVERY_MARGIN
+                POWER_RECOVERY_MARGIN REPAIR_SLEW_MARGIN
 
 # ---------------------------------------------------------------------------
 # Benches, sign-off and hand-off
@@ -122,6 +127,18 @@ FUNCTION_INPUTS       = $(REVC_CASES) $(REVC_BENCH_COPY)
 # ---------------------------------------------------------------------------
 # Own checks of the layout
 # ---------------------------------------------------------------------------
+# The RTL's proofs: the gates against ECO 2's RTL and their failure test,
+# the register bank's pulse survivor, and the rings against ECO 2's units.
+# The part's detector mutant proof has no subject here, since the detector's
+# window registers that it mutates are a ring in revision C.
+RTL_PROOFS = revc-rtl-proof test-revc-rtl-proof revc-mutant-proof test-revc-mutant-proof \
+             revc-ring-proof test-revc-ring-proof revc-rings-proof test-revc-rings-proof \
+             revc-gates-tb test-revc-gates-tb
+
+# The reset put back on the response data opens its gate at the reset too.
+RESPONSE_RESET_FAULT = -e "/^\s*\.enable\s*(answer),/s/(answer)/(answer || rst)/" \
+    -e "/always_ff @(posedge response_clk) begin/{n;s/^\(\s*\)if (state == IDLE) begin/\1if (rst) begin\n\1  response_rdata <= '0;\n\1end else if (state == IDLE) begin/}"
+
 LAYOUT_CHECKS = revc-layout-proof test-revc-layout-proof lef-pin-compare test-lef-pin-compare \
                 spare-cells test-spare-cells
 
