@@ -293,3 +293,42 @@ Also recomputed, and holding: one point of the 11,429 um2 core is about
 and 25 to 30 clusters of 1.56 um2, or 1.93 um2 at the register port, with
 the bit cells' 0.70 um2 come to 40 to 58 um2, inside the 90 um2 that the
 specification allows (spec section 11.3).
+
+7 Review of revision C
+======================
+
+Revision C takes power back from the standard cells of ECO 2's layout with
+no change of function, throughput, latency, outline or pins (spec section
+12). Its plan was worked through the workload's activity, the enables of the
+present gates and the proofs that a new gate needs. The table gives each
+case, its fix and the check that covers it. Rows 40 to 43 are the plan
+review's J1 to J4.
+
+.. list-table:: Findings of the review of revision C
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - Gating the decision path's update stages on "both cycles valid and not frozen" holds the d2 error registers at the last unflagged errors during an asperity, while the baseline, which keeps updating at its fast gain, adds that stale error in every flagged cycle. A decision register gated on the two-cycle condition also misses the first decision of each burst.
+     - serious
+     - An enable follows the stage that consumes the data: the decision register and its history load on ``dec_valid`` alone, the baseline's stages take the update condition without the freeze term, and the freeze term stays on the asymmetry coefficient's and table update's gates (spec section 12.3). Revision C gates none of these stages, since their enables are high in nearly every cycle of the workload.
+     - ``make revc-rtl-proof``: the synthesis of ECO 2's RTL with the gates of revision C is equivalent to ECO 2's RTL with the version set aside, and its failure test refuses a carry gate without the ``out_valid`` term; the locked bench on revision C's RTL (``test=asperity``, ``test=workload``) in sign-off run c03
+   * - 41
+     - Gating the table's adaptation read registers "outside an update" stops them when firmware holds adaptation off and reads an entry through the table window, which uses that copy's read port. The read then returns the last update's offsets with ``rs_ack`` and no ``rs_err``.
+     - serious
+     - The read registers and the read enable are enabled by an update in flight or by an accepted register read of the table (spec section 12.3). Revision C leaves them as in ECO 2.
+     - ``make revc-rtl-proof``; the locked bench's table window cases (``test=window``) on revision C's RTL in sign-off run c03
+   * - 42
+     - On the workload decisions return in every cycle and adaptation runs, so the groups behind the present gates are open in nearly every cycle. A gate that is always open saves nothing and adds its own clock pin, and the register files count at a fixed 3 mW, so the target rested on measures with no estimate.
+     - serious
+     - The measures were chosen from the measured breakdown of ECO 2's layout (run c01) and recorded with their estimates, 2.74 mW against the 1.86 mW needed, before any was built (spec section 12.2).
+     - Run record c01; spec section 12.2, committed ahead of revision C's RTL; run record c03, which measures each group and unit against the estimates
+   * - 43
+     - A new gate on a register that loads in every cycle in ECO 2's RTL changes its next-state function, so the register-matched proof against ECO 2's RTL fails, and the mutant that holds the gate open behaves as ECO 2 does, which the locked bench passes, so no test can kill it.
+     - serious
+     - A new gate goes only on a register that already holds under that enable in ECO 2's RTL, or on a change enable, which holds only where the value to be loaded equals the value held (spec section 12.3). The rings of C3 and C7, which do change next-state functions, each have a sequential proof at the unit's ports and were built only where the breakdown showed a saving.
+     - ``make revc-rtl-proof`` for the gates; ``make revc-ring-proof`` and ``make revc-rings-proof`` for the four rings against ECO 2's units from a reset, with their failure tests (entry read ahead, every gate open, one entry stale); the fault entries of ``signoff/laredo_nlc_revc.toml``; ``make revc-mutant-proof`` for the one surviving mutant of a new gate (the pulse gate without its reset term), and ``tb/revc_gates_tb.sv`` for the fill gate's restart

@@ -690,7 +690,76 @@ cluster. The table gives its columns.
 In revision B's hand-off every spare cell reads free. The revision bit cells
 are not listed, because each is found by its instance name (section 8.2).
 
-10 Not checked
+10 Revision C
+=============
+
+Revision C is the next full-mask revision of the 1.0625 GHz part. It holds
+ECO 2's function in its RTL, keeps revision B's spare cells and bit cells,
+and draws less power on the workload (*Laredo-NLC nonlinear compensation
+macro*, section 12). Its outline, pins, power straps, register chain and
+scan ports are the part's, so it takes the part's place in the chip, and
+sections 1, 5.2, 8 and 9 hold for it. Its hand-off has the same 17 views
+as revision B's and the spare-cell table, in which every spare cell is
+free. The version field of ``ID`` reads 0x05, and ``STATUS`` bits 5 and 6
+behave as in ECO 2 (*Laredo-NLC interface*, sections 3.1 and 3.4).
+
+The table gives the figures that differ from ECO 2's layout (runs e02 and
+c03). The clock figures come from ``make revc-clock-report`` and from
+revision B's ``make revb-clock-report``, whose tree ECO 2 holds.
+
+.. list-table:: Revision C against ECO 2
+   :header-rows: 1
+
+   * - Figure
+     - ECO 2
+     - Revision C
+   * - Power on the workload, TT
+     - 48.73 mW
+     - 45.22 mW
+   * - Standard cells' share of it
+     - 18.59 mW
+     - 15.09 mW
+   * - Static drop, worst rail
+     - 0.85%
+     - 0.75%
+   * - ``clk`` latest sink at SS, skew
+     - 209.9 ps, 33.3 ps
+     - 206.8 ps, 23.8 ps
+   * - ``clk`` mean arrival at registers, SS and TT
+     - 169.2 ps, 126.0 ps
+     - 178.7 ps, 132.5 ps
+   * - ``clk`` clock-pin slew at TT, worst sink
+     - 36.9 ps
+     - 42.4 ps
+   * - Worst hold slack, FF
+     - +11.9 ps
+     - +5.4 ps
+   * - Scan chains 0 to 7, chain 8
+     - 608 or 609, 161 flip-flops
+     - 611 or 612, 162 flip-flops
+   * - Clock gates
+     - 12
+     - 78
+
+The port budgets count from the mean arrival at the registers (section 2),
+so a chip that places revision C balances its front-end and detector clocks
+to revision C's own figure, which its timing models carry. The leaves of
+the tree are aimed at a 60 ps edge, within the 60 ps limit at TT, to save
+the power of smaller and fewer leaf buffers.
+
+The asymmetry corrector's four lane copies of the coefficient are clocked
+through two gates in series: the lane gate, then a gate that opens only
+when the new coefficient differs from a copy. Sign-off times the clock
+gating checks of both. In scan shift ``scan_en`` opens every gate, so the
+chains shift as before.
+
+Hold is repaired with the kit's delay cells to a 5 ps margin, so the
+macro's worst hold slack is +5.4 ps against ECO 2's +11.9 ps. The timing
+models carry the port arcs within the Liberty check's bound (run c03). The
+paths inside the macro were timed alone, and a flat timing run of the
+abutted pair was not made.
+
+11 Not checked
 ==============
 
 The following were not checked, or rest on estimates:

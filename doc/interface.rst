@@ -282,6 +282,38 @@ between them, as their rows state. The releases are the part and the 1.2 GHz
 grade (releases 1.0 to 1.2), revision B (release 1.3), ECO 2 of revision
 B (release 1.3's ECO 2 layout) and revision C (release 1.4).
 
+The table gives what software sees of each release, with the power that it
+draws on the workload at TT, ten register files of 3 mW each included
+(3.4 mW each in the grade).
+
+.. list-table:: Releases as software sees them
+   :header-rows: 1
+
+   * - Release
+     - Version in ``ID``
+     - ``STATUS`` bits 5 and 6
+     - Power on the workload
+   * - Part, 1.0625 GHz (releases 1.0 to 1.2)
+     - 0x02
+     - read 0
+     - 48.7 mW (run e01)
+   * - Grade, 1.2 GHz
+     - 0x02
+     - read 0
+     - 55.3 mW (run g03)
+   * - Revision B
+     - 0x03
+     - read 0
+     - 48.7 mW (run b02)
+   * - ECO 2 of revision B
+     - 0x04
+     - asperity record (section 3.4)
+     - 48.7 mW (run e02)
+   * - Revision C
+     - 0x05
+     - asperity record (section 3.4)
+     - 45.2 mW (run c03)
+
 
 .. list-table:: Common registers
    :header-rows: 1
