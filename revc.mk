@@ -90,7 +90,8 @@ export HOLD_MISSED_ONLY      = 1
 # access point at a table macro is left at a marker
 export ECO_ROUTE_ROUNDS      = 3
 
-# Logic cells one threshold slower where 20 ps of slack stay at global route
+# Logic cells one threshold slower where 20 ps of slack stay at global route,
+# other than the cells on a port's net
 export POWER_RECOVERY        = 1
 export POWER_RECOVERY_MARGIN = 20
 
@@ -123,6 +124,10 @@ HANDOFF_SPARES        = $(SPARE_TABLE)
 EARLY_OUT             = build/signoff/revc-ci-early
 FUNCTION_OUT          = build/signoff/revc-ci-function
 FUNCTION_INPUTS       = $(REVC_CASES) $(REVC_BENCH_COPY)
+
+# The routed reference of the Liberty check times the registers behind the
+# gates in the shift mode too, as the models do (scripts/port_timing.tcl).
+export REFERENCE_GATE_TEST_FREE = 1
 
 # ---------------------------------------------------------------------------
 # Own checks of the layout
@@ -178,6 +183,17 @@ test-spare-cells: scripts/check_spares.py tests/spare_faults.py
 	@$(SPARE_CHECK) --table $(call in_copy,$(SPARE_TABLE)) --def $(SPARE_BAD_DIR)/final.def \
 	    > $(SPARE_BAD_DIR)/spare_cells.txt; status=$$?; cat $(SPARE_BAD_DIR)/spare_cells.txt; \
 	$(call refused,test-spare-cells,$(SPARE_BAD_DIR)/spare_cells.txt,$$status,check_spares: FAILED $$(cat $(SPARE_BAD_DIR)/faults.txt))
+
+# ---------------------------------------------------------------------------
+# Picture of the final layout with the clock gates marked
+# ---------------------------------------------------------------------------
+GATE_PICTURE = $(FINAL_DIR)/final_gates.png
+
+.PHONY: gate-picture
+gate-picture: $(FINAL_DIR)/final.odb flow/picture.tcl
+	$(call timed,14_picture_gates,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_MARK="*u_icg*" \
+	    PICTURE_IMAGE=$(GATE_PICTURE) openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl)
+	convert $(GATE_PICTURE) -resize 640x -colors 16 PNG8:runs/c03_revc_final.png
 endif
 
 # ---------------------------------------------------------------------------

@@ -47,6 +47,18 @@ proc slews_kept {before after bound} {
     return 1
 }
 
+# A cell on a port's net sets the port's arcs in the timing models, whose
+# tables a slower threshold bends beyond the models' accuracy.
+proc on_port_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Cells that drive a clock belong to the tree, whose balance they would upset.
 proc drives_clock {cell} {
     foreach pin [output_pins $cell] {
@@ -70,7 +82,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell [get_cells [$inst getName]]
-    if {[drives_clock $cell]} {
+    if {[drives_clock $cell] || [on_port_net $inst]} {
         continue
     }
     set slack [output_slack $cell]

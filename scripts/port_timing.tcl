@@ -17,6 +17,25 @@ foreach lib [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS)] {
 read_def $views/input/final.def
 read_spef $views/input/final.spef
 
+# The timer passes no clock edge through a clock gate whose test enable is
+# held at 1, so in the shift mode its registers would have no paths here,
+# while the models and the sign-off time them. Where a revision asks for it
+# (REFERENCE_GATE_TEST_FREE), the gates' test enables are taken off the
+# scan enable, which is held for the mode, so that the clock passes them.
+if {$mode eq "shift" && [info exists ::env(REFERENCE_GATE_TEST_FREE)] && $::env(REFERENCE_GATE_TEST_FREE) ne ""} {
+    set freed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm SE]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+                incr freed
+            }
+        }
+    }
+    puts "port timing: $freed clock gates with the test enable taken off scan_en"
+}
+
 # The mode's own constraints, drivers and loads included
 set ::clock_tree_built 1
 read_sdc $::env(SDC_DIR)/$mode.sdc
