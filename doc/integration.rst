@@ -724,16 +724,16 @@ revision B's ``make revb-clock-report``, whose tree ECO 2 holds.
      - 0.75%
    * - ``clk`` latest sink at SS, skew
      - 209.9 ps, 33.3 ps
-     - 206.8 ps, 23.8 ps
+     - 207.1 ps, 23.9 ps
    * - ``clk`` mean arrival at registers, SS and TT
      - 169.2 ps, 126.0 ps
-     - 178.7 ps, 132.5 ps
+     - 178.9 ps, 132.6 ps
    * - ``clk`` clock-pin slew at TT, worst sink
      - 36.9 ps
-     - 42.4 ps
+     - 42.3 ps
    * - Worst hold slack, FF
      - +11.9 ps
-     - +5.4 ps
+     - +4.8 ps
    * - Scan chains 0 to 7, chain 8
      - 608 or 609, 161 flip-flops
      - 611 or 612, 162 flip-flops
@@ -754,10 +754,16 @@ gating checks of both. In scan shift ``scan_en`` opens every gate, so the
 chains shift as before.
 
 Hold is repaired with the kit's delay cells to a 5 ps margin, so the
-macro's worst hold slack is +5.4 ps against ECO 2's +11.9 ps. The timing
-models carry the port arcs within the Liberty check's bound (run c03). The
-paths inside the macro were timed alone, and a flat timing run of the
-abutted pair was not made.
+macro's worst hold slack is +4.8 ps against ECO 2's +11.9 ps. The paths
+inside the macro were timed alone, and a flat timing run of the abutted
+pair was not made.
+
+The timing models carry every port arc within the Liberty check's bound
+but those of 12 register-port inputs (``rn_wdata`` bits 1, 2, 4, 7, 12, 13,
+17, 20, 23, 29 and 30 and ``rn_addr[2]``), whose hold and setup figures are
+up to 16.3 ps and 7.2 ps above the routed timing at SS (run c03). The chip
+then sees a larger requirement than the macro has on these inputs, which
+the register chain's 1.8 ns budget covers.
 
 11 Not checked
 ==============
