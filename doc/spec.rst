@@ -971,7 +971,7 @@ targets of this section and ECO 2's.
      - 2.31%
    * - Leakage at SS
      - ECO 2's or less
-     - 0.125 mW
+     - 0.133 mW
      - 0.105 mW
 
 The measures saved 3.50 mW against the 2.74 mW estimated. The registers'

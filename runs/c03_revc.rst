@@ -99,7 +99,7 @@ revc-power-breakdown``. Power is at TT on the workload, in mW.
      - 0.016
      - 0.011
    * - Leakage at SS
-     - 0.125 (run c02-0)
+     - 0.133 (``make eco2-power-corners``, release 1.4)
      - 0.105 (``make revc-power-corners``)
    * - Registers, cells and mW
      - 4,988, 8.923
@@ -141,9 +141,11 @@ revc-power-breakdown``. Power is at TT on the workload, in mW.
      - 36.9 ps
      - 42.3 ps
 
-ECO 2's leakage at SS was read by OpenROAD's ``report_power`` on its final
-database (run c02-0), revision C's by the corner power script, which equals
-the sign-off's TT figure within 0.35%. The 65 upper-level buffers of
+Both leakage figures at SS come from the corner power script, on the
+activity of each level's own sign-off run (ECO 2's in the release run,
+where its TT total was within 0.36% of the sign-off's, and revision C's
+within 0.35%). Run c02-0 had read 0.125 mW for ECO 2 with OpenROAD's
+``report_power``. The 65 upper-level buffers of
 revision C's tree are the BUFx16f roots that the tree builder put behind the
 new gates.
 
@@ -322,7 +324,6 @@ from one cycle by its failure test. Lines and branches are at 100%.
   reset ended without a verdict and is not used.
 * The sign-off's own RTL comparison leaves 792 of 16,690 compare points on
   20,000 random cycles (ECO 2: 565 of 16,589).
-* ECO 2's leakage at SS comes from another script than revision C's.
 * Why setup repair kept its logic rebuild in the part and took it back in
   revision B was not found, nor whether the spare stage moves a routed
   result by a few ps, since the rebuild without it has no final layout.

@@ -31,3 +31,8 @@ e03-release-1.3-eco2,0dab17a,eco_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11
 s24-release-1.3-part,0dab17a,final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4120.0,5.0
 g09-release-1.3-grade,0dab17a,final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.6,0.0,0,0,4155.7,10.4
 c03-revc,668a6c5,final,13,27023,128.9x92.3,54.7,59.7,26.1,0.0,4.8,0.0,0,0,4108.0,2.3
+s26-release-1.4-part,a54ac67,final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4120.0,5.0
+g10-release-1.4-grade,a54ac67,final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.6,0.0,0,0,4155.7,10.4
+b05-release-1.4-revb,a54ac67,final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
+e06-release-1.4-eco2,a54ac67,eco_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
+c04-release-1.4-revc,a54ac67,final,13,27023,128.9x92.3,54.7,59.7,26.1,0.0,4.8,0.0,0,0,4108.0,2.3

@@ -9,26 +9,48 @@ estimate and an adapted asymmetry term, adds a pattern-dependent offset from a
 Decisions from the detector train the three loops. The chip stacks two copies
 north to south by abutment. Revision B is the part built again with 26
 clusters of spare cells and a version field that metal can set, and ECO 2
-adds two asperity bits to `STATUS` on it in metal alone. The specification is in `doc/spec.rst` and
+adds two asperity bits to `STATUS` on it in metal alone. Revision C is the
+part's next full-mask revision: ECO 2's function in the RTL, revision B's
+spare cells, and the standard cells' power on the workload 18.8% below ECO
+2's. The specification is in `doc/spec.rst` and
 `doc/interface.rst`, the integration notes in `doc/integration.rst`.
 
 ![Routed layout of run r07, release 1.0's layout, which ECO 1 changes in one window of 6 x 1.2 um](runs/r07_final.png)
 
 ![Routed layout of run g01, the 1.2 GHz grade in the same outline and pins](runs/g01_final.png)
 
+![Routed layout of run c03, revision C, with its 78 clock gates marked](runs/c03_revc_final.png)
+
 ## Status
 
-**Release 1.3** is commit 0dab17a. It adds revision B and ECO 2 to the
-part and the grade of release 1.2.1, and **all five layouts are signed
-off**. From a fresh clone with an empty build folder and HOME, `make
-signoff` (2 h 27 min) rebuilt release 1.0's layout, ECO 1's and the grade's
-with their earlier final DEFs (c96e4369495e711f, 8fa4fa1c2d69abd3,
-1d63f7fe1991427a), revision B with its released DEF and GDS and ECO 2 on
-it, and gave SIGNOFF PASS on all five (runs s23, s24, g09, b03, e03); the
-`--release` runs of revision B (b04) and ECO 2 (e04) passed too (run record
-s23 to e04). It exited 2 on the one own check that is a listed miss, the
-project's own equivalence proof of ECO 2's netlist (open items).
+**Release 1.4** is commit a54ac67. It adds revision C to the five layouts
+of release 1.3, and **all six layouts are signed off**. From a fresh clone
+with an empty build folder and HOME, `make signoff` rebuilt release 1.0's
+layout, ECO 1's, the grade's, revision B's and ECO 2's with their earlier
+final DEFs (c96e4369495e711f, 8fa4fa1c2d69abd3, 1d63f7fe1991427a,
+af70918a456920ef, c76968cab5f81aa4) and revision B's released GDS, and
+revision C's with the DEF and GDS of run c03. The six sign-offs passed
+(runs s25, s26, g10, b05, e06, c04), and so did the `--release` run of
+revision C (c05). To save time, `make signoff` was stopped after the
+builds and its remaining targets were run side by side in the same clone,
+2 h 12 min in all (run record s25 to c05). The own checks passed on every
+layout but one check of revision C's, its Liberty check (open items).
 
+* **Revision C** (run records c01 to c03) is ECO 2's RTL with
+  `revc/revision.patch` (66 new clock gates on registers that hold under a
+  load enable or whose value changes rarely, version 0x05),
+  `revc/pattern_ring.patch` and `revc/delay_rings.patch` (four delay lines
+  as rings of gated entries), laid out with revision B's floorplan, pins,
+  grid, spare stage and flow and the flow settings of `revc.mk` (leaf
+  buffers aimed at a 60 ps edge, hold repair with delay cells to 5 ps,
+  threshold recovery where 20 ps of slack stay). Run c03: SIGNOFF PASS with
+  29 checks and the goal on the standard cells' power met, 15.09 mW against
+  ECO 2's 18.59 mW (18.8% less, target 10%), setup +26.1 ps, hold +4.8 ps,
+  SLVT 2.31% (ECO 2 4.63%), leakage at SS 0.105 mW (ECO 2 0.133 mW). Its
+  gates are proved equal to ECO 2's RTL with the version set aside, and
+  each ring's unit equal to ECO 2's from a reset. The own checks pass 40 of 41 in the release run; the miss
+  is the Liberty check, on 12 register-port inputs whose models are up to
+  16.3 ps pessimistic (open items).
 * **Revision B** (run record b01 and b02) is release 1.1's RTL with
   `revb/revision.patch`, which reads the version field of `ID` (0x03) from
   eight tie-cell bit cells, laid out with the part's floorplan, pins, clock,
@@ -45,8 +67,12 @@ project's own equivalence proof of ECO 2's netlist (open items).
   M2 to M4 with every other net's wiring held. Run e02: SIGNOFF PASS with
   30 checks, no cell added, removed, moved or resized, M5 to M7 and their
   vias unchanged, 48 nets rerouted, both fault patches caught by the bench.
-  The own checks pass but one: the project's own equivalence proof of the
-  ECO's netlist ends without a verdict (open items).
+  The project's own equivalence proof of the ECO's netlist, which ended
+  without a verdict in release 1.3, passes since its hints name the two
+  spare flip-flops that hold the new bits (run record e05).
+
+Release 1.3 (commit 0dab17a) signed off the first five layouts from a fresh
+clone (run record s23 to e04).
 
 Release 1.2.1 (commit 498fe1b) signed off the part and the grade from a
 fresh clone (run record s20 to g08): `make signoff` rebuilt release 1.0's
@@ -116,36 +142,40 @@ figure again, and s23, s24 and g09 at 0dab17a every figure of both.
 | Equivalence of the final netlist | equal to the RTL | ECO 1's netlist equal to the patched RTL | `make eco1-layout-proof`, e01 | equal to release 1.1's RTL | `make g1200-grade-layout-proof`, g01 |
 | Table window checks from random start values | no assertion before reset | 80 runs, none fired | `make window-checks`, e01 | 80 of 80 runs pass, none fired | `make g1200-window-checks`, t01 |
 
-Revision B and ECO 2 are held to the part's limits (the locked revision B
-file is the part's). Run b02 is revision B's recorded sign-off and the own
-checks on its layout (commit 948d653), e02 ECO 2's recorded sign-off and
-the own checks on its layout (commit 948d653, ECO stage of 9d4ce20); the
-release runs b03, b04, e03 and e04 at 0dab17a gave every figure again.
+Revisions B and C and ECO 2 are held to the part's limits (the locked
+files of revisions B and C are the part's). Run b02 is revision B's
+recorded sign-off and the own checks on its layout (commit 948d653), e02
+ECO 2's recorded sign-off and the own checks on its layout (commit 948d653,
+ECO stage of 9d4ce20); the release runs b03, b04, e03 and e04 at 0dab17a
+gave every figure again. Run c03 is revision C's recorded sign-off and the
+own checks on its layout (commit 668a6c5, recorded at a54ac67). The release runs c04 and c05 at a54ac67 gave every figure of revision C
+again, and s25, s26, g10, b05 and e06 every figure of the others.
 
-| Target | Specification | Revision B | Run | ECO 2 of revision B | Run |
-|---|---|---|---|---|---|
-| Core clock | 941 ps | 941 ps | b02 | 941 ps | e02 |
-| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, b02 | 8.000 | bench `test=workload`, e02 |
-| Sample in to sample out, decision in to baseline | at most 13 and 8 cycles | 12 and 7 | `make revb-latency`, b02 | 12 and 7 | `make eco2-latency`, e02 |
-| Version field of `ID` | 0x03 in revision B, 0x04 after ECO 2 | 0x03 | bench, b02 | 0x04 | bench, e02 |
-| `STATUS` bits 5 and 6 | interface section 3.4 | read 0 | bench, b02 | set, held and cleared as specified; a set on the read's edge kept | bench `test=status`, e02 |
-| Spare and bit cells | about 1% of the cells, at most about 90 um2 | 26 clusters, 262 gates and flops, 52 ties, 16 bit cells, 42.0 um2 | `make revb-spare-cells`, b02 | 20 gates and 2 flops of 5 clusters used | spare table of the hand-off, e02 |
-| Outline, starting utilisation | 11,902 um2, 53% within 2 points, spares counted | 54.40% | `make revb-utilisation`, b02 | unchanged | frozen `outline`, e02 |
-| Pins | the part's | 347 pins, 369 shapes, equal | `make revb-lef-pin-compare`, b02 | equal | `make eco2-lef-pin-compare`, e02 |
-| Setup, all modes and corners | slack >= 0 | +29.1 ps (func, SS) | b02 | +29.1 ps (func, SS) | e02 |
-| Hold, all modes and corners | slack >= 0 | +11.9 ps (FF) | b02 | +11.9 ps (FF) | e02 |
-| Insertion delay and skew of `clk` at SS | at most 350 and 80 ps | 209.9 ps, 33.3 ps | `make revb-clock-report`, b02 | 209.9 ps, 33.3 ps | `make eco2-clock-report`, e02 |
-| SLVT share | at most 28% | 4.63% of 28,037 cells | `make revb-slvt-share`, b02 | 4.63% | `make eco2-slvt-share`, e02 |
-| Power at the workload, TT | reported | 48.7 mW | b02 | 48.7 mW | e02 |
-| Static IR drop | at most 2% per rail | 0.85% (VSS) | b02 | 0.85% (VSS) | e02 |
-| DRC, LVS, routing, crossings | clean | clean | b02 | clean | e02 |
-| Coverage, mutants | sign-off limits | 839 of 839 lines, 286 of 286 branches; 29 of 30, 20 of 20 | b02 | 846 of 846 lines, 288 of 288 branches; 29 of 30, 20 of 20 | e02 |
-| Equivalence | equal to the RTL | the final netlist equal to revision B's RTL | `make revb-revb-layout-proof`, b02 | 5,020 registers equal to the patched RTL's synthesis; the own proof without a verdict | e02; `make eco2-layout-proof` |
-| Metal-only change | no cell changed, M5 to M7 and their vias held | | | 0 cells added, removed, moved, resized; 48 nets rerouted of 51 planned; frozen 14 of 14 | e02 |
-| Released base | a rebuild equals the released DEF and GDS | af70918a456920ef, 55f13293c6de05ef | `revb/released.sha256` | the ECO stops on a moved cell | `make test-eco2-base-check`, e02 |
-| Scan chains | every chain shifts | 9 chains, 608 to 609 and 161 flops | `make revb-scan-shift`, b02 | the same chains | `make eco2-scan-shift`, e02 |
-| Resets, four-state, window checks | no fault | pass | `make revb-own-checks`, b02 | pass | `make eco2-own-checks`, e02 |
-| Liberty models against routed timing | within 5 ps or 2% | 8,184 arcs, none over, largest 7.33 ps of 9.02 allowed | `make revb-liberty-check`, b02 | 8,184 arcs, none over | `make eco2-liberty-check`, e02 |
+| Target | Specification | Revision B | Run | ECO 2 of revision B | Run | Revision C | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock | 941 ps | 941 ps | b02 | 941 ps | e02 | 941 ps | c03 |
+| Throughput | 8 samples per cycle | 8.000 | bench `test=workload`, b02 | 8.000 | bench `test=workload`, e02 | 8.000 | bench `test=workload`, c03 |
+| Sample in to sample out, decision in to baseline | at most 13 and 8 cycles | 12 and 7 | `make revb-latency`, b02 | 12 and 7 | `make eco2-latency`, e02 | 12 and 7 | `make revc-latency`, c03 |
+| Version field of `ID` | 0x03 in revision B, 0x04 after ECO 2 | 0x03 | bench, b02 | 0x04 | bench, e02 | 0x05 | bench, c03 |
+| `STATUS` bits 5 and 6 | interface section 3.4 | read 0 | bench, b02 | set, held and cleared as specified; a set on the read's edge kept | bench `test=status`, e02 | as in ECO 2, as ordinary registers | bench `test=status`, c03 |
+| Spare and bit cells | about 1% of the cells, at most about 90 um2 | 26 clusters, 262 gates and flops, 52 ties, 16 bit cells, 42.0 um2 | `make revb-spare-cells`, b02 | 20 gates and 2 flops of 5 clusters used | spare table of the hand-off, e02 | 26 clusters, 315 gates, flops and ties, 16 bit cells, 42.4 um2 | `make revc-spare-cells`, c03 |
+| Outline, starting utilisation | 11,902 um2, 53% within 2 points, spares counted | 54.40% | `make revb-utilisation`, b02 | unchanged | frozen `outline`, e02 | 54.70% | `make revc-utilisation`, c03 |
+| Pins | the part's | 347 pins, 369 shapes, equal | `make revb-lef-pin-compare`, b02 | equal | `make eco2-lef-pin-compare`, e02 | 347 pins, 369 shapes, equal | `make revc-lef-pin-compare`, release 1.4 (c04) |
+| Setup, all modes and corners | slack >= 0 | +29.1 ps (func, SS) | b02 | +29.1 ps (func, SS) | e02 | +26.1 ps (func, SS), target +20 ps | c03 |
+| Hold, all modes and corners | slack >= 0 | +11.9 ps (FF) | b02 | +11.9 ps (FF) | e02 | +4.8 ps (FF) | c03 |
+| Insertion delay and skew of `clk` at SS | at most 350 and 80 ps | 209.9 ps, 33.3 ps | `make revb-clock-report`, b02 | 209.9 ps, 33.3 ps | `make eco2-clock-report`, e02 | 207.1 ps, 23.9 ps | `make revc-clock-report`, c03 |
+| SLVT share | at most 28% | 4.63% of 28,037 cells | `make revb-slvt-share`, b02 | 4.63% | `make eco2-slvt-share`, e02 | 2.31% of 27,023 cells, ECO 2's or less | `make revc-slvt-share`, c03 |
+| Power at the workload, TT | reported | 48.7 mW | b02 | 48.7 mW | e02 | 45.2 mW, of it cells 15.09 mW, 18.8% below ECO 2's | c03 |
+| Leakage at SS | revision C not above ECO 2 | not run | | 0.133 mW | `make eco2-power-corners`, release 1.4 | 0.105 mW | `make revc-power-corners`, c03 |
+| Static IR drop | at most 2% per rail | 0.85% (VSS) | b02 | 0.85% (VSS) | e02 | 0.75% (VSS) | c03 |
+| DRC, LVS, routing, crossings | clean | clean | b02 | clean | e02 | clean | c03 |
+| Coverage, mutants | sign-off limits | 839 of 839 lines, 286 of 286 branches; 29 of 30, 20 of 20 | b02 | 846 of 846 lines, 288 of 288 branches; 29 of 30, 20 of 20 | e02 | lines and branches 100%; mutants 100%, control 95%, the survivor proved equivalent | c03; `make revc-mutant-proof` |
+| Equivalence | equal to the RTL | the final netlist equal to revision B's RTL | `make revb-revb-layout-proof`, b02 | 5,020 registers equal to the patched RTL's synthesis; the own proof without a verdict | e02; `make eco2-layout-proof` | the final netlist equal to revision C's RTL; the gates equal to ECO 2's RTL, each ring's unit equal to ECO 2's from a reset | `make revc-revc-layout-proof`, `make revc-rtl-proof`, `make revc-rings-proof`, c03 |
+| Metal-only change | no cell changed, M5 to M7 and their vias held | | | 0 cells added, removed, moved, resized; 48 nets rerouted of 51 planned; frozen 14 of 14 | e02 | not applicable, a full-mask revision |  |
+| Released base | a rebuild equals the released DEF and GDS | af70918a456920ef, 55f13293c6de05ef | `revb/released.sha256` | the ECO stops on a moved cell | `make test-eco2-base-check`, e02 | final DEF edb5af66cb561bb6, GDS 096d9daf521d26c9 | c03, c04 |
+| Scan chains | every chain shifts | 9 chains, 608 to 609 and 161 flops | `make revb-scan-shift`, b02 | the same chains | `make eco2-scan-shift`, e02 | 9 chains, 611 or 612 and 162 flops | `make revc-scan-shift`, c03 |
+| Resets, four-state, window checks | no fault | pass | `make revb-own-checks`, b02 | pass | `make eco2-own-checks`, e02 | pass | `make revc-own-checks`, c03 |
+| Liberty models against routed timing | within 5 ps or 2% | 8,184 arcs, none over, largest 7.33 ps of 9.02 allowed | `make revb-liberty-check`, b02 | 8,184 arcs, none over | `make eco2-liberty-check`, e02 | 88 of 8,184 arcs over, all on 12 register-port inputs, the models pessimistic by up to 16.3 ps (listed miss) | `make revc-liberty-check`, c03 |
 
 The plan first estimated 47,000 cells, before any synthesis. Both legal
 sample widths near the top of the range came out near half of it (22,208
@@ -161,9 +191,9 @@ view, and the drop analysis counts each register file at the specified
 
 ## Open items
 
-`signoff/pending` holds one row, of the project's own: the equivalence
-proof of ECO 2's netlist with the project's checker, the one own check that
-fails, listed first below. No sign-off check is open. Release 1.2's grade stood open on a race of the
+`signoff/pending` holds one row, of the project's own: the Liberty check of
+revision C's models, the one own check that fails, listed first below. No
+sign-off check is open. Release 1.2's grade stood open on a race of the
 testbench itself at 833 ps: it moved `rst_n` assertions off the rising clock
 edges only, and two landed on a falling edge, where it checks `out_valid`.
 The benches now keep every reset edge out of the time step of every clock
@@ -172,17 +202,30 @@ t01, design review row 33).
 
 These were not run, rest on estimates, or are known weaknesses:
 
-* The project's own equivalence proof of ECO 2's final netlist against the
-  patched RTL (`make eco2-layout-proof`, in `make eco2-own-checks`) ends
-  without a verdict (exit 2), with 84 registers of the reference left
-  without a partner (its log lines are in `tools/README.rst`, section 3). The
-  same checker proves the patched RTL's synthesis and revision B's layout,
-  and sign-off's equivalence check proves ECO 2's netlist (5,020 registers,
-  run e02); the renamed spare flops carrying the two new bits are the
-  likely cause, which was not confirmed (run record e02).
+* Revision C's Liberty check (`make revc-liberty-check`) finds 88 of 8,184
+  arcs over the limit, all on the 12 register-port inputs (`rn_wdata` bits
+  1, 2, 4, 7, 12, 13, 17, 20, 23, 29 and 30 and `rn_addr[2]`) whose input
+  buffer's net enters one AO32 cell on two pins. The models are
+  pessimistic there, by up to 16.3 ps on hold and 7.2 ps on setup at SS;
+  taking the redundant pin off after synthesis was not tried (run record
+  c03).
+* Revision C's RTL is shown equal to ECO 2's in two parts, the gates at the
+  top (`make revc-rtl-proof`) and each ring's unit from a reset (`make
+  revc-ring-proof`, `make revc-rings-proof`). A single proof of the whole
+  RTL from a reset ended without a verdict and is not used. The sign-off's
+  own RTL comparison of revision C leaves 792 of 16,690 compare points on
+  random cycles (run c03).
+* Revision C's hold margin is +4.8 ps at FF, against ECO 2's +11.9 ps,
+  since hold repair stops 5 ps above the limit. Flat timing of an abutted
+  pair was not run.
 * Revision B's setup margin (+29.1 ps) is 14.8 ps below the part's. The
-  spare stage keeps clusters off cells of near-critical paths; its share in
-  the loss rests on one comparison at global route (run record b01 and b02).
+  spare clusters are not the cause: no spare cell is on revision B's or
+  revision C's 200 worst paths, and a rebuild without the spare stage was
+  as slow after timing repair. The loss is in the cells of the part's own
+  critical classes, from another synthesis of the patched RTL and another
+  outcome of setup repair (run record c03, section 6). Why the repair kept
+  its logic rebuild in the part and took it back in revision B was not
+  found.
 * The corner power (`make power-corners`) and the hop timing across an
   abutted pair were not run on revision B or ECO 2.
 * ECO 2's mapping onto spare gates was made by hand from nets found by
@@ -237,8 +280,9 @@ These were not run, rest on estimates, or are known weaknesses:
 `make handoff` builds the part's hand-off into `build/views/handoff` from its
 final layout, ECO 1's, `make g1200-handoff` the grade's into
 `build/g1200/views/handoff`, `make revb-handoff` revision B's into
-`build/revb/views/handoff` and `make eco2-handoff` ECO 2's into
-`build/eco2/views/handoff`. The last two add `spare_cells.tsv`, the spare
+`build/revb/views/handoff`, `make eco2-handoff` ECO 2's into
+`build/eco2/views/handoff` and `make revc-handoff` revision C's into
+`build/revc/views/handoff`. The last three add `spare_cells.tsv`, the spare
 and bit cells with their places, ties and use. Each holds the GDS, the LEF abstract, the timing netlist and one with physical
 cells and supply pins for the chip's LVS, SPEF, the SDC of each mode (as
 written in `constraints/` and resolved by the timer), Liberty models at SS,
@@ -265,27 +309,36 @@ with coverage and mutants of revision B and of ECO 2, ECO 2's bench on
 revision B's RTL and on its two fault patches (each must fail), and
 revision B's flow through detailed placement with the spare stage, the
 equivalence of its placed netlist, its early sign-off and its floorplan,
+scan and pin checks; then revision C's function checks with coverage and
+mutants, and its flow through detailed placement with the spare stage, the
+equivalence of its placed netlist, its early sign-off and its floorplan,
 scan and pin checks. `.ci/run` installs what it needs and calls it. `make`
 builds release 1.0's layout, then ECO 1 on it (`make eco1`) after proving
 the patched RTL copy equal to the frozen RTL, the 1.2 GHz grade (`make
-g1200-gds`), revision B (`make revb-gds`) and ECO 2 on it (`make eco2`),
-which first compares the rebuilt revision B with `revb/released.sha256`.
-`make signoff` builds all five from a clean checkout, runs the project's
-own checks on the four final layouts (the reset sweep on each final netlist
-among them), then the whole sign-off of each configuration,
+g1200-gds`), revision B (`make revb-gds`), ECO 2 on it (`make eco2`),
+which first compares the rebuilt revision B with `revb/released.sha256`,
+and revision C (`make revc-gds`). `make signoff` builds all six from a
+clean checkout, runs the project's own checks on the five final layouts
+(the reset sweep on each final netlist among them), then the whole
+sign-off of each configuration,
 `signoff/laredo_nlc.toml` (release 1.0), `signoff/laredo_nlc_eco1.toml`
 (ECO 1), `signoff/laredo_nlc_1200.toml` (the grade),
-`signoff/laredo_nlc_revb.toml` (revision B) and
-`signoff/laredo_nlc_eco2.toml` (ECO 2), and last the corner power of the
-part's and the grade's final layouts.
+`signoff/laredo_nlc_revb.toml` (revision B),
+`signoff/laredo_nlc_eco2.toml` (ECO 2) and `signoff/laredo_nlc_revc.toml`
+(revision C), and last the corner power of the part's and the grade's
+final layouts.
 
 The grade is release 1.1's RTL (the frozen RTL with ECO 1's patch),
 synthesized at 833 ps. `make GRADE=1200 TARGET`, or `make g1200-TARGET`
 from the part's command line, runs any target of the grade; its settings
 are in `grade.mk`, its mode files in `constraints/grade_1200` and its
 build folders under `build/g1200`. Likewise `make revb-TARGET` runs a
-target of revision B (`revb.mk`, `build/revb`) and `make eco2-TARGET` a
-check on ECO 2's layout (`eco2.mk`, `build/eco2`).
+target of revision B (`revb.mk`, `build/revb`), `make eco2-TARGET` a
+check on ECO 2's layout (`eco2.mk`, `build/eco2`) and `make revc-TARGET` a
+target of revision C (`revc.mk`, `revc_proof.mk`, `revc_ring.mk`,
+`build/revc`). Revision C's flow settings are listed and explained in
+`revc.mk`; with none set, the flow rebuilds every earlier layout bit for
+bit.
 
 The project needs the sign-off command `signoff`, the ASAP7 kit as installed
 with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
@@ -301,12 +354,13 @@ go to `build/`.
 | `doc/` | specification, interface, design review, integration notes |
 | `model/` | bit-exact reference model |
 | `rtl/`, `macros/` | RTL; behavioural models of the register files, the clock-gate cell and the tie cells |
-| `tb/`, `tests/` | benches, model tests, generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
+| `tb/`, `tests/` | benches (revision C's fill-restart bench in `tb/revc_gates_tb.sv`), model tests, generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
 | `formal/` | harness of the proof of the surviving mutant |
 | `constraints/` | SDC by mode; the 1.2 GHz grade's mode files in `constraints/grade_1200` |
 | `flow/`, `scripts/` | layout stages, the spare stage, the stages of ECO 1 and ECO 2 and the project's own checks |
 | `eco/` | ECO 1 and ECO 2 in RTL form (ECO 2 also its model and bench changes), their design files and the proof's refused copy |
 | `revb/` | revision B's RTL patch and the released checksums of its layout |
-| `signoff/` | sign-off configurations, the locked limits of both grades and of revision B, the pending file (one own row) |
+| `revc/` | revision C's RTL patches: the clock gates and version, the pattern unit's ring, the other delay rings |
+| `signoff/` | sign-off configurations, the locked limits of both grades and of revisions B and C, the pending file (no row) |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
