@@ -121,7 +121,7 @@ sign-off's, skew at SS and clock-pin slew at TT, in ps.
 3 Findings
 ==========
 
-Clock tree (C4), 0.41 mW. The tree builder's own report (LPN-0154) showed
+Clock tree (C4), 0.41 mW. The tree builder's own report showed
 the leaves aimed at a 37.5 ps edge and 64 pins at most. Aimed at 60 ps at
 SS, with 75 ps allowed at a sink, the leaves fell from 206 to between 117
 and 133 and the tree's internal power from 0.91 to 0.62 mW, while the
@@ -141,7 +141,7 @@ B's, +4.5 ps against +11.9 ps, and still passes. Run 13, with 271 delay
 cells, passed the sign-off's DRC check.
 
 Recovery (C6), 0.17 mW. The router's own power recovery took back every move
-it tried (RSZ-9930), and slack spending did nothing. ``flow/power_recovery.tcl``
+it tried, and slack spending did nothing. ``flow/power_recovery.tcl``
 moves logic cells one threshold slower (SLVT to LVT to RVT) at global route,
 where 20 ps of slack stay on each cell's paths and the design's worst slack
 does not fall. Checking the cell's own paths alone let the worst slack fall

@@ -195,7 +195,7 @@ selection, and the detector's fell from 0.650 to 0.486 mW.
 
 The measures saved 3.50 mW against the 2.74 mW estimated in spec section
 12.2. The RTL measures alone, laid out with revision B's flow settings
-(trial run c03-t1 of the previous session, build folder not kept), gave
+(trial run c03-t1, whose build folder was not kept), gave
 16.05 mW, so 2.54 mW against an estimate of 1.87 mW, and the flow measures
 alone saved 0.95 mW on revision B's RTL (run c02-15) against 0.87 mW. The
 two sets overlap little, since together they saved 3.50 mW. The savings
@@ -273,7 +273,7 @@ detector mutant proof, whose window registers are a ring here:
     slvt-share         PASS     slvt_share: PASS 2.31% of 27023 standard cells, limit 28%
     utilisation        PASS     utilisation: PASS start 54.70% (target 53%), final 59.70%
     liberty-check      FAIL     liberty_check: FAIL
-    revc-layout-proof  PASS     [info] [eqcheck] Verdict: EQUIVALENT (exit 0) ...
+    revc-layout-proof  PASS     (equivalence checker's verdict line, equivalent)
     lef-pin-compare    FAIL     cp: cannot stat 'build/eco1/pnr/final.def': No such file or directory
     spare-cells        PASS     check_spares: PASS 331 spare and bit cells in place, with their masters and pins
     3 of 41 checks failed or could not run
