@@ -60,6 +60,22 @@ SPARE_TABLE         = $(REVC_DIR)/pnr/spares.tsv
 UTILISATION_ADDED   = $(SPARE_TABLE)
 
 # ---------------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------------
+# Synthesis builds the load select of 12 register-port inputs as an AO32 with
+# the port on A2 and A3, the smaller cell in the kit. The models of those
+# ports came out up to 16 ps pessimistic (run record c03), so a port's net
+# that enters a cell twice is given the reduced cell (AO22) before layout.
+REMAPPED_NETLIST = $(REVC_DIR)/synth/$(DESIGN)_remapped.v
+
+$(REMAPPED_NETLIST): $(REVC_DIR)/synth/$(DESIGN).v scripts/reduce_shared_inputs.py
+	$(call timed,0_remap,$(PYTHON) scripts/reduce_shared_inputs.py --ports --netlist $< \
+	    --out $@ --report $(@D)/remapped.txt --lib $(LIBS_SS) --dont-use $(foreach cell,$(DONT_USE_CELLS),'$(cell)'))
+	@cat $(@D)/remapped.txt
+
+XCHECK_NETLIST = $(REMAPPED_NETLIST)
+
+# ---------------------------------------------------------------------------
 # Flow settings of revision C
 # ---------------------------------------------------------------------------
 # Each setting is exported and its name listed in FLOW_SETTINGS, so that the
@@ -145,7 +161,7 @@ RESPONSE_RESET_FAULT = -e "/^\s*\.enable\s*(answer),/s/(answer)/(answer || rst)/
     -e "/always_ff @(posedge response_clk) begin/{n;s/^\(\s*\)if (state == IDLE) begin/\1if (rst) begin\n\1  response_rdata <= '0;\n\1end else if (state == IDLE) begin/}"
 
 LAYOUT_CHECKS = revc-layout-proof test-revc-layout-proof lef-pin-compare test-lef-pin-compare \
-                spare-cells test-spare-cells
+                spare-cells test-spare-cells port-pins test-port-pins
 
 .PHONY: revc-layout-proof test-revc-layout-proof spare-cells test-spare-cells
 
@@ -184,16 +200,32 @@ test-spare-cells: scripts/check_spares.py tests/spare_faults.py
 	    > $(SPARE_BAD_DIR)/spare_cells.txt; status=$$?; cat $(SPARE_BAD_DIR)/spare_cells.txt; \
 	$(call refused,test-spare-cells,$(SPARE_BAD_DIR)/spare_cells.txt,$$status,check_spares: FAILED $$(cat $(SPARE_BAD_DIR)/faults.txt))
 
+# No input port's net, nor its input buffer's, may enter a cell on two pins
+# in the final netlist. Synthesis's own netlist, before the remap, must be
+# refused for exactly its 12 register-port inputs.
+.PHONY: port-pins test-port-pins
+port-pins: scripts/port_shared_pins.py
+	@$(call fetch,$(CHECK_NETLIST))
+	@$(PYTHON) scripts/port_shared_pins.py $(call in_copy,$(CHECK_NETLIST))
+
+PORT_PINS_BAD = $(CHECK_DIR)/port_pins_bad.txt
+test-port-pins: scripts/port_shared_pins.py $(REVC_DIR)/synth/$(DESIGN).v
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/port_shared_pins.py $(REVC_DIR)/synth/$(DESIGN).v > $(PORT_PINS_BAD); status=$$?; \
+	cat $(PORT_PINS_BAD); \
+	$(call refused,test-port-pins,$(PORT_PINS_BAD),$$status,port_shared_pins: FAIL $(REVC_DIR)/synth/$(DESIGN).v: 12 of 167 input ports enter a cell on two pins)
+
 # ---------------------------------------------------------------------------
 # Picture of the final layout with the clock gates marked
 # ---------------------------------------------------------------------------
-GATE_PICTURE = $(FINAL_DIR)/final_gates.png
+GATE_PICTURE      = $(FINAL_DIR)/final_gates.png
+GATE_PICTURE_COPY = runs/c06_revc_final.png
 
 .PHONY: gate-picture
 gate-picture: $(FINAL_DIR)/final.odb flow/picture.tcl
 	$(call timed,14_picture_gates,QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final PICTURE_MARK="*u_icg*" \
 	    PICTURE_IMAGE=$(GATE_PICTURE) openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl)
-	convert $(GATE_PICTURE) -resize 640x -colors 16 PNG8:runs/c03_revc_final.png
+	convert $(GATE_PICTURE) -resize 640x -colors 16 PNG8:$(GATE_PICTURE_COPY)
 endif
 
 # ---------------------------------------------------------------------------

@@ -7,7 +7,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_verilog $::env(SYNTH_DIR)/$design.v
+read_verilog $::env(LAYOUT_NETLIST)
 link_design $design
 read_sdc $::env(SDC_FILE)
 require_constrained

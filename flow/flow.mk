@@ -46,6 +46,10 @@ export SDC_FILE   = $(SDC_DIR)/func.sdc
 export RTL_FILES
 SYNTH_NETLIST     = $(SYNTH_DIR)/$(DESIGN).v
 
+# The netlist that layout starts from, which a revision may rewrite after
+# synthesis (REMAPPED_NETLIST)
+export LAYOUT_NETLIST = $(or $(REMAPPED_NETLIST),$(SYNTH_NETLIST))
+
 # Synthesis reads the RTL of the layout's own level, even where checks of a
 # later level change RTL_FILES (ECO 2 on revision B)
 $(SYNTH_NETLIST): RTL_FILES := $(RTL_FILES)
@@ -71,7 +75,7 @@ endef
 # ---------------------------------------------------------------------------
 .PHONY: synth floorplan power scan place cts groute route eco final gds clock-report test-clock-report timing picture check-floorplan test-check-floorplan runtimes clean-flow
 
-synth:     $(SYNTH_NETLIST)
+synth:     $(LAYOUT_NETLIST)
 floorplan: $(PNR_DIR)/1_floorplan.odb
 power:     $(PNR_DIR)/2_power.odb
 scan:      $(PNR_DIR)/3_scan_swap.odb
@@ -83,10 +87,10 @@ eco:       $(PNR_DIR)/11_eco.odb
 final:     $(PNR_DIR)/final.odb
 gds:       $(PNR_DIR)/final.gds $(MACRO_POWER_LIBS)
 
-$(PLAN): $(SYNTH_NETLIST) flow/plan_floorplan.py flow/floorplan.toml
+$(PLAN): $(LAYOUT_NETLIST) flow/plan_floorplan.py flow/floorplan.toml
 	@mkdir -p $(PNR_DIR)
 	$(call timed,1_plan,$(PYTHON) flow/plan_floorplan.py --settings flow/floorplan.toml \
-	    --netlist $(SYNTH_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --netlist $(LAYOUT_NETLIST) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	    --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --tcl $(PLAN) --json $(PNR_DIR)/plan.json)
 
 $(PNR_DIR)/1_floorplan.odb: $(PLAN) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(FLOW_COMMON)

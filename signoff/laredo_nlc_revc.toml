@@ -4,8 +4,10 @@
 include = "signoff/laredo_nlc_revc.limits.toml"
 design  = "design_revc.json"
 
+# Layout starts from synthesis's netlist with the register port's shared
+# pins remapped, so that is the synthesised netlist here.
 [files]
-synth = "build/revc/synth/laredo_nlc.v"
+synth = "build/revc/synth/laredo_nlc_remapped.v"
 def   = "build/revc/pnr/final.def"
 gds   = "build/revc/pnr/final.gds"
 
