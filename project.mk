@@ -13,31 +13,65 @@ run-picture: $(RUN_IMAGE)
 # ---------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ---------------------------------------------------------------------------
-# The whole run needs up to 36 GB, so it runs alone, after the layout and
-# the project's own checks. Its failures are listed in signoff/pending. The
-# corner power reads the activity of the final layouts' sign-off runs.
-.PHONY: signoff signoff-run
+# After the builds, the own checks of the five final layouts run side by side
+# with the whole sign-offs. A whole sign-off needs up to 36 GB of the
+# machine's 47, so those run one at a time. The corner power of the part and
+# the grade reads the activity of their sign-off runs, so it starts once the
+# grade's run has ended. Each job has its log in RELEASE_DIR, and every
+# verdict is printed at the end. Failures are listed in signoff/pending.
+RELEASE_DIR           = build/release
+RELEASE_CHECK_THREADS = 2
+SIGNOFF_CONFIGS       = $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_GRADE_CONFIG) \
+                        $(SIGNOFF_REVB_CONFIG) $(SIGNOFF_ECO2_CONFIG) $(SIGNOFF_REVC_CONFIG)
+
+.PHONY: signoff signoff-run signoff-jobs
 
 signoff: gds eco1 clock-report g1200-gds g1200-clock-report revb-gds revb-clock-report \
          eco2 eco2-clock-report revb-cases eco2-cases eco2-bench-sources eco2-synth \
          revc-gds revc-clock-report revc-cases revc-bench-sources
-	$(MAKE) --no-print-directory own-checks; status=$$?; \
-	$(MAKE) --no-print-directory GRADE=1200 own-checks || status=1; \
-	$(MAKE) --no-print-directory REVISION=B own-checks || status=1; \
-	$(MAKE) --no-print-directory REVISION=B LAYOUT=eco2 own-checks || status=1; \
-	$(MAKE) --no-print-directory REVISION=C own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory power-corners test-power-corners || status=1; \
-	$(MAKE) --no-print-directory GRADE=1200 power-corners test-power-corners || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory signoff-jobs
+
+# $(call release_job,NAME,COMMAND) runs COMMAND with its log in RELEASE_DIR
+# and adds its exit status and minutes to the job list.
+define release_job
+started=$$(date +%s); echo "$$(date -u +%H:%M) $(1) started"; \
+( $(2) ) > $(RELEASE_DIR)/$(1).log 2>&1; result=$$?; \
+echo "$(1) $$result $$(( ($$(date +%s) - started + 30) / 60 ))" >> $(RELEASE_DIR)/jobs.txt; \
+echo "$$(date -u +%H:%M) $(1) ended with exit $$result"
+endef
+
+RELEASE_OWN_JOBS = own_part own_g1200 own_revb own_eco2 own_revc
+own_part_ARGS    = THREADS=$(RELEASE_CHECK_THREADS)
+own_g1200_ARGS   = GRADE=1200 THREADS=$(RELEASE_CHECK_THREADS)
+own_revb_ARGS    = REVISION=B
+own_eco2_ARGS    = REVISION=B LAYOUT=eco2
+own_revc_ARGS    = REVISION=C
+
+signoff-jobs:
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && touch $(RELEASE_DIR)/jobs.txt
+	@signoff lock > $(RELEASE_DIR)/lock.log 2>&1; result=$$?; tail -n 1 $(RELEASE_DIR)/lock.log; \
+	test $$result -eq 0 || { echo "signoff: the lock check failed, see $(RELEASE_DIR)/lock.log"; exit 1; }
+	@$(foreach job,$(RELEASE_OWN_JOBS),( $(call release_job,$(job),$(MAKE) --no-print-directory $($(job)_ARGS) own-checks) ) & ) \
+	( $(foreach config,$(SIGNOFF_CONFIGS), \
+	      $(call release_job,signoff_$(basename $(notdir $(config))),signoff run $(config) -j $(SIGNOFF_JOBS)); \
+	      $(if $(filter $(config),$(SIGNOFF_GRADE_CONFIG)), \
+	          ( $(call release_job,power_part,$(MAKE) --no-print-directory power-corners test-power-corners) ) & \
+	          ( $(call release_job,power_g1200,$(MAKE) --no-print-directory GRADE=1200 power-corners test-power-corners) ) & )) \
+	  wait ) & \
+	wait
+	@for job in $(RELEASE_OWN_JOBS); do echo; echo "==== $$job"; sed -n '/^check /,$$p' $(RELEASE_DIR)/$$job.log; done
+	@for config in $(SIGNOFF_CONFIGS); do job=signoff_$$(basename $$config .toml); echo; echo "==== $$job"; \
+	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^figures:|^SIGNOFF ' $(RELEASE_DIR)/$$job.log; done
+	@for job in power_part power_g1200; do echo; echo "==== $$job"; cat $(RELEASE_DIR)/$$job.log; done
+	@echo; echo "Jobs (name, exit status, minutes)"; cat $(RELEASE_DIR)/jobs.txt
+	@expected=$$(( $(words $(RELEASE_OWN_JOBS) $(SIGNOFF_CONFIGS)) + 2 )); \
+	test $$(wc -l < $(RELEASE_DIR)/jobs.txt) -eq $$expected || { echo "signoff: $$expected jobs expected"; exit 1; }; \
+	failed=$$(awk '$$2 != 0 { printf " %s", $$1 }' $(RELEASE_DIR)/jobs.txt); \
+	if [ -n "$$failed" ]; then echo "signoff: failed jobs:$$failed"; exit 1; fi; \
+	echo "signoff: every job passed"
 
 # Release 1.0's layout first, then ECO 1's, the 1.2 GHz grade's, revision
 # B's, ECO 2's and revision C's, one at a time
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(SIGNOFF_GRADE_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(SIGNOFF_REVB_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(SIGNOFF_ECO2_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(SIGNOFF_REVC_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	@status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) || status=1; done; \
 	exit $$status
