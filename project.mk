@@ -15,10 +15,10 @@ run-picture: $(RUN_IMAGE)
 # ---------------------------------------------------------------------------
 # After the builds, the own checks of the five final layouts run side by side
 # with the whole sign-offs. A whole sign-off needs up to 36 GB of the
-# machine's 47, so those run one at a time. The corner power of the part and
-# the grade reads the activity of their sign-off runs, so it starts once the
-# grade's run has ended. Each job has its log in RELEASE_DIR, and every
-# verdict is printed at the end. Failures are listed in signoff/pending.
+# machine's 47, so those run one at a time. The corner power of a final
+# layout reads the activity of its sign-off run, so it starts once that run
+# has ended. Each job has its log in RELEASE_DIR, and every verdict is
+# printed at the end. Failures are listed in signoff/pending.
 RELEASE_DIR           = build/release
 RELEASE_CHECK_THREADS = 2
 SIGNOFF_CONFIGS       = $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_GRADE_CONFIG) \
@@ -47,6 +47,16 @@ own_revb_ARGS    = REVISION=B
 own_eco2_ARGS    = REVISION=B LAYOUT=eco2
 own_revc_ARGS    = REVISION=C
 
+RELEASE_POWER_JOBS = power_part power_g1200 power_eco2 power_revc
+power_part_ARGS    =
+power_g1200_ARGS   = GRADE=1200
+power_eco2_ARGS    = REVISION=B LAYOUT=eco2
+power_revc_ARGS    = REVISION=C
+power_part_AFTER   = $(SIGNOFF_ECO_CONFIG)
+power_g1200_AFTER  = $(SIGNOFF_GRADE_CONFIG)
+power_eco2_AFTER   = $(SIGNOFF_ECO2_CONFIG)
+power_revc_AFTER   = $(SIGNOFF_REVC_CONFIG)
+
 signoff-jobs:
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && touch $(RELEASE_DIR)/jobs.txt
 	@signoff lock > $(RELEASE_DIR)/lock.log 2>&1; result=$$?; tail -n 1 $(RELEASE_DIR)/lock.log; \
@@ -54,17 +64,16 @@ signoff-jobs:
 	@$(foreach job,$(RELEASE_OWN_JOBS),( $(call release_job,$(job),$(MAKE) --no-print-directory $($(job)_ARGS) own-checks) ) & ) \
 	( $(foreach config,$(SIGNOFF_CONFIGS), \
 	      $(call release_job,signoff_$(basename $(notdir $(config))),signoff run $(config) -j $(SIGNOFF_JOBS)); \
-	      $(if $(filter $(config),$(SIGNOFF_GRADE_CONFIG)), \
-	          ( $(call release_job,power_part,$(MAKE) --no-print-directory power-corners test-power-corners) ) & \
-	          ( $(call release_job,power_g1200,$(MAKE) --no-print-directory GRADE=1200 power-corners test-power-corners) ) & )) \
+	      $(foreach job,$(RELEASE_POWER_JOBS),$(if $(filter $(config),$($(job)_AFTER)), \
+	          ( $(call release_job,$(job),$(MAKE) --no-print-directory $($(job)_ARGS) power-corners test-power-corners) ) & ))) \
 	  wait ) & \
 	wait
 	@for job in $(RELEASE_OWN_JOBS); do echo; echo "==== $$job"; sed -n '/^check /,$$p' $(RELEASE_DIR)/$$job.log; done
 	@for config in $(SIGNOFF_CONFIGS); do job=signoff_$$(basename $$config .toml); echo; echo "==== $$job"; \
 	    grep -E '^(PASS|FAIL|OPEN|N/A|ERROR) |^figures:|^SIGNOFF ' $(RELEASE_DIR)/$$job.log; done
-	@for job in power_part power_g1200; do echo; echo "==== $$job"; cat $(RELEASE_DIR)/$$job.log; done
+	@for job in $(RELEASE_POWER_JOBS); do echo; echo "==== $$job"; cat $(RELEASE_DIR)/$$job.log; done
 	@echo; echo "Jobs (name, exit status, minutes)"; cat $(RELEASE_DIR)/jobs.txt
-	@expected=$$(( $(words $(RELEASE_OWN_JOBS) $(SIGNOFF_CONFIGS)) + 2 )); \
+	@expected=$(words $(RELEASE_OWN_JOBS) $(SIGNOFF_CONFIGS) $(RELEASE_POWER_JOBS)); \
 	test $$(wc -l < $(RELEASE_DIR)/jobs.txt) -eq $$expected || { echo "signoff: $$expected jobs expected"; exit 1; }; \
 	failed=$$(awk '$$2 != 0 { printf " %s", $$1 }' $(RELEASE_DIR)/jobs.txt); \
 	if [ -n "$$failed" ]; then echo "signoff: failed jobs:$$failed"; exit 1; fi; \
