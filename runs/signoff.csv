@@ -88,17 +88,17 @@ laredo_nlc_revc,bench_cycles,17576
 laredo_nlc_revc,bench_samples_per_cycle,8
 laredo_nlc_revc,bench_workload_end_ns,15712
 laredo_nlc_revc,bench_workload_start_ns,657
-laredo_nlc_revc,cell_area_um2,4107.99
-laredo_nlc_revc,cell_power_mw,15.0872
+laredo_nlc_revc,cell_area_um2,4109.84
+laredo_nlc_revc,cell_power_mw,15.1377
 laredo_nlc_revc,core_area_um2,11429.2
 laredo_nlc_revc,die_area_um2,11902.4
 laredo_nlc_revc,excepted_endpoints,448
 laredo_nlc_revc,exceptions,7
-laredo_nlc_revc,hold_slack_ns,0.004778
+laredo_nlc_revc,hold_slack_ns,0.004056
 laredo_nlc_revc,max_delays_ns,0.941
 laredo_nlc_revc,period_ns,0.941
-laredo_nlc_revc,power_mw,45.2197
-laredo_nlc_revc,setup_slack_ns,0.026141
+laredo_nlc_revc,power_mw,45.2797
+laredo_nlc_revc,setup_slack_ns,0.023011
 laredo_nlc_revc,synth_cells,24147
-laredo_nlc_revc,timed_endpoints,22218
-laredo_nlc_revc,wire_length_um,166554
+laredo_nlc_revc,timed_endpoints,22214
+laredo_nlc_revc,wire_length_um,167748
