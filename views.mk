@@ -196,7 +196,7 @@ test-out-valid-paths: scripts/out_valid_paths.tcl $(SDC_FILES)
 	@rm -rf $(OUT_VALID_BAD_DIR) && mkdir -p $(OUT_VALID_BAD_DIR)
 	@$(call out_valid_session,ss,$(OUT_VALID_BAD_DIR),u_rst_sync_core.missing*,u_reader_a.out_valid* u_rst_sync_core.aligned*); \
 	status=$$?; report=$(OUT_VALID_BAD_DIR)/out_valid_ss.txt; cat $$report; \
-	if [ $$status -eq 1 ] && grep -qxF "problem: start point u_rst_sync_core.missing* matches 0 cells, not one" $$report \
+	if [ $$status -eq 1 ] && grep -qxF "problem: start point u_rst_sync_core.missing* matches 0 registers, not one" $$report \
 	    && [ $$(grep -c '^problem: u_rst_sync_core\.aligned.* no path$$' $$report) -eq 4 ]; then \
 	    echo "test-out-valid-paths: the missing start point and the pathless register were refused, as they must"; \
 	else echo "test-out-valid-paths: the bad start points were not refused (exit $$status)"; exit 1; fi

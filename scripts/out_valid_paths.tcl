@@ -51,18 +51,20 @@ foreach pattern $::env(OUT_VALID_READERS) {
     lappend patterns reader $pattern
 }
 set starts {}
+# A tie cell that the flow adds for a register's pin takes the register's
+# name with a number, so only registers count as matches.
 foreach {group pattern} $patterns {
-    set cells [get_cells -quiet $pattern]
+    set cells {}
+    foreach cell [get_cells -quiet $pattern] {
+        if {[dict exists $registers [get_full_name $cell]]} {
+            lappend cells $cell
+        }
+    }
     if {[llength $cells] != 1} {
-        problem "start point $pattern matches [llength $cells] cells, not one"
+        problem "start point $pattern matches [llength $cells] registers, not one"
         continue
     }
-    set name [get_full_name $cells]
-    if {![dict exists $registers $name]} {
-        problem "start point $name is not a register"
-        continue
-    }
-    lappend starts [list $group $name $cells]
+    lappend starts [list $group [get_full_name [lindex $cells 0]] [lindex $cells 0]]
 }
 
 # ---------------------------------------------------------------------------
