@@ -65,16 +65,47 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
            revc-function-checks \
            revc-place revc-equivalence revc-early revc-check-floorplan revc-placed-checks
 
+# ---------------------------------------------------------------------------
+# Groups run side by side
+# ---------------------------------------------------------------------------
+# The part with ECO 1, the grade, revision B with ECO 2 and revision C build
+# in folders of their own, so their steps run as four groups at once, each
+# in the order of CI_STEPS. The threads and sign-off jobs of the groups add
+# up to the machine's 15 cores. Revisions B and C pin four threads in their
+# own settings. Each step gets its group's counts on its command line, so a
+# THREADS or SIGNOFF_JOBS given to make ci does not reach it.
+CI_DIR          ?= build/ci
+CI_GROUPS        = part grade revb revc
+CI_STEPS_part    = $(filter-out g1200-% revb-% eco2-% revc-%,$(CI_STEPS))
+CI_STEPS_grade   = $(filter g1200-%,$(CI_STEPS))
+CI_STEPS_revb    = $(filter revb-% eco2-%,$(CI_STEPS))
+CI_STEPS_revc    = $(filter revc-%,$(CI_STEPS))
+CI_THREADS_part  = 4
+CI_THREADS_grade = 3
+CI_THREADS_revb  = 4
+CI_THREADS_revc  = 4
+CI_JOBS_part     = 4
+CI_JOBS_grade    = 3
+CI_JOBS_revb     = 4
+CI_JOBS_revc     = 4
+
+ci_comma := ,
+ci_group  = $(1):$(CI_THREADS_$(1)):$(CI_JOBS_$(1)):$(subst $(space),$(ci_comma),$(strip $(CI_STEPS_$(1))))
+
+.PHONY: ci-inputs ci-level-inputs
+
+# Inputs that the checks of several levels read, or that any command line
+# can make, are made once, before the groups start: the RTL copies, cases,
+# bench copies and register-file Liberty copies of every level.
+ci-inputs:
+	$(MAKE) --no-print-directory ci-level-inputs g1200-ci-level-inputs revb-ci-level-inputs \
+	    eco2-ci-level-inputs revc-ci-level-inputs
+
+# The list is read in the recipe, after the Makefile has set ECO 2's RTL.
+CI_LEVEL_INPUTS = $(filter build/%,$(RTL_FILES) $(MACRO_POWER_LIBS) $(FUNCTION_INPUTS))
+ci-level-inputs:
+	$(if $(strip $(CI_LEVEL_INPUTS)),$(MAKE) --no-print-directory $(CI_LEVEL_INPUTS))
+
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; \
-	    fi; \
-	done; \
-	if [ $$failed -ne 0 ]; then echo "failed steps:$$failures"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@MAKE="$(MAKE)" bash scripts/ci_groups.sh $(CI_DIR) ci-inputs "$(strip $(CI_STEPS))" \
+	    $(foreach group,$(CI_GROUPS),$(call ci_group,$(group)))
