@@ -704,7 +704,7 @@ free. The version field of ``ID`` reads 0x05, and ``STATUS`` bits 5 and 6
 behave as in ECO 2 (*Laredo-NLC interface*, sections 3.1 and 3.4).
 
 The table gives the figures that differ from ECO 2's layout (runs e02 and
-c03). The clock figures come from ``make revc-clock-report`` and from
+c06). The clock figures come from ``make revc-clock-report`` and from
 revision B's ``make revb-clock-report``, whose tree ECO 2 holds.
 
 .. list-table:: Revision C against ECO 2
@@ -715,28 +715,28 @@ revision B's ``make revb-clock-report``, whose tree ECO 2 holds.
      - Revision C
    * - Power on the workload, TT
      - 48.73 mW
-     - 45.22 mW
+     - 45.28 mW
    * - Standard cells' share of it
      - 18.59 mW
-     - 15.09 mW
+     - 15.14 mW
    * - Static drop, worst rail
      - 0.85%
-     - 0.75%
+     - 1.20%
    * - ``clk`` latest sink at SS, skew
      - 209.9 ps, 33.3 ps
-     - 207.1 ps, 23.9 ps
+     - 218.8 ps, 37.1 ps
    * - ``clk`` mean arrival at registers, SS and TT
      - 169.2 ps, 126.0 ps
-     - 178.9 ps, 132.6 ps
+     - 177.3 ps, 131.5 ps
    * - ``clk`` clock-pin slew at TT, worst sink
      - 36.9 ps
-     - 42.3 ps
+     - 42.4 ps
    * - Worst hold slack, FF
      - +11.9 ps
-     - +4.8 ps
+     - +4.1 ps
    * - Scan chains 0 to 7, chain 8
      - 608 or 609, 161 flip-flops
-     - 611 or 612, 162 flip-flops
+     - 611 or 612, 160 flip-flops
    * - Clock gates
      - 12
      - 78
@@ -754,16 +754,12 @@ gating checks of both. In scan shift ``scan_en`` opens every gate, so the
 chains shift as before.
 
 Hold is repaired with the kit's delay cells to a 5 ps margin, so the
-macro's worst hold slack is +4.8 ps against ECO 2's +11.9 ps. The paths
+macro's worst hold slack is +4.1 ps against ECO 2's +11.9 ps. The paths
 inside the macro were timed alone, and a flat timing run of the abutted
 pair was not made.
 
-The timing models carry every port arc within the Liberty check's bound
-but those of 12 register-port inputs (``rn_wdata`` bits 1, 2, 4, 7, 12, 13,
-17, 20, 23, 29 and 30 and ``rn_addr[2]``), whose hold and setup figures are
-up to 16.3 ps and 7.2 ps above the routed timing at SS (run c03). The chip
-then sees a larger requirement than the macro has on these inputs, which
-the register chain's 1.8 ns budget covers.
+The timing models carry every port arc within the Liberty check's bound at
+all three corners in both modes (run c06).
 
 11 Not checked
 ==============

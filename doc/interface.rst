@@ -312,7 +312,7 @@ draws on the workload at TT, ten register files of 3 mW each included
    * - Revision C
      - 0x05
      - asperity record (section 3.4)
-     - 45.2 mW (run c03)
+     - 45.3 mW (run c06)
 
 
 .. list-table:: Common registers

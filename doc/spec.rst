@@ -943,8 +943,10 @@ nearly every cycle of the workload (section 12.1). The single-cycle loops
 ------------
 
 Revision C was built with every measure of section 12.2 and signed off at
-the part's limits (run c03). The table gives its figures against the
-targets of this section and ECO 2's.
+the part's limits (run c03). Its layout was built again after the 12
+register-port cells with one input on two pins were remapped (run c06), and
+the table gives that layout's figures against the targets of this section
+and ECO 2's.
 
 .. list-table:: Revision C's results
    :header-rows: 1
@@ -956,27 +958,27 @@ targets of this section and ECO 2's.
    * - Standard cells' power on the workload
      - 16.73 mW or less
      - 18.59 mW
-     - 15.09 mW (18.8% less)
+     - 15.14 mW (18.6% less)
    * - Worst setup slack, functional mode, SS
      - +20 ps or more
      - +29.1 ps
-     - +26.1 ps
+     - +23.0 ps
    * - Worst hold slack, both modes, FF
      - 0 ps or more
      - +11.9 ps
-     - +4.8 ps
+     - +4.1 ps
    * - SLVT share
      - ECO 2's or less
      - 4.63%
-     - 2.31%
+     - 2.56%
    * - Leakage at SS
      - ECO 2's or less
      - 0.133 mW
-     - 0.105 mW
+     - 0.106 mW
 
-The measures saved 3.50 mW against the 2.74 mW estimated. The registers'
+In run c03 the measures saved 3.50 mW against the 2.74 mW estimated. The registers'
 power fell from 8.92 to 6.55 mW, the clock tree's from 2.70 to 1.94 mW and
 the hold buffers' from 0.54 to 0.12 mW, while logic stayed at 5.9 mW. The
 rings cost selection logic, and the worst path of revision C runs through
-the asymmetry ring's selection with 26 ps to spare. Revision C adds 66
+the asymmetry ring's selection with 26 ps to spare in that run. Revision C adds 66
 clock gates to ECO 2's 12.
