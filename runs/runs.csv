@@ -37,3 +37,8 @@ b05-release-1.4-revb,a54ac67,final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0
 e06-release-1.4-eco2,a54ac67,eco_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
 c04-release-1.4-revc,a54ac67,final,13,27023,128.9x92.3,54.7,59.7,26.1,0.0,4.8,0.0,0,0,4108.0,2.3
 c06-revc-ports,44e8375,final,13,27145,128.9x92.3,54.7,59.7,23.0,0.0,4.1,0.0,0,0,4109.8,2.6
+s28-release-1.4.1-part,9a92d8d,final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4120.0,5.0
+g11-release-1.4.1-grade,9a92d8d,final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.6,0.0,0,0,4155.7,10.4
+b06-release-1.4.1-revb,9a92d8d,final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
+e07-release-1.4.1-eco2,9a92d8d,eco_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
+c07-release-1.4.1-revc,9a92d8d,final,13,27145,128.9x92.3,54.7,59.7,23.0,0.0,4.1,0.0,0,0,4109.8,2.6
