@@ -77,6 +77,7 @@ revc-%:
 	$(MAKE) --no-print-directory REVISION=C $*
 
 include flow/flow.mk
+include pair.mk
 include tools/tools.mk
 include ci.mk
 include checks.mk
@@ -88,6 +89,9 @@ include eco2.mk
 include revc_proof.mk
 include revc_ring.mk
 include formal.mk
+-include pair_bench.mk
+-include pair_flat.mk
+-include pair_checks.mk
 
 # ---------------------------------------------------------------------------
 # Four-state reset check and latency measurement
