@@ -92,6 +92,7 @@ include formal.mk
 -include pair_bench.mk
 -include pair_flat.mk
 -include pair_checks.mk
+-include pair_buffers.mk
 
 # ---------------------------------------------------------------------------
 # Four-state reset check and latency measurement

@@ -73,3 +73,99 @@ $(PAIR_PNR_DIR)/final.gds: $(PAIR_PNR_DIR)/final.odb $(PAIR_COPY_GDS) flow/strea
 	$(call pair_step,5_gds,$(PYTHON_KLAYOUT) flow/stream_gds.py --def $(PAIR_PNR_DIR)/final.def \
 	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(PAIR_COPY_LEF) \
 	    --cells $(PAIR_COPY_GDS) --allow-empty 'fake.*' --out $@)
+
+# ---------------------------------------------------------------------------
+# Copies' clock arrival for the pair's constraints
+# ---------------------------------------------------------------------------
+# Written afresh from revision C's own sign-off, which the pair's runs after.
+# The sign-off compares it with the committed copy that the SDC reads.
+PAIR_COPY_REPORT  = build/signoff/laredo_nlc_revc/report.json
+PAIR_ARRIVAL      = $(PAIR_DIR)/constraints/copy_arrival.tcl
+
+.PHONY: pair-arrival
+pair-arrival: scripts/copy_arrival.py
+	@mkdir -p $(dir $(PAIR_ARRIVAL))
+	$(PYTHON) scripts/copy_arrival.py --report $(PAIR_COPY_REPORT) --out $(PAIR_ARRIVAL)
+	@cmp -s $(PAIR_ARRIVAL) constraints/pair/copy_arrival.tcl \
+	    || { diff $(PAIR_ARRIVAL) constraints/pair/copy_arrival.tcl; echo "pair-arrival: constraints/pair/copy_arrival.tcl is not revision C's current arrival"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+# The whole pair on the signal layers M3 to M5, the copies' M7 straps and the
+# chip's M8 and M9 grid, and a stretch of the seam at the west end, where
+# the M3 pins of the chain and scan nets meet their twins.
+PAIR_LAYER_COLOURS = 30/0:c0c0c0 40/0:9ab0d0 50/0:a8d8a8 70/0:e09040 80/0:9060c0/5 90/0:404040/9
+PAIR_SEAM_COLOURS  = 30/0:d03030 40/0:6080c0 70/0:e09040 75/0:000000 80/0:9060c0 85/0:000000 90/0:808080
+PAIR_PICTURE       = $(PYTHON_KLAYOUT) flow/pair/picture.py --gds $(PAIR_PNR_DIR)/final.gds \
+                     --layers $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: pair-pictures
+pair-pictures: $(PAIR_PNR_DIR)/final.gds flow/pair/picture.py
+	$(PAIR_PICTURE) --out $(PAIR_PNR_DIR)/pair.png --width 600 --show $(PAIR_LAYER_COLOURS)
+	$(PAIR_PICTURE) --out $(PAIR_PNR_DIR)/seam.png --width 1000 --area 0,89.5,16,95.2 --show $(PAIR_SEAM_COLOURS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# The pair's GDS, LEF, netlist and an SDC for each mode with the shared file
+# and the copies' arrival inlined, with a manifest of their sources and
+# digests.
+PAIR_HANDOFF = $(PAIR_DIR)/handoff
+
+.PHONY: pair-handoff
+pair-handoff: $(PAIR_PNR_DIR)/final.gds flow/pair/abstract.tcl
+	@rm -rf $(PAIR_HANDOFF) && mkdir -p $(PAIR_HANDOFF)
+	$(call pair_step,6_abstract,THREADS=$(PAIR_THREADS) PAIR_LEF=$(PAIR_HANDOFF)/laredo_nlc_pair.lef \
+	    $(PNR_PAIR) flow/pair/abstract.tcl)
+	cp $(PAIR_PNR_DIR)/final.gds $(PAIR_HANDOFF)/laredo_nlc_pair.gds
+	cp $(PAIR_PNR_DIR)/final.v $(PAIR_HANDOFF)/laredo_nlc_pair.v
+	@for mode in func shift; do \
+	    { echo "# $$mode.sdc of laredo_nlc_pair, constraints/pair/pair.sdc and copy_arrival.tcl inlined by make pair-handoff"; \
+	      sed -e '/^source constraints\/pair\/pair\.sdc$$/{' -e 'r constraints/pair/pair.sdc' -e 'd' -e '}' \
+	          constraints/pair/$$mode.sdc \
+	      | sed -e '/^ *source constraints\/pair\/copy_arrival\.tcl$$/{' -e 'r constraints/pair/copy_arrival.tcl' -e 'd' -e '}'; \
+	    } > $(PAIR_HANDOFF)/$$mode.sdc; \
+	    ! grep -q 'source constraints/' $(PAIR_HANDOFF)/$$mode.sdc \
+	        || { echo "$(PAIR_HANDOFF)/$$mode.sdc still sources a project file"; exit 1; }; \
+	done
+	@manifest=$(PAIR_HANDOFF)/MANIFEST.txt; \
+	{ echo "laredo_nlc_pair hand-off views"; echo; \
+	  printf '%-14s %s\n' Commit "$$(git rev-parse HEAD) ($$(git describe --always --dirty))"; \
+	  printf '%-14s %s\n' Layout "$(PAIR_PNR_DIR)/final.{def,v,gds} of $$(date -u -r $(PAIR_PNR_DIR)/final.def '+%Y-%m-%d %H:%M UTC')"; \
+	  printf '%-14s %s\n' Copies "revision C's hand-off views (make revc-handoff): LEF $$(sha256sum $(PAIR_COPY_LEF) | cut -c1-16), GDS $$(sha256sum $(PAIR_COPY_GDS) | cut -c1-16)"; \
+	  echo; printf '%-24s %-33s %s\n' File Source "SHA-256 (first 16)"; \
+	  for entry in laredo_nlc_pair.gds:flow/stream_gds.py laredo_nlc_pair.lef:flow/pair/abstract.tcl \
+	               laredo_nlc_pair.v:flow/pair/final.tcl func.sdc:constraints/pair/func.sdc shift.sdc:constraints/pair/shift.sdc; do \
+	      file=$${entry%%:*}; source=$${entry#*:}; \
+	      test -s $(PAIR_HANDOFF)/$$file || { echo "$(PAIR_HANDOFF)/$$file is missing or empty" >&2; exit 1; }; \
+	      printf '%-24s %-33s %s\n' $$file $$source "$$(sha256sum $(PAIR_HANDOFF)/$$file | cut -c1-16)"; \
+	  done; } > $$manifest; cat $$manifest
+
+# ---------------------------------------------------------------------------
+# All own checks of the pair, each run even when an earlier one fails
+# ---------------------------------------------------------------------------
+# The drop sum reads the pair's sign-off report, so these run after it.
+PAIR_OWN_CHECKS = pair-arrival pair-flat-timing test-pair-flat-timing pair-pin-match test-pair-pin-match \
+                  pair-scan-shift test-pair-scan-shift pair-xcheck test-pair-xcheck pair-drop-sum test-pair-drop-sum
+
+.PHONY: pair-own-checks
+pair-own-checks:
+	@mkdir -p $(PAIR_DIR)/checks/logs
+	@summary=$(PAIR_DIR)/checks/summary.txt; failed=0; \
+	{ echo "Own checks of the pair on $(PAIR_PNR_DIR)/final.def, $$(date -u '+%Y-%m-%d %H:%M UTC')"; echo; \
+	  printf '%-22s %-8s %s\n' check result detail; } > $$summary; \
+	for step in $(PAIR_OWN_CHECKS); do \
+	    log=$(PAIR_DIR)/checks/logs/$$step.log; \
+	    if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	        result=PASS; detail="$$(tail -n 1 $$log)"; \
+	    elif grep -qF "No rule to make target '$$step'" $$log; then \
+	        result=MISSING; detail="no make target $$step"; \
+	    else \
+	        result=FAIL; detail="$$(grep -v '^make' $$log | tail -n 1)"; \
+	    fi; \
+	    [ $$result = PASS ] || failed=$$((failed + 1)); \
+	    printf '%-22s %-8s %s\n' $$step $$result "$$detail" >> $$summary; \
+	done; \
+	echo >> $$summary; echo "$$failed of $(words $(PAIR_OWN_CHECKS)) checks failed or could not run" >> $$summary; \
+	cat $$summary; test $$failed -eq 0

@@ -1,0 +1,188 @@
+# ---------------------------------------------------------------------------
+# pair_checks.mk : the abutted pair's own checks
+# ---------------------------------------------------------------------------
+# The pair is judged on its layout and netlist with revision C's hand-off
+# LEF, final netlist and stitch record. The checks read copies of these,
+# because the flows rebuild them in place.
+PAIR_CHECK_DIR     = $(PAIR_DIR)/checks
+PAIR_CHECK_IN      = $(PAIR_CHECK_DIR)/in
+PAIR_CHECK_DEF     = $(PAIR_PNR_DIR)/final.def
+PAIR_CHECK_NETLIST = $(PAIR_PNR_DIR)/final.v
+PAIR_COPY_NETLIST  = $(REVC_DIR)/pnr/final.v
+PAIR_COPY_CHAINS   = $(REVC_DIR)/pnr/scan_chains.tsv
+
+.PHONY: pair-pin-match test-pair-pin-match pair-scan-shift test-pair-scan-shift \
+        pair-xcheck test-pair-xcheck pair-drop-sum test-pair-drop-sum
+
+# $(call pair_fetch,FILE,NAME) copies FILE to $(PAIR_CHECK_IN)/NAME
+pair_fetch = test -f $(1) || { echo "missing input $(1)"; exit 1; }; \
+    mkdir -p $(PAIR_CHECK_IN) && cp $(1) $(PAIR_CHECK_IN)/.copy.$$$$ && mv $(PAIR_CHECK_IN)/.copy.$$$$ $(PAIR_CHECK_IN)/$(2)
+
+# ---------------------------------------------------------------------------
+# Seam twins and pair pins
+# ---------------------------------------------------------------------------
+PAIR_PIN_CASES = $(PAIR_CHECK_DIR)/pin_cases
+PAIR_PIN_CHECK = $(PYTHON) scripts/check_pair_pins.py --lef $(PAIR_CHECK_IN)/laredo_nlc.lef --tech-lef $(TECH_LEF)
+
+pair-pin-match: scripts/check_pair_pins.py
+	@$(call pair_fetch,$(PAIR_CHECK_DEF),pair_final.def)
+	@$(call pair_fetch,$(PAIR_COPY_LEF),laredo_nlc.lef)
+	@$(PAIR_PIN_CHECK) --def $(PAIR_CHECK_IN)/pair_final.def | tee $(PAIR_CHECK_DIR)/pin_match.txt
+
+# Two bad copies of the layout: the north copy one manufacturing grid step
+# north, and one with a pin moved a step, a pin on M5 and two seam nets
+# crossed. Each must be refused for exactly its planted faults, which the
+# generator counts from the layout.
+test-pair-pin-match: scripts/check_pair_pins.py tests/gen_pair_pin_case.py
+	@$(call pair_fetch,$(PAIR_CHECK_DEF),pair_final.def)
+	@$(call pair_fetch,$(PAIR_COPY_LEF),laredo_nlc.lef)
+	@rm -rf $(PAIR_PIN_CASES)
+	@$(PYTHON) tests/gen_pair_pin_case.py --def $(PAIR_CHECK_IN)/pair_final.def --tech-lef $(TECH_LEF) \
+	    --out $(PAIR_PIN_CASES)
+	@while read -r case line; do \
+	    $(PAIR_PIN_CHECK) --def $(PAIR_PIN_CASES)/$$case.def < /dev/null > $(PAIR_PIN_CASES)/$$case.txt; status=$$?; \
+	    grep -v "^FAIL" $(PAIR_PIN_CASES)/$$case.txt; \
+	    $(call refused,test-pair-pin-match ($$case),$(PAIR_PIN_CASES)/$$case.txt,$$status,$$line); \
+	done < $(PAIR_PIN_CASES)/expected.txt
+
+# ---------------------------------------------------------------------------
+# Scan shift through both copies
+# ---------------------------------------------------------------------------
+PAIR_SCAN_DIR     = $(PAIR_CHECK_DIR)/scan
+PAIR_SCAN_BAD_DIR = $(PAIR_CHECK_DIR)/scan_bad
+
+# $(call pair_scan_bench,FOLDER,PAIR_NETLIST) writes the bench, wrappers and file list
+pair_scan_bench = $(PYTHON) scripts/pair_scan_bench.py --pair-netlist $(2) --copy-netlist $(PAIR_CHECK_IN)/copy_final.v \
+    --chains $(PAIR_CHECK_IN)/scan_chains.tsv --cell-models $(CELL_MODELS) --macro-models $(MACRO_MODELS) \
+    --out $(1) > $(1)/bench.log 2>&1 || { cat $(1)/bench.log; exit 1; }
+
+pair_scan_inputs = $(call pair_fetch,$(PAIR_CHECK_NETLIST),pair_final.v); \
+    $(call pair_fetch,$(PAIR_COPY_NETLIST),copy_final.v); \
+    $(call pair_fetch,$(PAIR_COPY_CHAINS),scan_chains.tsv)
+
+pair-scan-shift: scripts/pair_scan_bench.py scripts/scan_bench.py
+	@$(pair_scan_inputs)
+	@rm -rf $(PAIR_SCAN_DIR) && mkdir -p $(PAIR_SCAN_DIR)
+	@$(call pair_scan_bench,$(PAIR_SCAN_DIR),$(PAIR_CHECK_IN)/pair_final.v)
+	@$(call sim_gates,pair_scan_tb,$(PAIR_SCAN_DIR)/files.f) > $(PAIR_SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	grep -E "^(chain|SCAN) " $(PAIR_SCAN_DIR)/shift.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(PAIR_SCAN_DIR)/shift.log)" != "SCAN PASS 9 chains" ]; then \
+	    tail -n 5 $(PAIR_SCAN_DIR)/shift.log; echo "pair-scan-shift: FAILED, see $(PAIR_SCAN_DIR)/shift.log"; exit 1; \
+	fi; \
+	echo "pair-scan-shift: PASS $$(sed -n 's/^pair_scan_bench: //p' $(PAIR_SCAN_DIR)/bench.log)"
+
+# A copy of the pair's netlist whose seam nets of chains 2 and 5 are crossed
+# and whose seam of chain 7 is tied low must fail on exactly those chains.
+test-pair-scan-shift: scripts/pair_scan_bench.py scripts/scan_bench.py tests/gen_pair_scan_case.py
+	@$(pair_scan_inputs)
+	@rm -rf $(PAIR_SCAN_BAD_DIR) && mkdir -p $(PAIR_SCAN_BAD_DIR)
+	@$(PYTHON) tests/gen_pair_scan_case.py --netlist $(PAIR_CHECK_IN)/pair_final.v --cross 2,5 --tie 7 \
+	    --out $(PAIR_SCAN_BAD_DIR)/pair.v
+	@$(call pair_scan_bench,$(PAIR_SCAN_BAD_DIR),$(PAIR_SCAN_BAD_DIR)/pair.v)
+	@$(call sim_gates,pair_scan_tb,$(PAIR_SCAN_BAD_DIR)/files.f) > $(PAIR_SCAN_BAD_DIR)/shift.log 2>&1; status=$$?; \
+	grep -E "^(chain|SCAN) " $(PAIR_SCAN_BAD_DIR)/shift.log; \
+	test "$$(grep -cE '^chain (2|5|7): .* [1-9][0-9]* mismatches' $(PAIR_SCAN_BAD_DIR)/shift.log)" = 3 || status=0; \
+	$(call refused,test-pair-scan-shift,$(PAIR_SCAN_BAD_DIR)/shift.log,$$status,SCAN FAIL 3 of 9 chains)
+
+# ---------------------------------------------------------------------------
+# Four-state check of the pair after reset
+# ---------------------------------------------------------------------------
+PAIR_XCHECK_DIR    = $(PAIR_CHECK_DIR)/xcheck
+PAIR_CELL_GROUPS   = AO INVBUF OA SEQ SIMPLE
+PAIR_CELL_DIR      = $(PLATFORM_DIR)/verilog/stdcell
+PAIR_XCHECK_CELLS  = $(foreach group,$(PAIR_CELL_GROUPS),$(wildcard $(PAIR_CELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v))
+PAIR_XCHECK_COPIES = $(foreach vt,L SL,$(foreach group,$(PAIR_CELL_GROUPS),$(PAIR_XCHECK_DIR)/cells/$(group)_$(vt).v))
+PAIR_XCHECK_MACROS = $(wildcard macros/fakeregfile_*.sv)
+PAIR_XCHECK_RUN    = tb/pair_xcheck_tb.sv +version=$(call rtl_version,$(REVC_RTL_DIR))
+
+# The kit models its regular-Vt cells only, so renamed copies stand in for
+# the low and super-low Vt cells. The copy's netlist loses its fill and tap
+# cells, which have no pins. The ID register's version comes from revision
+# C's RTL copy, which must be there.
+pair_xcheck_inputs = \
+    test $(words $(PAIR_XCHECK_CELLS)) -eq $(words $(PAIR_CELL_GROUPS)) \
+        || { echo "cell models missing in $(PAIR_CELL_DIR)"; exit 1; }; \
+    test -f $(REVC_RTL_DIR)/nlc_revision.sv || { echo "missing input $(REVC_RTL_DIR)/nlc_revision.sv"; exit 1; }; \
+    $(call pair_fetch,$(PAIR_CHECK_NETLIST),pair_final.v); \
+    $(call pair_fetch,$(PAIR_COPY_NETLIST),copy_final.v); \
+    mkdir -p $(PAIR_XCHECK_DIR)/cells; \
+    for vt in L SL; do for group in $(PAIR_CELL_GROUPS); do \
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(PAIR_CELL_DIR)/asap7sc7p5t_$${group}_RVT_TT_*.v \
+            > $(PAIR_XCHECK_DIR)/cells/$${group}_$$vt.v || exit 1; \
+    done; done; \
+    awk '/^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_\\.\[\]]+ \(\);$$/ { next } { print }' \
+        $(PAIR_CHECK_IN)/copy_final.v > $(PAIR_XCHECK_DIR)/copy_netlist.v
+
+pair-xcheck: tb/pair_xcheck_tb.sv
+	@$(pair_xcheck_inputs)
+	@$(call sim_list,$(PAIR_XCHECK_DIR)/netlist.f,$(PAIR_XCHECK_CELLS) $(PAIR_XCHECK_COPIES) $(PAIR_XCHECK_MACROS) \
+	    $(PAIR_XCHECK_DIR)/copy_netlist.v $(PAIR_CHECK_IN)/pair_final.v $(PAIR_XCHECK_RUN))
+	@$(call sim_gates,pair_xcheck_tb,$(PAIR_XCHECK_DIR)/netlist.f) > $(PAIR_XCHECK_DIR)/netlist.log 2>&1; \
+	    status=$$?; grep -E "^(north|south): checked" $(PAIR_XCHECK_DIR)/netlist.log; \
+	    $(call check_verdict,XCHECK,$(PAIR_XCHECK_DIR)/netlist.log,x-check of the pair)
+
+# The copy's netlist with its stage-4 to stage-10 erase flags holding their
+# value in reset, instead of clearing, stands in for one copy at a time. The
+# run must fail on that copy's erase outputs.
+test-pair-xcheck: tb/pair_xcheck_tb.sv tests/gen_pair_xcheck_case.py
+	@$(pair_xcheck_inputs)
+	@for copy in north:n south:s; do \
+	    folder=$(PAIR_XCHECK_DIR)/planted_$${copy%%:*}; prefix=$${copy##*:}; \
+	    rm -rf $$folder; \
+	    $(PYTHON) tests/gen_pair_xcheck_case.py --copy-netlist $(PAIR_XCHECK_DIR)/copy_netlist.v \
+	        --pair-netlist $(PAIR_CHECK_IN)/pair_final.v --instance u_$${copy%%:*} \
+	        --registers 'u_reader_?.flags_carry[*' --out $$folder || exit 1; \
+	    $(call sim_list,$$folder/netlist.f,$(PAIR_XCHECK_CELLS) $(PAIR_XCHECK_COPIES) $(PAIR_XCHECK_MACROS) \
+	        $$folder/laredo_nlc_planted.v $(PAIR_XCHECK_DIR)/copy_netlist.v $$folder/pair.v $(PAIR_XCHECK_RUN)); \
+	    $(call sim_gates,pair_xcheck_tb,$$folder/netlist.f) > $$folder/netlist.log 2>&1; status=$$?; \
+	    grep -E "^(north|south): checked" $$folder/netlist.log; \
+	    if [ $$status -ne 0 ] && grep -qE "^ERROR .* $${prefix}_out_[ab]_erase unknown" $$folder/netlist.log; then \
+	        echo "x-check of the pair with unreset registers in the $${copy%%:*} copy: failed, as it must"; \
+	    else \
+	        echo "x-check of the pair with unreset registers in the $${copy%%:*} copy: not caught (exit $$status, $$folder/netlist.log)"; \
+	        exit 1; \
+	    fi; \
+	done
+
+# ---------------------------------------------------------------------------
+# Static drop of the copy and the pair's grid
+# ---------------------------------------------------------------------------
+# The specification's 2% per rail is shared between the levels, whose drops
+# add. Each report must be of the layout in place.
+PAIR_DROP_LIMIT_PCT   = 2
+PAIR_DROP_COPY_REPORT = build/signoff/laredo_nlc_revc/report.json
+PAIR_DROP_PAIR_REPORT = build/signoff/$(basename $(notdir $(PAIR_CONFIG)))/report.json
+PAIR_DROP_BAD         = $(PAIR_CHECK_DIR)/drop_cases
+
+# $(call pair_drop_sum,COPY_REPORT,PAIR_REPORT)
+pair_drop_sum = $(PYTHON) scripts/pair_drop_sum.py --copy-report $(1) --copy-def $(REVC_DIR)/pnr/final.def \
+    --pair-report $(2) --pair-def $(PAIR_CHECK_DEF) --limit $(PAIR_DROP_LIMIT_PCT)
+
+pair-drop-sum: scripts/pair_drop_sum.py
+	@mkdir -p $(PAIR_CHECK_DIR)
+	@$(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_PAIR_REPORT)) | tee $(PAIR_CHECK_DIR)/drop_sum.txt
+
+# Made-up pair reports, copies of the copy's report: drops that add to more
+# than the limit on VDD, a report without ir_drop_pct, and either report
+# missing must each be refused. One whose drops add to less must pass, so
+# that the refusals are not the only outcome.
+test-pair-drop-sum: scripts/pair_drop_sum.py tests/gen_pair_drop_case.py
+	@rm -rf $(PAIR_DROP_BAD) && mkdir -p $(PAIR_DROP_BAD)
+	@case_report() { $(PYTHON) tests/gen_pair_drop_case.py --report $(PAIR_DROP_COPY_REPORT) \
+	    --pair-def $(PAIR_CHECK_DEF) --out $(PAIR_DROP_BAD)/$$1.json "$${@:2}" || exit 1; }; \
+	case_report over --drop VDD=0.85 VSS=0.10; \
+	case_report no_figure --drop VDD=0.10 VSS=0.10 --no-figure; \
+	case_report sound --drop VDD=0.50 VSS=0.40; \
+	run() { log=$(PAIR_DROP_BAD)/$$1.txt; shift; "$$@" > $$log; status=$$?; cat $$log; }; \
+	run over $(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_BAD)/over.json); \
+	line=$$(grep -E "^pair_drop_sum: FAILED VDD [0-9.]+% \(limit $(PAIR_DROP_LIMIT_PCT)% per rail\)$$" $$log) || status=0; \
+	$(call refused,test-pair-drop-sum (over),$$log,$$status,$$line); \
+	run no_figure $(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_BAD)/no_figure.json); \
+	$(call refused,test-pair-drop-sum (no figure),$$log,$$status,pair_drop_sum: FAILED no ir_drop_pct in $(PAIR_DROP_BAD)/no_figure.json); \
+	run no_pair $(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_BAD)/absent.json); \
+	$(call refused,test-pair-drop-sum (no pair report),$$log,$$status,pair_drop_sum: FAILED no report $(PAIR_DROP_BAD)/absent.json); \
+	run no_copy $(call pair_drop_sum,$(PAIR_DROP_BAD)/absent.json,$(PAIR_DROP_BAD)/sound.json); \
+	$(call refused,test-pair-drop-sum (no copy report),$$log,$$status,pair_drop_sum: FAILED no report $(PAIR_DROP_BAD)/absent.json); \
+	run sound $(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_BAD)/sound.json); \
+	if [ $$status -ne 0 ]; then echo "test-pair-drop-sum: the sound case was refused"; exit 1; fi; \
+	echo "test-pair-drop-sum: the sound case passed"
