@@ -18,17 +18,17 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call timed,0_synth,$(SYNTH) $(SYNTH_SCRIPT))
 
-# The pair's top holds only the two copies, read as revision C's slow model.
-# The tool needs an inverter, a buffer and a two-input gate in its library,
-# so the kit's LVT ones come first.
+# The pair's top holds only the two copies, read from their RTL as black
+# boxes. The tool needs an inverter, a buffer and a two-input gate in its
+# library, so the kit's LVT ones are given.
 PNR_PAIR        = laypnr -no_splash -exit -threads $(PAIR_THREADS)
 PAIR_SYNTH_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(PAIR_COPY_SS)
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 
-$(PAIR_NETLIST): $(PAIR_RTL) $(PAIR_COPY_SS)
+$(PAIR_NETLIST): $(PAIR_RTL) $(REVC_RTL_FILES)
 	@mkdir -p $(PAIR_SYNTH_DIR)
-	$(call pair_step,0_synth,$(SYNTH) --top laredo_nlc_pair $(addprefix --lib ,$(PAIR_SYNTH_LIBS)) \
-	    --threads $(PAIR_THREADS) -o $@ $(PAIR_RTL))
+	$(call pair_step,0_synth,$(SYNTH) --top laredo_nlc_pair --blackbox laredo_nlc $(addprefix --lib ,$(PAIR_SYNTH_LIBS)) \
+	    --threads $(PAIR_THREADS) -o $@ $(REVC_RTL_FILES) $(wildcard macros/*.sv) $(PAIR_RTL))
 
 # ---------------------------------------------------------------------------
 # Equivalence check of the placed netlist against the RTL
