@@ -523,3 +523,39 @@ In ECO 2 of revision B and in revision C a register reset alone leaves
 ``STATUS`` bits 5 and 6 as they are. A read of ``STATUS`` that the core performs and whose answer the
 register reset cuts off clears the bits without returning them, so the
 asperities that they recorded are not reported.
+
+4.3 Register resets in the pair
+-------------------------------
+
+The chip's pair of copies (*Laredo-NLC nonlinear compensation macro*,
+section 13) passes every request through the north copy's chain stage and
+every response through the south copy's, so each copy's register reset acts
+on the other copy's traffic as well. The table gives the outcome of a
+register reset of one copy while the other copy's register reset is high.
+
+.. list-table:: One register reset of the pair alone
+   :header-rows: 1
+
+   * - Reset low
+     - Request for the north copy (hop 0)
+     - Request for the south copy (hop 1)
+   * - ``n_reg_rst_n``
+     - lost, as in section 4.2
+     - lost in the north copy's stage, never reaches the south copy
+   * - ``s_reg_rst_n``
+     - taken and performed by the north copy, its response lost in the south copy's stage
+     - lost, as in section 4.2
+
+With ``s_reg_rst_n`` alone low, a read of the north copy's ``STATUS`` is
+performed and its response is lost, so bits 5 and 6 are cleared without
+being returned. The master's time-out expires, and a read after the release
+returns 0 for both bits. A write to the north copy takes effect and is not
+answered. A core reset of either copy affects only that copy's own
+registers, as in section 4.1.
+
+To keep every answer, the chip drives ``n_reg_rst_n`` and ``s_reg_rst_n``
+from one source, or sends no register request while either is low. With
+the two resets joined, no stage of the chain takes a transfer while any
+stage is in reset, and the first request in the first cycle after the
+release (the fourth rising edge of ``reg_clk``) is taken normally by either
+copy.
