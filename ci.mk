@@ -52,6 +52,16 @@ placed-checks:
 	$(MAKE) --no-print-directory pin-match scan-shift test-scan-shift \
 	    CHECK_DEF=$(PNR_DIR)/6_detail_place.def CHECK_NETLIST=$(PNR_DIR)/6_detail_place.v
 
+# The pair's constraints on its synthesised netlist, with revision C's
+# register-file Liberty copies, which the configuration names. CI builds no
+# view of revision C, so the copies stand as black boxes with their RTL's
+# ports, and the run notes that their paths are not judged.
+PAIR_EARLY_OUT ?= build/signoff/ci-pair-early
+.PHONY: pair-early
+pair-early: $(PAIR_NETLIST)
+	$(MAKE) --no-print-directory revc-ci-level-inputs
+	signoff run $(PAIR_CONFIG) --early $(PAIR_NETLIST) --out $(PAIR_EARLY_OUT) -j $(SIGNOFF_JOBS)
+
 # ---------------------------------------------------------------------------
 # All steps, each run even when an earlier one fails
 # ---------------------------------------------------------------------------
@@ -63,31 +73,36 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
            revb-function-checks eco2-function-checks revb-test-eco2-bench \
            revb-place revb-equivalence revb-early revb-check-floorplan revb-placed-checks \
            revc-function-checks \
-           revc-place revc-equivalence revc-early revc-check-floorplan revc-placed-checks
+           revc-place revc-equivalence revc-early revc-check-floorplan revc-placed-checks \
+           pair-bench pair-early
 
 # ---------------------------------------------------------------------------
 # Groups run side by side
 # ---------------------------------------------------------------------------
-# The part with ECO 1, the grade, revision B with ECO 2 and revision C build
-# in folders of their own, so their steps run as four groups at once, each
-# in the order of CI_STEPS. The threads and sign-off jobs of the groups add
-# up to the machine's 15 cores. Revisions B and C pin four threads in their
+# The part with ECO 1, the grade, revision B with ECO 2, revision C and the
+# pair build in folders of their own, so their steps run as five groups at
+# once, each in the order of CI_STEPS. The threads and sign-off jobs of the
+# first four add up to the machine's 15 cores, and the pair's short group
+# takes two more while it runs. Revisions B and C pin four threads in their
 # own settings. Each step gets its group's counts on its command line, so a
 # THREADS or SIGNOFF_JOBS given to make ci does not reach it.
 CI_DIR          ?= build/ci
-CI_GROUPS        = part grade revb revc
-CI_STEPS_part    = $(filter-out g1200-% revb-% eco2-% revc-%,$(CI_STEPS))
+CI_GROUPS        = part grade revb revc pair
+CI_STEPS_part    = $(filter-out g1200-% revb-% eco2-% revc-% pair-%,$(CI_STEPS))
 CI_STEPS_grade   = $(filter g1200-%,$(CI_STEPS))
 CI_STEPS_revb    = $(filter revb-% eco2-%,$(CI_STEPS))
 CI_STEPS_revc    = $(filter revc-%,$(CI_STEPS))
+CI_STEPS_pair    = $(filter pair-%,$(CI_STEPS))
 CI_THREADS_part  = 4
 CI_THREADS_grade = 3
 CI_THREADS_revb  = 4
 CI_THREADS_revc  = 4
+CI_THREADS_pair  = 2
 CI_JOBS_part     = 4
 CI_JOBS_grade    = 3
 CI_JOBS_revb     = 4
 CI_JOBS_revc     = 4
+CI_JOBS_pair     = 2
 
 ci_comma := ,
 ci_group  = $(1):$(CI_THREADS_$(1)):$(CI_JOBS_$(1)):$(subst $(space),$(ci_comma),$(strip $(CI_STEPS_$(1))))
@@ -99,7 +114,7 @@ ci_group  = $(1):$(CI_THREADS_$(1)):$(CI_JOBS_$(1)):$(subst $(space),$(ci_comma)
 # bench copies and register-file Liberty copies of every level.
 ci-inputs:
 	$(MAKE) --no-print-directory ci-level-inputs g1200-ci-level-inputs revb-ci-level-inputs \
-	    eco2-ci-level-inputs revc-ci-level-inputs
+	    eco2-ci-level-inputs revc-ci-level-inputs pair-cases
 
 # The list is read in the recipe, after the Makefile has set ECO 2's RTL.
 CI_LEVEL_INPUTS = $(filter build/%,$(RTL_FILES) $(MACRO_POWER_LIBS) $(FUNCTION_INPUTS))

@@ -147,7 +147,9 @@ pair-handoff: $(PAIR_PNR_DIR)/final.gds flow/pair/abstract.tcl
 # ---------------------------------------------------------------------------
 # The drop sum reads the pair's sign-off report, so these run after it.
 PAIR_OWN_CHECKS = pair-arrival pair-flat-timing test-pair-flat-timing pair-pin-match test-pair-pin-match \
-                  pair-scan-shift test-pair-scan-shift pair-xcheck test-pair-xcheck pair-drop-sum test-pair-drop-sum
+                  pair-scan-shift test-pair-scan-shift pair-xcheck test-pair-xcheck pair-grid-drop test-pair-grid-drop \
+                  pair-drop-sum test-pair-drop-sum \
+                  pair-port-buffers test-pair-port-buffers
 
 .PHONY: pair-own-checks
 pair-own-checks:

@@ -22,13 +22,13 @@ run-picture: $(RUN_IMAGE)
 RELEASE_DIR           = build/release
 RELEASE_CHECK_THREADS = 2
 SIGNOFF_CONFIGS       = $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_GRADE_CONFIG) \
-                        $(SIGNOFF_REVB_CONFIG) $(SIGNOFF_ECO2_CONFIG) $(SIGNOFF_REVC_CONFIG)
+                        $(SIGNOFF_REVB_CONFIG) $(SIGNOFF_ECO2_CONFIG) $(SIGNOFF_REVC_CONFIG) $(PAIR_CONFIG)
 
 .PHONY: signoff signoff-run signoff-jobs
 
 signoff: gds eco1 clock-report g1200-gds g1200-clock-report revb-gds revb-clock-report \
          eco2 eco2-clock-report revb-cases eco2-cases eco2-bench-sources eco2-synth \
-         revc-gds revc-clock-report revc-cases revc-bench-sources
+         revc-gds revc-clock-report revc-cases revc-bench-sources pair-gds pair-cases
 	@$(MAKE) --no-print-directory signoff-jobs
 
 # $(call release_job,NAME,COMMAND) runs COMMAND with its log in RELEASE_DIR
@@ -57,15 +57,29 @@ power_g1200_AFTER  = $(SIGNOFF_GRADE_CONFIG)
 power_eco2_AFTER   = $(SIGNOFF_ECO2_CONFIG)
 power_revc_AFTER   = $(SIGNOFF_REVC_CONFIG)
 
+# The pair's constraints read revision C's clock arrival from its run, so
+# that is written between the two sign-offs. The pair's own checks read
+# its sign-off's report, and its hand-off follows the same run.
+pair_BEFORE          = $(MAKE) --no-print-directory pair-arrival &&
+RELEASE_POWER_JOBS  += own_pair pair_views
+own_pair_ARGS        = THREADS=4
+own_pair_TARGETS     = pair-own-checks
+own_pair_AFTER       = $(PAIR_CONFIG)
+pair_views_ARGS      =
+pair_views_TARGETS   = pair-handoff pair-pictures
+pair_views_AFTER     = $(PAIR_CONFIG)
+
 signoff-jobs:
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && touch $(RELEASE_DIR)/jobs.txt
 	@signoff lock > $(RELEASE_DIR)/lock.log 2>&1; result=$$?; tail -n 1 $(RELEASE_DIR)/lock.log; \
 	test $$result -eq 0 || { echo "signoff: the lock check failed, see $(RELEASE_DIR)/lock.log"; exit 1; }
 	@$(foreach job,$(RELEASE_OWN_JOBS),( $(call release_job,$(job),$(MAKE) --no-print-directory $($(job)_ARGS) own-checks) ) & ) \
 	( $(foreach config,$(SIGNOFF_CONFIGS), \
-	      $(call release_job,signoff_$(basename $(notdir $(config))),signoff run $(config) -j $(SIGNOFF_JOBS)); \
+	      $(call release_job,signoff_$(basename $(notdir $(config))),$(if $(filter $(PAIR_CONFIG),$(config)),$(pair_BEFORE)) \
+	          signoff run $(config) -j $(SIGNOFF_JOBS)); \
 	      $(foreach job,$(RELEASE_POWER_JOBS),$(if $(filter $(config),$($(job)_AFTER)), \
-	          ( $(call release_job,$(job),$(MAKE) --no-print-directory $($(job)_ARGS) power-corners test-power-corners) ) & ))) \
+	          ( $(call release_job,$(job),$(MAKE) --no-print-directory $($(job)_ARGS) \
+	              $(or $($(job)_TARGETS),power-corners test-power-corners)) ) & ))) \
 	  wait ) & \
 	wait
 	@for job in $(RELEASE_OWN_JOBS); do echo; echo "==== $$job"; sed -n '/^check /,$$p' $(RELEASE_DIR)/$$job.log; done
@@ -80,7 +94,9 @@ signoff-jobs:
 	echo "signoff: every job passed"
 
 # Release 1.0's layout first, then ECO 1's, the 1.2 GHz grade's, revision
-# B's, ECO 2's and revision C's, one at a time
+# B's, ECO 2's, revision C's and the pair's, one at a time
 signoff-run:
-	@status=0; for config in $(SIGNOFF_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) || status=1; done; \
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    if [ $$config = $(PAIR_CONFIG) ]; then $(MAKE) --no-print-directory pair-arrival || status=1; fi; \
+	    signoff run $$config -j $(SIGNOFF_JOBS) || status=1; done; \
 	exit $$status
