@@ -12,7 +12,7 @@ PAIR_COPY_NETLIST  = $(REVC_DIR)/pnr/final.v
 PAIR_COPY_CHAINS   = $(REVC_DIR)/pnr/scan_chains.tsv
 
 .PHONY: pair-pin-match test-pair-pin-match pair-scan-shift test-pair-scan-shift \
-        pair-xcheck test-pair-xcheck pair-drop-sum test-pair-drop-sum
+        pair-xcheck test-pair-xcheck pair-grid-drop test-pair-grid-drop pair-drop-sum test-pair-drop-sum
 
 # $(call pair_fetch,FILE,NAME) copies FILE to $(PAIR_CHECK_IN)/NAME
 pair_fetch = test -f $(1) || { echo "missing input $(1)"; exit 1; }; \
@@ -145,30 +145,78 @@ test-pair-xcheck: tb/pair_xcheck_tb.sv tests/gen_pair_xcheck_case.py
 	done
 
 # ---------------------------------------------------------------------------
+# Static drop of the pair's grid
+# ---------------------------------------------------------------------------
+# The sign-off's drop check does not run at the pair (signoff/pending), so
+# the grid is analysed here from its M9 pins to the copies' M7 pins, with
+# each copy drawing its own sign-off run's power at TT. The layout tool and
+# OpenROAD give drops six times apart on the same script and DEF, so both
+# run and each rail is judged on the worse.
+PAIR_GRID_DIR       = $(PAIR_CHECK_DIR)/grid_drop
+PAIR_GRID_LIMIT_PCT = 0.8
+PAIR_SUPPLY_V       = 0.7
+PAIR_GRID_SUMMARY   = $(PAIR_GRID_DIR)/drop.json
+PAIR_GRID_CASES     = $(PAIR_CHECK_DIR)/grid_drop_cases
+PAIR_COPY_POWER     = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+                      build/signoff/laredo_nlc_revc/report.json
+
+PAIR_OPENROAD       = openroad -no_splash -exit -threads $(PAIR_THREADS)
+
+# $(call pair_grid_drop,FOLDER,COPY_MW)
+pair_grid_drop = $(PYTHON) scripts/pair_grid_drop.py --dir $(1)/layout --dir $(1)/openroad \
+    --volts $(PAIR_SUPPLY_V) --copy-mw $(2) --def $(PAIR_CHECK_DEF) --limit $(PAIR_GRID_LIMIT_PCT) --out $(1)/drop.json
+
+# $(call pair_grid_run,FOLDER,COPY_MW,NAME,COMMAND) runs one tool's analysis into FOLDER/NAME
+pair_grid_run = mkdir -p $(1)/$(3) && PAIR_DROP_DIR=$(1)/$(3) PAIR_COPY_MW=$(2) THREADS=$(PAIR_THREADS) \
+    PAIR_COPY_LIB=$(PAIR_COPY_VIEWS)/laredo_nlc_tt_func.lib $(4) flow/pair/grid_drop.tcl > $(1)/$(3)/analysis.log 2>&1 \
+    || { tail -n 20 $(1)/$(3)/analysis.log; echo "pair-grid-drop: the analysis failed, see $(1)/$(3)/analysis.log"; exit 1; }; \
+
+# $(call pair_grid_analysis,FOLDER,COPY_MW)
+pair_grid_analysis = $(call pair_grid_run,$(1),$(2),layout,$(PNR_PAIR)) $(call pair_grid_run,$(1),$(2),openroad,$(PAIR_OPENROAD))
+
+pair-grid-drop: $(PAIR_PNR_DIR)/final.def flow/pair/grid_drop.tcl scripts/pair_grid_drop.py
+	@rm -rf $(PAIR_GRID_DIR)
+	@mw=$$($(PAIR_COPY_POWER)) || { echo "pair-grid-drop: no power_mw in revision C's report"; exit 1; }; \
+	$(call pair_grid_analysis,$(PAIR_GRID_DIR),$$mw) \
+	$(call pair_grid_drop,$(PAIR_GRID_DIR),$$mw) | tee $(PAIR_GRID_DIR)/check.txt
+
+# Twelve times a copy's power must break the limit, and a folder without
+# the analysis's voltage files must be refused.
+test-pair-grid-drop: $(PAIR_PNR_DIR)/final.def flow/pair/grid_drop.tcl scripts/pair_grid_drop.py
+	@rm -rf $(PAIR_GRID_CASES) && mkdir -p $(PAIR_GRID_CASES)/empty
+	@mw=$$($(PAIR_COPY_POWER)) || exit 1; mw=$$(awk -v mw=$$mw 'BEGIN { print 12 * mw }'); \
+	$(call pair_grid_analysis,$(PAIR_GRID_CASES)/over,$$mw) \
+	log=$(PAIR_GRID_CASES)/over.txt; $(call pair_grid_drop,$(PAIR_GRID_CASES)/over,$$mw) > $$log; status=$$?; cat $$log; \
+	line=$$(grep -E "^pair_grid_drop: FAILED VDD [0-9.]+%(, VSS [0-9.]+%)? \(limit $(PAIR_GRID_LIMIT_PCT)% per rail, [0-9.]+ mW a copy\)$$" $$log) || status=0; \
+	$(call refused,test-pair-grid-drop (12 times the power),$$log,$$status,$$line)
+	@log=$(PAIR_GRID_CASES)/empty.txt; $(call pair_grid_drop,$(PAIR_GRID_CASES)/empty,45) > $$log; status=$$?; cat $$log; \
+	$(call refused,test-pair-grid-drop (no analysis),$$log,$$status,pair_grid_drop: FAILED no voltage file $(PAIR_GRID_CASES)/empty/layout/VDD.voltage.csv)
+
+# ---------------------------------------------------------------------------
 # Static drop of the copy and the pair's grid
 # ---------------------------------------------------------------------------
 # The specification's 2% per rail is shared between the levels, whose drops
-# add. Each report must be of the layout in place.
+# add. The copy's drop is its sign-off's, the pair's that of its own grid
+# analysis above. Each must be of the layout in place.
 PAIR_DROP_LIMIT_PCT   = 2
 PAIR_DROP_COPY_REPORT = build/signoff/laredo_nlc_revc/report.json
-PAIR_DROP_PAIR_REPORT = build/signoff/$(basename $(notdir $(PAIR_CONFIG)))/report.json
 PAIR_DROP_BAD         = $(PAIR_CHECK_DIR)/drop_cases
 
-# $(call pair_drop_sum,COPY_REPORT,PAIR_REPORT)
+# $(call pair_drop_sum,COPY_REPORT,PAIR_GRID_SUMMARY)
 pair_drop_sum = $(PYTHON) scripts/pair_drop_sum.py --copy-report $(1) --copy-def $(REVC_DIR)/pnr/final.def \
-    --pair-report $(2) --pair-def $(PAIR_CHECK_DEF) --limit $(PAIR_DROP_LIMIT_PCT)
+    --pair-drop $(2) --pair-def $(PAIR_CHECK_DEF) --limit $(PAIR_DROP_LIMIT_PCT)
 
 pair-drop-sum: scripts/pair_drop_sum.py
 	@mkdir -p $(PAIR_CHECK_DIR)
-	@$(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_PAIR_REPORT)) | tee $(PAIR_CHECK_DIR)/drop_sum.txt
+	@$(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_GRID_SUMMARY)) | tee $(PAIR_CHECK_DIR)/drop_sum.txt
 
-# Made-up pair reports, copies of the copy's report: drops that add to more
-# than the limit on VDD, a report without ir_drop_pct, and either report
-# missing must each be refused. One whose drops add to less must pass, so
-# that the refusals are not the only outcome.
+# Made-up copies of the pair's grid analysis: drops that add to more than
+# the limit on VDD, one without drops, and either input missing must each
+# be refused. One whose drops add to less must pass, so that the refusals
+# are not the only outcome.
 test-pair-drop-sum: scripts/pair_drop_sum.py tests/gen_pair_drop_case.py
 	@rm -rf $(PAIR_DROP_BAD) && mkdir -p $(PAIR_DROP_BAD)
-	@case_report() { $(PYTHON) tests/gen_pair_drop_case.py --report $(PAIR_DROP_COPY_REPORT) \
+	@case_report() { $(PYTHON) tests/gen_pair_drop_case.py --grid $(PAIR_GRID_SUMMARY) \
 	    --pair-def $(PAIR_CHECK_DEF) --out $(PAIR_DROP_BAD)/$$1.json "$${@:2}" || exit 1; }; \
 	case_report over --drop VDD=0.85 VSS=0.10; \
 	case_report no_figure --drop VDD=0.10 VSS=0.10 --no-figure; \
@@ -178,9 +226,9 @@ test-pair-drop-sum: scripts/pair_drop_sum.py tests/gen_pair_drop_case.py
 	line=$$(grep -E "^pair_drop_sum: FAILED VDD [0-9.]+% \(limit $(PAIR_DROP_LIMIT_PCT)% per rail\)$$" $$log) || status=0; \
 	$(call refused,test-pair-drop-sum (over),$$log,$$status,$$line); \
 	run no_figure $(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_BAD)/no_figure.json); \
-	$(call refused,test-pair-drop-sum (no figure),$$log,$$status,pair_drop_sum: FAILED no ir_drop_pct in $(PAIR_DROP_BAD)/no_figure.json); \
+	$(call refused,test-pair-drop-sum (no figure),$$log,$$status,pair_drop_sum: FAILED no drop per rail in $(PAIR_DROP_BAD)/no_figure.json); \
 	run no_pair $(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_BAD)/absent.json); \
-	$(call refused,test-pair-drop-sum (no pair report),$$log,$$status,pair_drop_sum: FAILED no report $(PAIR_DROP_BAD)/absent.json); \
+	$(call refused,test-pair-drop-sum (no pair analysis),$$log,$$status,pair_drop_sum: FAILED no grid analysis $(PAIR_DROP_BAD)/absent.json); \
 	run no_copy $(call pair_drop_sum,$(PAIR_DROP_BAD)/absent.json,$(PAIR_DROP_BAD)/sound.json); \
 	$(call refused,test-pair-drop-sum (no copy report),$$log,$$status,pair_drop_sum: FAILED no report $(PAIR_DROP_BAD)/absent.json); \
 	run sound $(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_BAD)/sound.json); \

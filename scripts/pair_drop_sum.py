@@ -68,27 +68,51 @@ def read_drops(path, top, layout):
     return float(figure), rails, check["status"]
 
 
+def read_grid_drops(path, top, layout):
+    """Drop of each rail from the pair's own grid analysis, in percent."""
+    if not pathlib.Path(path).is_file():
+        raise Unreadable(f"no grid analysis {path}")
+    try:
+        summary = json.loads(pathlib.Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"unreadable grid analysis {path}: {error}")
+    if summary.get("top") != top:
+        raise Unreadable(f"{path} analyses {summary.get('top')}, not {top}")
+    if not pathlib.Path(layout).is_file() or sha256(layout) != summary.get("def_sha256"):
+        raise Unreadable(f"{path} analysed another {layout} than the one in place")
+    rails = summary.get("drop_pct")
+    if not isinstance(rails, dict) or not rails or \
+            not all(isinstance(value, (int, float)) for value in rails.values()):
+        raise Unreadable(f"no drop per rail in {path}")
+    rails = {rail: float(value) for rail, value in rails.items()}
+    return max(rails.values()), rails, "own grid analysis"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--copy-report", required=True, help="the copy's sign-off report.json")
     parser.add_argument("--copy-top", default="laredo_nlc")
     parser.add_argument("--copy-def", required=True, help="the copy's layout that its report must have judged")
-    parser.add_argument("--pair-report", required=True, help="the pair's sign-off report.json")
+    pair = parser.add_mutually_exclusive_group(required=True)
+    pair.add_argument("--pair-report", help="the pair's sign-off report.json")
+    pair.add_argument("--pair-drop", help="the pair's own grid analysis, where its sign-off gives no drop")
     parser.add_argument("--pair-top", default="laredo_nlc_pair")
     parser.add_argument("--pair-def", required=True, help="the pair's layout that its report must have judged")
     parser.add_argument("--limit", type=float, required=True, help="limit of the sum per rail, in percent")
     args = parser.parse_args()
 
     levels = []
-    for name, path, top, layout in (("copy", args.copy_report, args.copy_top, args.copy_def),
-                                    ("pair", args.pair_report, args.pair_top, args.pair_def)):
+    pair_path, pair_reader = (args.pair_report, read_drops) if args.pair_report else (args.pair_drop, read_grid_drops)
+    for name, path, top, layout, reader in (
+            ("copy", args.copy_report, args.copy_top, args.copy_def, read_drops),
+            ("pair", pair_path, args.pair_top, args.pair_def, pair_reader)):
         try:
-            figure, rails, status = read_drops(path, top, layout)
+            figure, rails, status = reader(path, top, layout)
         except Unreadable as error:
             print(f"pair_drop_sum: FAILED {error}")
             sys.exit(1)
         levels.append((name, figure, rails))
-        print(f"{name}: {path}, {top}, drop check {status}, ir_drop_pct {figure:.4f}"
+        print(f"{name}: {path}, {top}, {status if reader is read_grid_drops else 'drop check ' + status}, drop {figure:.4f}%"
               f"{', rails ' + ' '.join(sorted(rails)) if rails else ', no rail items'}")
 
     # A rail that a report does not give takes that report's worst drop.
