@@ -460,11 +460,12 @@
       dec_valid = 1'b0;
     endtask
 
-    // Called on a ctick. Asserts rst_n for CORE_RESET_CYCLES cycles, then waits
-    // for out_valid and checks its rise. With quiet set the pins go idle at the
+    // Called on a ctick. Asserts rst_n for length cycles, then waits for
+    // out_valid and checks its rise. With quiet set the pins go idle at the
     // assertion, and the outputs must then stay 0 until out_valid rises, which
     // holds while the table holds only zeros.
-    task automatic core_reset_pulse(input bit traffic, input string what, input bit quiet = 1'b0);
+    task automatic core_reset_pulse(input bit traffic, input string what, input bit quiet = 1'b0,
+                                    input int length = CORE_RESET_CYCLES);
       int unsigned released;
       int unsigned rise;
       int unsigned leaks;
@@ -478,7 +479,7 @@
       #(ASSERT_SETTLE_NS);
       if (out_valid !== 1'b0)
         fail({what, ": out_valid not low at the assertion of rst_n"});
-      repeat (CORE_RESET_CYCLES) @(ctick);
+      repeat (length) @(ctick);
       step_clear_of_clock_edges();
       rst_n = 1'b1;
       released = core_cycle;
@@ -604,18 +605,23 @@
 
     int sweep_refused = 0;
     int sweep_served = 0;
+    int long_refused = 0;
+    int long_served = 0;
 
     // Core reset a number of clk cycles after the request reaches this copy;
     // the request is answered with rs_err or normally, and no write survives
-    // the reset.
+    // the reset. A reset longer than the usual one outlasts the master's
+    // time-out, and the answer must still come within it.
     task automatic reset_during_access(input int delay, input logic write, input logic [9:0] addr,
                                        input logic [31:0] wdata, input logic [31:0] value_before,
-                                       input logic [31:0] value_after);
+                                       input logic [31:0] value_after, input int length = CORE_RESET_CYCLES);
       int unsigned start;
       bit got;
       ack_t a;
       string what;
       what = $sformatf("core reset %0d clk cycles after a %s of %h", delay, kind(write), addr);
+      if (length != CORE_RESET_CYCLES)
+        what = $sformatf("%s, held %0d clk cycles", what, length);
       chain_take(c);
       @(rtick);
       start = reg_cycle + 1;
@@ -625,7 +631,7 @@
           wait_reg_cycle(start + REQ_LAG);
           repeat (delay) @(ctick);
           @(ctick);
-          core_reset_pulse(1'b0, what);
+          core_reset_pulse(1'b0, what, 1'b0, length);
         end
         begin
           wait_reg_cycle(start);
@@ -633,12 +639,17 @@
         end
       join
       if (!got)
-        fail({what, ": request not answered"});
+        fail($sformatf("%s: request not answered within %0d reg_clk cycles", what, ACCESS_TIMEOUT));
       else if (a.err === 1'b1 && a.rdata !== '0)
         fail($sformatf("%s: refused with rdata %h", what, a.rdata));
       else if (a.err === 1'b0 && a.rdata !== (write ? 32'd0 : value_before))
         fail($sformatf("%s: served with rdata %h, expected %h", what, a.rdata, write ? 32'd0 : value_before));
-      else if (a.err === 1'b1)
+      else if (length != CORE_RESET_CYCLES) begin
+        if (a.err === 1'b1)
+          long_refused++;
+        else
+          long_served++;
+      end else if (a.err === 1'b1)
         sweep_refused++;
       else
         sweep_served++;
@@ -1939,6 +1950,16 @@
       end
     endtask
 
+    // Fields of a case line, its command included
+    function automatic int field_count(input string line);
+      int count;
+      count = 0;
+      for (int i = 0; i < line.len(); i++)
+        if (line.getc(i) != " " && (i == 0 || line.getc(i - 1) == " "))
+          count++;
+      return count;
+    endfunction
+
     task automatic run_line(input string line);
       logic [63:0] f[13];
       logic [31:0] period_a [4];
@@ -2019,11 +2040,18 @@
           resets++;
         end
 
+        // "X delay write addr wdata before after", with the reset's length in
+        // clk cycles as an optional last field
         "X": begin
-          n = $sscanf(line, "X %d %d %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5]);
-          if (n != 6) bad_line(line);
+          f[6] = CORE_RESET_CYCLES;
+          if (field_count(line) == 8)
+            n = $sscanf(line, "X %d %d %h %h %h %h %d", f[0], f[1], f[2], f[3], f[4], f[5], f[6]) - 1;
+          else
+            n = $sscanf(line, "X %d %d %h %h %h %h", f[0], f[1], f[2], f[3], f[4], f[5]);
+          if (n != 6 || f[6] < 4)
+            bad_line(line);
           wait_background();
-          reset_during_access(int'(f[0]), f[1][0], f[2][9:0], f[3][31:0], f[4][31:0], f[5][31:0]);
+          reset_during_access(int'(f[0]), f[1][0], f[2][9:0], f[3][31:0], f[4][31:0], f[5][31:0], int'(f[6]));
           resets++;
         end
 
@@ -2222,6 +2250,8 @@
       traffic_last = -1;
       sweep_refused = 0;
       sweep_served = 0;
+      long_refused = 0;
+      long_served = 0;
       port_sweep_answered = 0;
       port_sweep_cut = 0;
       read_sweep_served = 0;
@@ -2288,6 +2318,13 @@
                  sweep_refused, sweep_served);
         if (sweep_refused == 0 || sweep_served == 0)
           fail("core reset sweep did not span the handshake");
+      end
+      // a long reset that never met an unanswered handshake tested nothing
+      if (long_refused + long_served != 0) begin
+        $display("NOTE %s core resets past the time-out: %0d requests refused, %0d served before the reset",
+                 copy_name(), long_refused, long_served);
+        if (long_refused == 0)
+          fail("no core reset past the time-out met a handshake that the core had not answered");
       end
       if (port_sweep_answered + port_sweep_cut != 0) begin
         $display("NOTE %s port reset sweep: %0d writes cut by the reset, %0d answered before it", copy_name(),

@@ -89,6 +89,29 @@ def pair_workload(s, w, version):
 # Resets of the pair
 # ---------------------------------------------------------------------------
 
+ACCESS_TIMEOUT_NS = 64 * 4.0
+CLK_PERIOD_NS = 0.941
+# The reset outlasts the master's time-out, so an answer that waits for the
+# core to be ready again comes too late.
+LONG_RESET_CYCLES = 320
+
+
+def long_reset_during_access(s, case, delay, write, addr, wdata):
+    """Core reset held past the master's time-out, delay clk cycles after a request
+    for this copy. The request is answered within the time-out, with rs_err or
+    with its true result."""
+    if LONG_RESET_CYCLES * CLK_PERIOD_NS <= ACCESS_TIMEOUT_NS:
+        raise RuntimeError("the long core reset must outlast the master's time-out")
+    case.before_access()
+    before, err = case.m.reg_read(addr)
+    if err:
+        raise RuntimeError("a core reset across an access needs a readable register")
+    case.m.core_reset()
+    after, _ = case.m.reg_read(addr)
+    case.emit(f"X {delay} {int(write)} {addr:03x} {wdata:08x} {before:08x} {after:08x} {LONG_RESET_CYCLES}")
+    case.control_event(700 + LONG_RESET_CYCLES)
+
+
 def pair_resets(s, w, version):
     """Each of the four resets alone in mid-traffic of both copies, with an access
     in the first cycle after it, and the STATUS read that a south register reset
@@ -117,6 +140,10 @@ def pair_resets(s, w, version):
         for offset in range(2):
             base = 0x02020200 + 0x100 * offset + (0x10000 if reset is south else 0)
             reset.access_after_ready(offset, s.reg("b", s.TARGET), base)
+        reset.comment("core reset held past the master's time-out across a read and a write")
+        reset.write(s.reg("a", s.GAINS), s.gains(7, 5, 3, 6))
+        long_reset_during_access(s, reset, 0, False, s.reg("a", s.GAINS), 0)
+        long_reset_during_access(s, reset, 2, True, s.reg("b", s.TARGET), 0x0C182430)
         s.read_loops(other)
 
     # register reset of one copy in mid-traffic, a write in flight and the first request after it
