@@ -145,11 +145,12 @@ pair-handoff: $(PAIR_PNR_DIR)/final.gds flow/pair/abstract.tcl
 # ---------------------------------------------------------------------------
 # All own checks of the pair, each run even when an earlier one fails
 # ---------------------------------------------------------------------------
-# The drop sum reads the pair's sign-off report, so these run after it.
+# The flat timing, the drop sum and the seam's DRC windows read the pair's
+# sign-off run, so these run after it.
 PAIR_OWN_CHECKS = pair-arrival pair-flat-timing test-pair-flat-timing pair-pin-match test-pair-pin-match \
                   pair-scan-shift test-pair-scan-shift pair-xcheck test-pair-xcheck pair-grid-drop test-pair-grid-drop \
-                  pair-drop-sum test-pair-drop-sum \
-                  pair-port-buffers test-pair-port-buffers
+                  pair-drop-sum test-pair-drop-sum pair-port-buffers test-pair-port-buffers \
+                  pair-seam-drc test-pair-seam-drc
 
 .PHONY: pair-own-checks
 pair-own-checks:

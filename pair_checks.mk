@@ -234,3 +234,36 @@ test-pair-drop-sum: scripts/pair_drop_sum.py tests/gen_pair_drop_case.py
 	run sound $(call pair_drop_sum,$(PAIR_DROP_COPY_REPORT),$(PAIR_DROP_BAD)/sound.json); \
 	if [ $$status -ne 0 ]; then echo "test-pair-drop-sum: the sound case was refused"; exit 1; fi; \
 	echo "test-pair-drop-sum: the sound case passed"
+
+# ---------------------------------------------------------------------------
+# DRC windows on the seam
+# ---------------------------------------------------------------------------
+# The sign-off's DRC judges 50 of the pair's 247 windows, 13 of which hold
+# the seam. The seeds below draw other windows, so that with the sign-off's
+# own draw every seam window is judged.
+PAIR_DRC_SEEDS    = 2 3 5 7
+PAIR_DRC_JOBS     = 8
+PAIR_DRC_MAIN     = build/signoff/$(basename $(notdir $(PAIR_CONFIG)))
+PAIR_DRC_RUNS     = $(foreach seed,$(PAIR_DRC_SEEDS),build/signoff/pair-drc-s$(seed))
+PAIR_SEAM_WINDOWS = $(PYTHON) scripts/seam_windows.py --seam-y 92.34 --width 128.898 --height 184.68
+
+.PHONY: pair-seam-drc test-pair-seam-drc
+
+pair-seam-drc: scripts/seam_windows.py
+	@mkdir -p $(PAIR_CHECK_DIR)
+	@for seed in $(PAIR_DRC_SEEDS); do \
+	    signoff run $(PAIR_CONFIG) --only drc --seed $$seed --out build/signoff/pair-drc-s$$seed -j $(PAIR_DRC_JOBS) \
+	        > $(PAIR_CHECK_DIR)/drc_seed$$seed.log 2>&1 \
+	        || { tail -n 5 $(PAIR_CHECK_DIR)/drc_seed$$seed.log; echo "pair-seam-drc: the run with seed $$seed failed"; exit 1; }; \
+	    grep -E "^(PASS|FAIL|ERROR) +drc " $(PAIR_CHECK_DIR)/drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	done
+	@$(PAIR_SEAM_WINDOWS) $(PAIR_DRC_MAIN) $(PAIR_DRC_RUNS) | tee $(PAIR_CHECK_DIR)/seam_windows.txt
+
+# The sign-off's own draw alone leaves seam windows unjudged, and a missing
+# run must be refused.
+test-pair-seam-drc: scripts/seam_windows.py
+	@log=$(PAIR_CHECK_DIR)/seam_windows_main.txt; $(PAIR_SEAM_WINDOWS) $(PAIR_DRC_MAIN) > $$log; status=$$?; cat $$log; \
+	line=$$(grep -E "^SEAM OPEN [0-9]+ of 13 seam windows not judged: columns [0-9, ]+$$" $$log) || status=0; \
+	$(call refused,test-pair-seam-drc (one draw),$$log,$$status,$$line)
+	@log=$(PAIR_CHECK_DIR)/seam_windows_missing.txt; $(PAIR_SEAM_WINDOWS) $(PAIR_CHECK_DIR)/absent > $$log 2>&1; status=$$?; cat $$log; \
+	$(call refused,test-pair-seam-drc (missing run),$$log,$$status,seam_windows: $(PAIR_CHECK_DIR)/absent/report.json: no drc check ([Errno 2] No such file or directory: '$(PAIR_CHECK_DIR)/absent/report.json'))
