@@ -67,6 +67,21 @@ laredo_nlc_eco2,setup_slack_ns,0.029147
 laredo_nlc_eco2,synth_cells,24750
 laredo_nlc_eco2,timed_endpoints,22000
 laredo_nlc_eco2,wire_length_um,151609
+laredo_nlc_pair,bench_cycles,18868
+laredo_nlc_pair,bench_samples_per_cycle,16
+laredo_nlc_pair,bench_workload_end_ns,15976
+laredo_nlc_pair,bench_workload_start_ns,922
+laredo_nlc_pair,cell_area_um2,0
+laredo_nlc_pair,core_area_um2,23804.9
+laredo_nlc_pair,die_area_um2,23804.9
+laredo_nlc_pair,excepted_endpoints,0
+laredo_nlc_pair,exceptions,1
+laredo_nlc_pair,hold_slack_ns,0.013579
+laredo_nlc_pair,period_ns,0.941
+laredo_nlc_pair,setup_slack_ns,0.094012
+laredo_nlc_pair,synth_cells,0
+laredo_nlc_pair,timed_endpoints,1190
+laredo_nlc_pair,wire_length_um,69.598
 laredo_nlc_revb,bench_cycles,17576
 laredo_nlc_revb,bench_samples_per_cycle,8
 laredo_nlc_revb,bench_workload_end_ns,15712
