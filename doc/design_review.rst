@@ -332,3 +332,48 @@ review's J1 to J4.
      - serious
      - A new gate goes only on a register that already holds under that enable in ECO 2's RTL, or on a change enable, which holds only where the value to be loaded equals the value held (spec section 12.3). The rings of C3 and C7, which do change next-state functions, each have a sequential proof at the unit's ports and were built only where the breakdown showed a saving.
      - ``make revc-rtl-proof`` for the gates; ``make revc-ring-proof`` and ``make revc-rings-proof`` for the four rings against ECO 2's units from a reset, with their failure tests (entry read ahead, every gate open, one entry stale); the fault entries of ``signoff/laredo_nlc_revc.toml``; ``make revc-mutant-proof`` for the one surviving mutant of a new gate (the pulse gate without its reset term), and ``tb/revc_gates_tb.sv`` for the fill gate's restart
+
+8 Review of the abutted pair
+============================
+
+The pair is the level at which the chip uses the macro: two copies of
+revision C stacked by abutment, with the register chain and the scan chains
+crossing the seam (spec section 13). Its plan was worked through the copies'
+parameters, the register resets of either copy, the scan hop in the shift
+mode, a response passing the south copy and the throughput figure with two
+unrelated core clocks. The table gives each case, its fix and the check that
+covers it. Rows 44 to 48 are the plan review's K1 to K5.
+
+.. list-table:: Findings of the review of the pair
+   :header-rows: 1
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 44
+     - The pair places each copy with no parameter override. Had the RTL's default ``SAMPLE_W`` been other than the hardened 13, the pair's RTL would elaborate copies that were never laid out, and the bench, coverage and mutants would judge another design.
+     - serious
+     - None needed: the RTL's default is 13, the hardened width (spec section 13). The pair's RTL is revision C's, unchanged.
+     - The pair's sign-off run a04: ``levels`` (revision C's own run on the same GDS and RTL), ``rtl`` and ``equiv``
+   * - 45
+     - With ``s_reg_rst_n`` alone low, a read of the north copy's ``STATUS`` is performed, clearing bits 5 and 6, and its response is lost in the south copy's stage. The master times out, reads again and gets 0, so the asperity is lost, and a write takes effect unanswered.
+     - serious
+     - Revision C stays as it is. The interface states the outcome (section 4.3), and the integration notes require both register resets from one source or no register request while either is low (section 5.2).
+     - The pair's bench, ``test=resets`` (the lost read, then 0 in both bits, and the lost write taken), in run a04
+   * - 46
+     - In scan shift, a flat timing run that holds ``scan_en`` at 1 also holds the clock gates' test enables, and the timer leaves the registers behind them untimed. A chain's first or last flip-flop at the seam is often such a register, so the seam hop goes untimed and the tolerated skew is derived without it.
+     - serious
+     - The flat timing holds only the scan flip-flops' scan enable and leaves the test enables free, and it fails unless it times a setup and a hold path across the seam for each of the nine chains.
+     - ``make pair-flat-timing`` and its failure test with an open seam (run record a02)
+   * - 47
+     - The bench was to test a passing response that meets the south copy's own, which cannot happen while the master keeps one request outstanding. The core clocks were also first taken as different in rate, under which the 64-cycle time-out could expire early.
+     - moderate
+     - The case is a forced one that breaks the one-request rule, checked against the interface's stated outcome. Both core clocks are 941 ps, from separate sources with unrelated phases.
+     - The pair's bench, ``test=chain`` (passing responses against the north copy's own answer), with the two core clocks 353 ps apart, in run a04
+   * - 48
+     - With the core clocks apart in phase, each copy's window of valid output starts and ends a cycle apart, so 16 samples per joint cycle over N cycles gives 16N/(N+1), under the goal of 16 with no stall.
+     - moderate
+     - Each copy is measured on its own clock over its own window (8 samples per cycle each), and the figure is their sum.
+     - The pair's bench, ``test=workload``, ``FIGURE samples_per_cycle`` 16.000 in run a04

@@ -61,6 +61,12 @@ master drives the ``rn_`` pins of the north copy and takes responses from the
 count 1 the south copy. Scan chain k runs through the north copy and then the
 south copy.
 
+The pair is also a level of its own, ``laredo_nlc_pair`` (*Laredo-NLC
+nonlinear compensation macro*, section 13), built from revision C's hand-off
+views with the chip's grid over it and signed off across the seam. Its
+hand-off (``make pair-handoff``) holds the pair's GDS, LEF, netlist and an
+SDC for each mode.
+
 1.3 Pins
 --------
 
@@ -384,6 +390,16 @@ the ten register files and feeds each supply over its 12 strap shapes as ideal
 sources. The drops of the macro and of the chip's grid add, so the chip's grid
 may drop at most 1.08% from its bumps to the M7 straps.
 
+The pair (*Laredo-NLC nonlinear compensation macro*, section 13.3) brings
+its own share of the chip's grid, on V7, M8, V8 and M9, with its supply pins
+on the 24 M9 straps. With each copy drawing its own 45.28 mW at TT (run
+c06), the pair's grid drops at most 0.735% on VDD and 0.518% on VSS from its
+M9 pins to the copies' M7 straps (``make pair-grid-drop``, the worse of two
+analyses, run record a04), against 0.8% per rail. With revision C's own
+1.197% and 1.089% the sum is 1.932% on VDD and 1.606% on VSS, within the
+specified 2% (``make pair-drop-sum``). The chip's grid above M9 must then
+keep its own drop to the M9 straps within 0.068% on VDD and 0.394% on VSS.
+
 5 Register chain and resets
 ===========================
 
@@ -392,35 +408,45 @@ may drop at most 1.08% from its bumps to the M7 straps.
 
 A request or response passes each copy through one ``reg_clk`` register
 stage, and the abutted pins join the outputs of the north copy to the inputs
-of the south copy with no wire between them. The table gives the worst twin
-pair at the macro's own port conditions with equal clock arrival at both
-copies (run h01, routed timing). Setup counts the 4 ns period less 28 ps of
-uncertainty, and hold counts 8 ps.
+of the south copy with no wire between them. The table gives the worst hop
+of the pair's flat timing, which reads both copies' final netlists and
+parasitics under their instance paths, at the copies' own port conditions
+with 5% OCV, 28 ps of setup and 8 ps of hold uncertainty (``make
+pair-flat-timing``, run record a02). In scan shift only the scan
+flip-flops' scan enable is held, so the clock gates stay timed, and each of
+the nine chains is timed across the seam. The sign-off's top timing of the
+pair gives the same paths within 0.9 ps.
 
-.. list-table:: One hop between the copies
+.. list-table:: One hop between the copies, flat timing
    :header-rows: 1
 
    * - Check
      - Corner
-     - Worst pair
+     - Worst path across the seam
      - Slack
    * - Setup, register chain
      - SS
-     - ``rs_ack`` to ``rn_ack`` (587.0 ps clock to output, 403.1 ps setup)
-     - 2982 ps
+     - ``rs_ack`` to ``rn_ack``
+     - 2999.8 ps
    * - Hold, register chain
      - FF
-     - ``rs_wdata[19]`` to ``rn_wdata[19]``
-     - 89.3 ps
-   * - Hold, scan shift
+     - ``rs_wdata[16]`` to ``rn_wdata[16]``
+     - 93.6 ps
+   * - Hold, scan shift, chains 0 to 7
      - FF
-     - ``scan_out[0]`` to ``scan_in[0]`` on ``clk``
-     - 74.8 ps
+     - ``scan_out[0]`` to ``scan_in[0]``
+     - 73.2 ps
+   * - Hold, scan shift, chain 8 (``reg_clk``)
+     - FF
+     - ``scan_out[8]`` to ``scan_in[8]``
+     - 112.2 ps
 
-The chip must hold the skew between the ``reg_clk`` pins of the two copies
-under 89 ps, and between their ``clk`` pins under 75 ps in scan shift. The
-abutted input sees the twin output's buffer and no wire, which is a lighter
-load than the 5 fF that the figures assume.
+The chip must hold the south copy's ``reg_clk`` pin within 93.6 ps after
+the north copy's in the functional mode, and the south copy's ``clk`` pin
+within 73.2 ps after the north copy's in scan shift (112.2 ps for the
+``reg_clk`` pins). A south pin earlier than the north one is bound by setup
+only, at 2999.8 ps and 9537.6 ps. In the functional mode the two ``clk``
+pins come from separate sources, and no functional path joins them.
 
 5.2 Resets
 ----------
@@ -438,6 +464,13 @@ north copy also stops requests for the south copy, and one of the south copy
 stops the responses of the north copy. The minimum reset lengths and the
 outcome of an access in flight are specified in *Laredo-NLC interface*,
 sections 2 and 4.
+
+With ``s_reg_rst_n`` alone low, a request for the north copy is performed
+and its response is lost in the south copy's stage. A read of ``STATUS``
+then clears bits 5 and 6 unread, and a write takes effect unanswered
+(*Laredo-NLC interface*, section 4.3). The chip must therefore drive
+``n_reg_rst_n`` and ``s_reg_rst_n`` from one source, or send no register
+request while either is low.
 
 6 The 1.2 GHz grade
 ===================
@@ -754,9 +787,10 @@ gating checks of both. In scan shift ``scan_en`` opens every gate, so the
 chains shift as before.
 
 Hold is repaired with the kit's delay cells to a 5 ps margin, so the
-macro's worst hold slack is +4.1 ps against ECO 2's +11.9 ps. The paths
-inside the macro were timed alone, and a flat timing run of the abutted
-pair was not made.
+macro's worst hold slack is +4.1 ps against ECO 2's +11.9 ps. The flat
+timing of the abutted pair (section 5.1) finds the worst path of either
+copy at +4.4 ps for hold, from ``scan_in[0]`` at FF, and +14.9 ps for
+setup, inside the north copy at SS.
 
 The timing models carry every port arc within the Liberty check's bound at
 all three corners in both modes (run c06).
@@ -770,12 +804,22 @@ The following were not checked, or rest on estimates:
   model arc through them is an estimate.
 * DRC ran on 36 of the 130 windows of the layout (run s08), and 17,564 markers
   in 14 rules that stock blocks also break were not judged.
+* The pair's DRC judged 50 of its 247 windows in its sign-off, and with four
+  more draws every one of the 13 windows that hold the seam (run record
+  a03). The other windows of the pair hold the copies' own layout and the
+  grid, and 35,141 markers in rules that stock blocks also break were not
+  judged there.
 * The kit has no antenna rules and no device-level LVS, so antennas were not
   checked and LVS did not reach the devices inside the cells.
 * The pin openings of the abstract were checked as geometry. No chip-level
   router was run on the abstract, so chip-level pin access was not tried.
-* The hop timing of section 5.1 comes from one copy's routed timing, not from
-  a flat timing run of the abutted pair.
+* The pair's 512 port nets carry no parasitics in its sign-off, and the
+  sign-off does not count the copies' own port buffers (``signoff/pending``).
+  Their metal is the copies' pin metal, which the copies' parasitics count.
+* The sign-off's power and drop checks do not run at the pair. Its grid drop
+  comes from the pair's own analysis, in which the layout tool and OpenROAD
+  differ sixfold on the same grid (0.13% against 0.735% on VDD), and the
+  worse is taken. The chip's own grid above M9 was not analysed.
 * The reset sweep across the register handshake ran on both final netlists
   with zero delay (run record t01), so it judges the logic's answer to a
   reset at every phase, not timing inside the netlist; that is the sign-off's

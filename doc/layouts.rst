@@ -48,6 +48,10 @@ The layouts are listed below in the order in which they were built.
      - ECO 2's with the patches in ``revc/``
      - ``make revc-gds``, ``build/revc``
      - ``signoff/laredo_nlc_revc.toml``
+   * - The abutted pair
+     - ``pair/laredo_nlc_pair.sv`` over two copies of revision C's RTL
+     - ``make pair-gds``, ``build/pair``
+     - ``signoff/laredo_nlc_pair.toml``
 
 1.1 Release 1.0 and ECO 1
 -------------------------
@@ -122,6 +126,18 @@ the 12 register-port inputs whose net entered one AO32 on two pins get the
 reduced cell (AO22), so that their models agree with the routed timing (run
 record c06). Its gates are proved equal to ECO 2's RTL with the version set
 aside, and each ring's unit equal to ECO 2's from a reset.
+
+1.6 The abutted pair
+--------------------
+
+The pair (run records a01 to a04, specification section 13) is the level
+at which the chip uses the macro: two copies of revision C stacked by
+abutment under the top ``laredo_nlc_pair``, which holds no logic of its own.
+Its top is synthesized with the copies as black boxes and laid out from
+revision C's hand-off LEF, GDS and Liberty models, with the chip's grid on V7
+to M9 and one wire on each seam net's twin pins. Revision C's layout and
+views are unchanged. The pair's sign-off needs revision C's own passing run
+on the same GDS and RTL, so it runs after revision C in ``make signoff``.
 
 2 Releases
 ==========
@@ -584,8 +600,8 @@ The README lists those that are open for the latest release.
   own RTL comparison of revision C leaves 795 of 16,686 compare points on
   random cycles (run c06).
 * Revision C's hold margin is +4.1 ps at FF, against ECO 2's +11.9 ps,
-  since hold repair stops 5 ps above the limit. Flat timing of an abutted
-  pair was not run.
+  since hold repair stops 5 ps above the limit. The pair's flat timing finds
+  +4.4 ps from ``scan_in[0]`` at FF (run record a02).
 * Revision C's static drop is 1.20% (VDD) in run c06, against 0.75% in run
   c03 at the same power. The worst node lies on the M1 rail at a leaf clock
   buffer near (84.2, 32.7) um, and the average drop is unchanged (0.83 mV).
@@ -601,8 +617,26 @@ The README lists those that are open for the latest release.
   since the kit's AO32x1 is smaller than its AO22x1. Only revision C's 12
   port cells are remapped (run record c06). No check shows a fault from the
   internal ones.
-* The corner power (``make power-corners``) and the hop timing across an
-  abutted pair were not run on revision B or ECO 2.
+* The corner power (``make power-corners``) was not run on revision B, and
+  neither it nor the hop timing across an abutted pair on ECO 2. The pair is
+  built and timed flat with revision C only.
+* The pair's sign-off leaves four items open (``signoff/pending``): the
+  copies' own port buffers are not counted, the 512 port nets carry no
+  parasitics, and the register files' power at the pair stops the power and
+  drop checks. Own checks stand in for each (specification section 13.5).
+* The pair's grid drop comes from two analyses of the same grid six times
+  apart (0.13% and 0.735% on VDD), and the check takes the worse. The cause
+  of the difference was not found.
+* One mutant of the south copy's RTL survives the pair's bench in run a04,
+  and one control mutant. The first flips a bit of the address at which a
+  core reset clears the reader's pattern-index pipeline, so one entry keeps
+  its value through the reset. That value is written once into the delay
+  line and written over 64 cycles later, inside the 128-cycle table clear,
+  before any table update can read it. The second lets the asymmetry
+  corrector's partial sums load during reset, but their source is cleared on
+  the first reset edge, so they are 0 from the second, and a core reset
+  lasts at least four cycles. No pin shows either, and neither was proved
+  equivalent. The bench kills the other 29 and 19.
 * ECO 2's mapping onto spare gates was made by hand from nets found by
   random simulation (``scripts/eco_find_nets.py``), and only the equivalence
   check confirms it.

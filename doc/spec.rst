@@ -982,3 +982,246 @@ the hold buffers' from 0.54 to 0.12 mW, while logic stayed at 5.9 mW. The
 rings cost selection logic, and the worst path of revision C runs through
 the asymmetry ring's selection with 26 ps to spare in that run. Revision C adds 66
 clock gates to ECO 2's 12.
+
+13 The abutted pair
+===================
+
+The chip places two copies of revision C stacked north to south by
+abutment, one for each actuator. The pair is a level of its own,
+``laredo_nlc_pair``, so that the sign-off judges the seam as the chip
+builds it. Its top holds the north copy ``u_north`` and the south copy
+``u_south``, each revision C's ``laredo_nlc`` with no parameter override
+(``SAMPLE_W`` is 13 by default, the hardened width), and no other logic.
+Revision C's RTL, layout and views are unchanged, and the pair is laid out
+from its hand-off LEF, GDS and Liberty models.
+
+13.1 Ports
+----------
+
+Each copy's west and east ports, clock, reset and test pins become pair
+ports under the copy's prefix, ``n_`` for the north copy and ``s_`` for the
+south copy (``n_adc_a_data[31:0]``, ``s_out_b_erase[3:0]``, ``n_clk``,
+``s_reg_rst_n``, ``n_scan_en``). The register chain enters at the north
+copy's ``rn_`` pins and leaves at the south copy's ``rs_`` pins, and
+``scan_in[8:0]`` enters the north copy and ``scan_out[8:0]`` leaves the
+south copy, all under their own names. The 89 seam nets, each ``rs_`` output
+of the north copy to its ``rn_`` twin of the south copy and each
+``scan_out[k]`` to ``scan_in[k]``, have no port. Clock, reset and test pins
+are not shared between the copies: the copies obstruct M1 to M7 over the
+whole outline and their pins lie 92 um apart on the west edge, so the
+chip's clock tree and reset drivers feed each pin. The pair has 512 signal
+ports.
+
+13.2 Floorplan
+--------------
+
+The outline is 128.898 x 184.680 um (23,805.0 um2), the two copies' outlines
+with nothing between or around them. Both copies are in orientation N at
+x = 0, the south copy at y = 0 and the north copy at y = 92.340 um, so each
+``rs_`` pin on the north copy's south edge meets its twin on the south copy's
+north edge at the same x, layer (M3) and width. Each pair port takes its
+copy's pin shapes at the same place and layer, so the top adds no wire to a
+port path. The top has no rows and no standard cells.
+
+The copies meet by abutment, so no net needs a wire and the router draws
+none. The sign-off's extraction annotates only nets that have wiring, so
+each seam net carries one M3 segment that lies exactly on its two twins'
+pin metal (89 segments, 0.782 um each), and the drawn metal is the pins'
+own. A port net carries none, since its pin lies on the copy's pin and the
+extractor stops on a wire that ends inside both (ODB-0420).
+
+13.3 Power grid
+---------------
+
+The chip's grid over the pair uses V7, M8, V8 and M9 and joins both copies'
+M7 straps, which line up because the copies share x. Each copy draws its own
+run's power on the workload, 45.28 mW at TT (run c06), so each rail carries
+64.7 mA per copy and 129.4 mA for the pair at 0.7 V.
+
+.. list-table:: Straps of the pair's grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Placement
+   * - M7 (each copy's supply pins)
+     - north to south
+     - 0.544 um
+     - 10.8 um per rail
+     - VSS centred at x = 3.080 um and VDD at 3.880 um, then every 10.8 um
+   * - M8
+     - west to east
+     - 1.6 um, 1.0 um apart
+     - 10.26 um per pair
+     - nine VSS and VDD pairs in each copy, VSS centred 3.83 um above each 10.26 um step
+   * - M9 (the pair's supply pins)
+     - north to south
+     - 1.6 um
+     - 10.8 um per rail
+     - VSS centred on each VSS M7 strap, VDD 5.4 um east of it
+
+The sizes follow from the copies and the kit. M9 takes the copies' 10.8 um
+strap pitch, so every VSS M7 strap has a VSS M9 strap over it and every VDD
+M7 strap has a VDD M9 strap 4.6 um to the east (and all but the westmost
+another 6.2 um to the west). M8
+repeats nine times in each copy's 92.34 um, so both copies see the same grid
+and no M8 strap lies over the seam, where the M7 straps end 1.07 um short of
+each copy's edge. The M8 and M9 straps are 1.6 um wide, inside the kit's
+2.0 um maximum on both layers, and 1.0 um apart, the kit's spacing for lines
+over 1.0 um wide that run side by side.
+
+Each rail of a copy meets the grid at 108 V7 arrays (12 straps by 9 M8
+straps, 21 by 7 cuts each), so each array carries 0.60 mA. The current of a
+VSS array rises straight through V8 to M9, and that of a VDD array crosses
+at most 4.6 um of a 1.6 um M8 strap, 2.9 squares, before it reaches M9.
+The drops of the levels add, so the pair's grid may drop at most 0.8% per
+rail (5.6 mV) from its M9 pins to the M7 straps, which with revision C's
+own 1.20% (run c06) keeps the specified 2%. The supply pins are the 24 M9
+straps over the whole height of the pair, so the chip's bumps may land
+anywhere along them.
+
+13.4 Clocks and constraints
+---------------------------
+
+.. list-table:: Clocks of the pair
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Pins
+     - Period
+   * - func
+     - ``clk_n``, ``clk_s``
+     - ``n_clk``, ``s_clk``
+     - 941 ps each, unrelated phases
+   * - func
+     - ``reg_clk``
+     - ``n_reg_clk`` and ``s_reg_clk``
+     - 4 ns
+   * - shift
+     - ``clk_n``, ``clk_s``, ``reg_clk``
+     - all four
+     - 10 ns, one tester clock
+
+In the functional mode each core clock comes from its own actuator's timing
+recovery, so ``clk_n`` and ``clk_s`` have unrelated phases and no functional
+path joins them. ``reg_clk`` is one clock on both copies, because the hop from
+the north copy's ``rs_`` registers to the south copy's ``rn_`` registers is a
+synchronous path that the chip balances. In scan shift the three clocks are
+one tester clock, timed as synchronous, because chain k leaves the north
+copy on one clock and enters the south copy on another. Uncertainty (28 ps
+for setup, 8 ps for hold) and 5% OCV are the copy's.
+
+Chains 0 to 7 leave the north copy on its core clock and enter the south
+copy on the other, and the scan flip-flops' scan-input checks hold whatever
+the scan enable is, so the timer sees eight seam paths from ``clk_n`` to
+``clk_s`` in the functional mode too. They are scan paths only: there
+``scan_en`` holds every scan flip-flop on its functional input, so the south
+copy never takes ``scan_in``. They are listed as such, timed as if the
+clocks were related, and no other path joins the two clocks.
+
+The ports keep the copy's budgets by interface (``n_adc_`` and ``s_adc_``
+380 ps, ``n_dec_`` and ``s_dec_`` 470 ps, ``n_out_`` and ``s_out_`` 420 ps,
+``rn_`` and ``rs_`` 1.8 ns on ``reg_clk``, every other port 45% of its
+clock, and every port 45% in shift), with the copy's drivers and loads. A
+copy's budgets count from the mean clock arrival at its registers, which the
+chip's tree balances with the front end, the detector and the register
+master. Where the copies are read as timing models, that arrival is hidden,
+so each interface is timed from a virtual clock at the reference edge, and
+each copy's clock reaches its pins early by the copy's own mean arrival at
+the corner, from revision C's sign-off run (``constraints/pair/copy_arrival.tcl``,
+written by ``scripts/copy_arrival.py`` and compared with the run at each
+sign-off). Read flat, the copies' registers give the arrival directly.
+
+.. list-table:: Revision C's mean clock arrival at its registers (run c06)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 177.8 ps
+     - 132.0 ps
+     - 106.8 ps
+   * - ``reg_clk``
+     - 85.6 ps
+     - 63.4 ps
+     - 51.3 ps
+
+13.5 Results
+------------
+
+The pair was signed off in run a04 at commit 837db7a, on revision C's
+final DEF unchanged (``1b4254af4124534d``). The table
+gives its figures and those of the pair's own checks of the same layout.
+
+.. list-table:: Figures of the pair
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit or goal
+     - Source
+   * - Die area
+     - 23,805 um2
+     - at most 23,805.0 um2
+     - run a04
+   * - Worst setup slack, top paths, every mode and corner
+     - +94.0 ps (``u_north/out_valid`` to ``n_out_valid``, SS)
+     - at least 0
+     - run a04
+   * - Worst hold slack, top paths, every mode and corner
+     - +13.6 ps
+     - at least 0
+     - run a04
+   * - Samples per cycle, both copies
+     - 16.000
+     - at least 16
+     - run a04, ``test=workload``
+   * - Line and branch coverage
+     - 99.8% and 99.7%
+     - at least 90%
+     - run a04
+   * - Mutants caught, all and control
+     - 29 of 30 and 19 of 20
+     - at least 85% and 70%
+     - run a04
+   * - Register hop, setup at SS and hold at FF, flat
+     - 2999.8 ps and 93.6 ps
+     - at least 0
+     - ``make pair-flat-timing`` (run record a02)
+   * - Scan hop, hold at FF, flat, worst chain
+     - 73.2 ps (chain 0)
+     - at least 0
+     - ``make pair-flat-timing`` (run record a02)
+   * - Drop of the pair's grid, VDD and VSS
+     - 0.735% and 0.518%
+     - at most 0.8% per rail
+     - ``make pair-grid-drop`` (run record a04)
+   * - Drop of revision C and the grid, VDD and VSS
+     - 1.932% and 1.606%
+     - at most 2% per rail
+     - ``make pair-drop-sum`` (run record a04)
+
+The run gave SIGNOFF OPEN, with four items open. The sign-off does not count the
+copies' own port buffers, which lie inside the copies, and its extractor
+stops on a wire that ends inside both a pair pin and the copy pin under it,
+so the 512 port nets carry no parasitics. The specification's limits give
+the register files a power of their own at the pair, though they lie inside
+the copies, so the power and drop checks do not run there. Each of these has
+an own check that stands in for it (``make pair-port-buffers``,
+``make pair-pin-match`` and ``make pair-grid-drop``). The sign-off's DRC
+judges 50 of the pair's 247 windows, and four more draws of it judge the
+rest of the 13 windows that hold the seam (``make pair-seam-drc``, run
+record a03).
+
+The flat timing reads both copies' final netlists and parasitics under
+their instance paths and times every hop across the seam in both modes at
+SS and FF. Its hop slacks equal the sign-off's top timing of the same paths
+within 0.9 ps. The chip must hold the skew between the copies' ``reg_clk``
+pins within -2999.8 ps and +93.6 ps in the functional mode, and between
+their clock pins within -9537.6 ps and +73.2 ps in scan shift (the south
+copy's pin later than the north copy's counts as positive).
