@@ -1076,9 +1076,14 @@ Each rail of a copy meets the grid at 108 V7 arrays (12 straps by 9 M8
 straps, 21 by 7 cuts each), so each array carries 0.60 mA. The current of a
 VSS array rises straight through V8 to M9, and that of a VDD array crosses
 at most 4.6 um of a 1.6 um M8 strap, 2.9 squares, before it reaches M9.
-The drops of the levels add, so the pair's grid may drop at most 0.8% per
-rail (5.6 mV) from its M9 pins to the M7 straps, which with revision C's
-own 1.20% (run c06) keeps the specified 2%. The supply pins are the 24 M9
+At the kit's 0.4 ohm a square on M8 and M9 and 8.2 ohm a V7 cut, an array
+and its strap drop about 0.7 mV (0.1%) with the current spread over every
+array. Were a whole copy's 64.7 mA to enter through one array, its 147 cuts
+alone would drop 3.6 mV (0.5%). Both stay within the 0.8% per rail (5.6 mV)
+that the pair's grid may drop from its M9 pins to the M7 straps, which with
+revision C's own 1.20% (run c06) keeps the specified 2%, since the drops of
+the levels add. Narrower or sparser straps would eat into that margin, and
+wider ones are not allowed on M8 and M9. The supply pins are the 24 M9
 straps over the whole height of the pair, so the chip's bumps may land
 anywhere along them.
 
