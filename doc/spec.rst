@@ -1082,8 +1082,7 @@ array. Were a whole copy's 64.7 mA to enter through one array, its 147 cuts
 alone would drop 3.6 mV (0.5%). Both stay within the 0.8% per rail (5.6 mV)
 that the pair's grid may drop from its M9 pins to the M7 straps, which with
 revision C's own 1.20% (run c06) keeps the specified 2%, since the drops of
-the levels add. Narrower or sparser straps would eat into that margin, and
-wider ones are not allowed on M8 and M9. The supply pins are the 24 M9
+the levels add. Narrower or sparser straps would eat into that margin. The supply pins are the 24 M9
 straps over the whole height of the pair, so the chip's bumps may land
 anywhere along them.
 
