@@ -494,7 +494,8 @@ answered with ``rs_err`` while the core is not ready. A handshake in progress
 when the core reset arrives is answered either with its true result, when the
 core had answered before the reset took effect (a read then returns the value
 read before the reset), or with ``rs_err``. It is never answered with other
-data. After
+data, and the answer does not wait for the core to be ready again, so it
+comes within the master's time-out however long the reset lasts. After
 release the core takes a request only once it has seen the request level low,
 so no access is repeated. A request in the first cycle after ready is seen is
 served normally.
