@@ -54,7 +54,7 @@ BENCH_PERIOD_NS ?= 0.941
 .DEFAULT_GOAL := all
 .PHONY: all
 ifeq ($(GRADE)$(REVISION),)
-all: gds eco1 g1200-gds revb-gds eco2 revc-gds
+all: gds eco1 g1200-gds revb-gds eco2 revc-gds pair-gds
 else
 all: gds
 endif
