@@ -180,6 +180,10 @@ signed off there. The releases are listed below.
      - 9a92d8d
      - all six, every own check passing
      - s27 to c08
+   * - 1.5
+     - 700e6f7
+     - all six, and the pair open on four listed items; every own check passing
+     - s29 to a06
 
 3 Targets by layout
 ===================

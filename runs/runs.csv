@@ -43,3 +43,4 @@ b06-release-1.4.1-revb,9a92d8d,final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9
 e07-release-1.4.1-eco2,9a92d8d,eco_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
 c07-release-1.4.1-revc,9a92d8d,final,13,27145,128.9x92.3,54.7,59.7,23.0,0.0,4.1,0.0,0,0,4109.8,2.6
 a04-pair,837db7a,final,13,2,128.9x184.7,,,94.0,0.0,13.6,0.0,0,0,0.0,
+a05-release-1.5-pair,700e6f7,final,13,2,128.9x184.7,,,94.0,0.0,13.6,0.0,0,0,0.0,
