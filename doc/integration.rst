@@ -456,8 +456,10 @@ runs. A core reset (``rst_n``) leaves the register chain forwarding, and
 requests for the copy are answered with ``rs_err`` until the table clear has
 ended. The first request after the copy is ready is served normally. A
 register reset (``reg_rst_n``) leaves the datapath and register bank running
-and loses the chain's traffic while it is low. Requests on the first three
-rising edges of ``reg_clk`` after the release are lost, and one on the fourth
+and loses the chain's traffic from the first rising edge of ``reg_clk`` after
+the assertion, and a transfer already on the copy's ``rs_`` pins is taken whole
+at that edge. Requests and responses that arrive on the first three rising
+edges of ``reg_clk`` after the release are lost, and a request on the fourth
 edge is taken normally. Requests reach the south copy through the north copy
 and every response leaves through the south copy, so a register reset of the
 north copy also stops requests for the south copy, and one of the south copy
@@ -465,12 +467,15 @@ stops the responses of the north copy. The minimum reset lengths and the
 outcome of an access in flight are specified in *Laredo-NLC interface*,
 sections 2 and 4.
 
-With ``s_reg_rst_n`` alone low, a request for the north copy is performed
-and its response is lost in the south copy's stage. A read of ``STATUS``
-then clears bits 5 and 6 unread, and a write takes effect unanswered
-(*Laredo-NLC interface*, section 4.3). The chip must therefore drive
-``n_reg_rst_n`` and ``s_reg_rst_n`` from one source, or send no register
-request while either is low.
+With ``s_reg_rst_n`` alone low, a request for the north copy is performed,
+and its response is lost if it reaches the south copy's stage before the
+fourth rising edge of ``reg_clk`` after ``s_reg_rst_n`` rises. A read of
+``STATUS`` then clears bits 5 and 6 unread, and a write takes effect
+unanswered (*Laredo-NLC interface*, section 4.3). The chip must therefore
+drive ``n_reg_rst_n`` and ``s_reg_rst_n`` from one source, or send no
+register request while either is low. With joined resets, only an access in
+flight at the assertion can be performed without an answer, as with the reset
+of one copy.
 
 6 The 1.2 GHz grade
 ===================

@@ -248,10 +248,12 @@ after it arrives, without a handshake.
 
    * - Case
      - Outcome
-   * - a second request for this macro while the first is in progress
+   * - a second request for this macro while the first is in progress (until its answer is on ``rs_ack``; a request in that cycle is taken)
      - the second is answered with ``rs_err`` and has no effect; the first completes unchanged
    * - a passing response and this macro's own response in one cycle
      - the passing response leaves first; the own response leaves in the next cycle with no passing response
+   * - a refusal and this macro's own response ready for one cycle
+     - the refusal leaves first, and the own response leaves in the next free cycle
    * - a refusal while an earlier own response still waits to leave
      - the refusal is dropped and the request is not answered
    * - two writes of one table entry by updates on consecutive cycles
@@ -409,13 +411,14 @@ A refused write changes nothing and does not restart the fill count.
 
 ``TABLE_INDEX`` selects an entry of the reader's 256. A read of ``TABLE_LO`` or
 ``TABLE_HI`` reads the entry from the adaptation copy and returns two of its
-lanes. A write of ``TABLE_LO`` holds its lanes in a staging register. A write of
-``TABLE_HI`` writes the whole entry, the staged lanes 0 and 1 and the written
-lanes 2 and 3, into both copies through the update pipeline. The window is open
-when the reader's ``TABLE_EN`` is 0 and its update pipeline holds no update.
-Each access of ``TABLE_LO`` or ``TABLE_HI`` while the window is closed is
-answered with ``rs_err`` and has no effect, and ``TABLE_INDEX`` is always
-accessible.
+lanes. A write of ``TABLE_LO`` holds its lanes in a staging register. The
+staging register keeps its lanes until the next ``TABLE_LO`` write, and a core
+reset clears it to 0. A write of ``TABLE_HI`` writes the whole entry, the staged
+lanes 0 and 1 and the written lanes 2 and 3, into both copies through the update
+pipeline. The window is open when the reader's ``TABLE_EN`` is 0 and its
+update pipeline holds no update. Each access of ``TABLE_LO`` or ``TABLE_HI``
+while the window is closed is answered with ``rs_err`` and has no effect, and
+``TABLE_INDEX`` is always accessible.
 
 3.4 Asperity record
 -------------------
@@ -498,7 +501,9 @@ data, and the answer does not wait for the core to be ready again, so it
 comes within the master's time-out however long the reset lasts. After
 release the core takes a request only once it has seen the request level low,
 so no access is repeated. A request in the first cycle after ready is seen is
-served normally.
+served normally. The core is ready from edge 132 (spec section 4), and the port
+takes a request captured at the third rising edge of ``reg_clk`` after it, or
+the fourth when its synchroniser resolves late, and at every later edge.
 
 In ECO 2 of revision B and in revision C the core reset clears ``STATUS``
 bits 5 and 6 on the
@@ -509,16 +514,21 @@ so groups in flight at the reset set nothing afterwards.
 ------------------------
 
 ``reg_rst_n`` resets the chain stage and the register port's side of the
-handshake. While it is low the ``rs_`` outputs are 0, and responses that
-arrive are lost. The port's registers reset on the second rising edge of
-``reg_clk`` after the assertion, so a request for this macro on the first edge
-may still be taken and performed, and requests on later edges are lost. The
-datapath and the register bank are not affected. An access in progress is
-performed once or not at all, at its own address and with its own data, and is
-not answered. The release passes a two-stage synchroniser and a retiming stage,
-so requests on the first three rising edges of ``reg_clk`` after ``reg_rst_n``
-rises are lost, and a request on the fourth edge, the first cycle out of reset,
-is taken normally.
+handshake. The ``rs_`` outputs are 0 from the first rising edge of ``reg_clk``
+after the assertion until the third rising edge after ``reg_rst_n`` rises, and
+they change only at rising edges of ``reg_clk``. Until that first edge they
+show what the port's stages hold, so the next macro or the master takes a
+transfer already on them whole at that edge. The port's registers reset on the
+second rising edge after the assertion, so a request for this macro on the
+first edge may still be taken and performed. Every other request and response
+that arrives from the first edge on while ``reg_rst_n`` is low is lost. The
+datapath and the register bank are not affected. An access in progress whose
+answer is not yet on the ``rs_`` outputs is performed once or not at all, at
+its own address and with its own data, and is not answered. The release passes
+a two-stage synchroniser and a retiming stage, so requests and responses that
+arrive on the first three rising edges of ``reg_clk`` after ``reg_rst_n`` rises
+are lost, and a request on the fourth edge, the first cycle out of reset, is
+taken normally.
 
 In ECO 2 of revision B and in revision C a register reset alone leaves
 ``STATUS`` bits 5 and 6 as they are. A read of ``STATUS`` that the core performs and whose answer the
@@ -542,21 +552,34 @@ register reset of one copy while the other copy's register reset is high.
      - Request for the south copy (hop 1)
    * - ``n_reg_rst_n``
      - lost, as in section 4.2
-     - lost in the north copy's stage, never reaches the south copy
+     - served normally if it is on the north copy's ``rs_`` pins when ``n_reg_rst_n`` falls, otherwise lost in the north copy's stage
    * - ``s_reg_rst_n``
-     - taken and performed by the north copy, its response lost in the south copy's stage
+     - taken and performed by the north copy, its response is lost if it reaches the south copy's stage before the fourth rising edge of ``reg_clk`` after ``s_reg_rst_n`` rises
      - lost, as in section 4.2
 
-With ``s_reg_rst_n`` alone low, a read of the north copy's ``STATUS`` is
-performed and its response is lost, so bits 5 and 6 are cleared without
-being returned. The master's time-out expires, and a read after the release
-returns 0 for both bits. A write to the north copy takes effect and is not
-answered. A core reset of either copy affects only that copy's own
-registers, as in section 4.1.
+With ``n_reg_rst_n`` alone low, the south copy takes the transfer on the
+north copy's ``rs_`` pins whole at the first rising edge of ``reg_clk`` after
+the fall. If it is a request for the south copy, the south copy serves it
+normally, and if it is a response of the north copy, it leaves through the
+south copy. A transfer that the north copy's stage takes on that edge or
+later is lost.
 
-To keep every answer, the chip drives ``n_reg_rst_n`` and ``s_reg_rst_n``
-from one source, or sends no register request while either is low. With
-the two resets joined, no stage of the chain takes a transfer while any
-stage is in reset, and the first request in the first cycle after the
-release (the fourth rising edge of ``reg_clk``) is taken normally by either
-copy.
+With ``s_reg_rst_n`` alone low, a read of the north copy's ``STATUS`` is
+performed, and its response is lost if it reaches the south copy's stage
+before the fourth rising edge of ``reg_clk`` after ``s_reg_rst_n`` rises.
+Bits 5 and 6 are then cleared without being returned, the master's time-out
+expires, and a read after the release returns 0 for both bits. A write to
+the north copy takes effect and in that case is not answered. A core reset
+of either copy affects only that copy's own registers, as in section 4.1.
+
+So that only an access in flight at the assertion can be performed without
+an answer, the chip drives ``n_reg_rst_n`` and ``s_reg_rst_n`` from one
+source, or sends no register request while either is low. With the two
+resets joined, the south copy still takes what the north copy's ``rs_`` pins
+show at the first rising edge of ``reg_clk`` after the assertion, and its
+own registers reset on the second. A request for the south copy that arrives
+at that edge may be performed by the south copy's core, once and whole, and
+is not answered, as a request for the north copy on that edge may be by the
+north copy (section 4.2). A response or a passing request taken there is
+lost. The first request in the first cycle after the release (the fourth
+rising edge of ``reg_clk``) is taken normally by either copy.

@@ -385,11 +385,14 @@ and sign-off derates them by 10%.
      - 4 ns
      - register chain stage and its side of the handshake
 
-The clocks are asynchronous. They cross only through the register handshake and
-the core-ready level, both through two-stage synchronisers. The timing modes are
-``func`` (``scan_en`` = 0, periods above) and ``shift`` (``scan_en`` = 1, both
-clocks at 10 ns). Setup uncertainty is 28 ps and hold uncertainty 8 ps on every
-clock, with 5% on-chip variation, at the SS, TT and FF corners.
+The clocks are asynchronous. They may have any ratio of periods, and the
+master's 64-cycle time-out covers a chain of two macros while the ``clk`` period
+is at most the ``reg_clk`` period. They cross only through the register
+handshake and the core-ready level, both through two-stage synchronisers. The
+timing modes are ``func`` (``scan_en`` = 0, periods above) and ``shift``
+(``scan_en`` = 1, both clocks at 10 ns). Setup uncertainty is 28 ps and hold
+uncertainty 8 ps on every clock, with 5% on-chip variation, at the SS, TT and
+FF corners.
 
 The adaptation logic of each reader and the register bank are clock-gated. Each
 gate's enable is ORed with its domain's reset, so gated registers reset too, and
@@ -399,11 +402,13 @@ Every synchronous reset and every gate enable takes the reset from the
 retiming stage of its domain, never straight from the synchroniser. The
 synchroniser's clear arrives at any time, and taken raw it would reach the
 registers' inputs at different times around an edge, so that only part of a
-register set would reset on that edge. Only the forcing of ``out_valid`` and
-of the ``rs_`` pins uses the synchroniser output itself. The payload registers
-of the handshake (the held request and the response) have no reset and change
-only when an access loads them, so a level seen across a reset in the other
-domain always comes with the payload that it stood for.
+register set would reset on that edge. Only the forcing of ``out_valid`` low by
+the core reset uses the synchroniser output itself, and the forcing of the
+``rs_`` pins takes the retimed register reset (*Laredo-NLC interface*, section
+4.2). The payload registers of the handshake (the held request and the
+response) have no reset and change only when an access loads them, so a level
+seen across a reset in the other domain always comes with the payload that it
+stood for.
 
 7 Floorplan
 ===========
