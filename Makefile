@@ -38,6 +38,9 @@ endif
 # hold when REVISION is C.
 include revc.mk
 
+# Settings of a layout mended by ECO 3 (LAYOUT=eco3)
+include eco3_layouts.mk
+
 BUILD           ?= build/flow
 RTL_FILES       ?= $(sort $(wildcard rtl/*.sv))
 PYTHON          ?= python3
@@ -54,7 +57,7 @@ BENCH_PERIOD_NS ?= 0.941
 .DEFAULT_GOAL := all
 .PHONY: all
 ifeq ($(GRADE)$(REVISION),)
-all: gds eco1 g1200-gds revb-gds eco2 revc-gds pair-gds
+all: gds eco1 g1200-gds revb-gds eco2 revc-gds eco3 pair-gds
 else
 all: gds
 endif
@@ -86,6 +89,8 @@ include eco.mk
 include views.mk
 include benches.mk
 include eco2.mk
+include eco3.mk
+include eco3_bench.mk
 include revc_proof.mk
 include revc_ring.mk
 include formal.mk
@@ -189,6 +194,11 @@ test-latency:
 # ECO 2's RTL.
 ifeq ($(LAYOUT),eco2)
 RTL_FILES := $(ECO2_RTL_FILES)
+endif
+
+# So do the checks of a layout mended by ECO 3, on its base's rules
+ifeq ($(LAYOUT),eco3)
+RTL_FILES := $(ECO3_$(ECO3_RTL_COPY)_RTL_FILES)
 endif
 
 # The reset sweeps use the cell models above, so they are read last

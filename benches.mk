@@ -17,7 +17,7 @@ ECO2_TEST_PATCH  = eco/eco2_tests.patch
 
 MODEL_SOURCES    = $(wildcard model/*.py)
 CASE_SOURCES     = tests/gen_cases.py $(MODEL_SOURCES)
-BENCH_SOURCES    = $(filter-out tb/pair_% tb/laredo_nlc_pair_tb.sv,$(wildcard tb/*.sv tb/*.svh))
+BENCH_SOURCES    = $(filter-out tb/pair_% tb/laredo_nlc_pair_tb.sv tb/rs_reset_tb.sv,$(wildcard tb/*.sv tb/*.svh))
 BENCH_MODELS     = $(wildcard macros/*.sv)
 
 # $(call rtl_version,FOLDER) is the version field of an RTL copy in hex, from

@@ -2,12 +2,13 @@
 # resets.mk : resets swept across both clocks and the handshake
 # ---------------------------------------------------------------------------
 RESETS_DIR    ?= $(CHECKS_ROOT)/resets
+RESETS_BENCH  ?= tb/reset_tb.sv
 RESETS_MODELS  = $(wildcard macros/*.sv)
 
 .PHONY: resets test-resets
 
-resets: tb/reset_tb.sv $(RTL_FILES) $(RESETS_MODELS)
-	@$(call sim_list,$(RESETS_DIR)/rtl.f,$(RESETS_MODELS) $(RTL_FILES) tb/reset_tb.sv +period_ns=$(BENCH_PERIOD_NS))
+resets: $(RESETS_BENCH) $(RTL_FILES) $(RESETS_MODELS)
+	@$(call sim_list,$(RESETS_DIR)/rtl.f,$(RESETS_MODELS) $(RTL_FILES) $(RESETS_BENCH) +period_ns=$(BENCH_PERIOD_NS))
 	@$(call sim_gates,reset_tb,$(RESETS_DIR)/rtl.f) > $(RESETS_DIR)/rtl.log 2>&1; \
 	    status=$$?; grep -E "^NOTE" $(RESETS_DIR)/rtl.log; \
 	    $(call check_verdict,RESETS,$(RESETS_DIR)/rtl.log,resets across the handshake)
@@ -26,7 +27,7 @@ RESETS_NETLIST ?= $(FINAL_DIR)/final.v
 
 .PHONY: resets-netlist
 
-resets-netlist: tb/reset_tb.sv tb/nlc_bench_common.svh $(RESETS_NETLIST) $(XCHECK_MACROS) $(XCHECK_CELL_COPIES)
+resets-netlist: $(RESETS_BENCH) tb/nlc_bench_common.svh $(RESETS_NETLIST) $(XCHECK_MACROS) $(XCHECK_CELL_COPIES)
 	@test $(words $(XCHECK_CELLS)) -eq $(words $(XCHECK_CELL_GROUPS)) \
 	    || { echo "cell models missing in $(XCHECK_CELL_DIR)"; exit 1; }
 	@mkdir -p $(RESETS_DIR)
@@ -35,7 +36,7 @@ resets-netlist: tb/reset_tb.sv tb/nlc_bench_common.svh $(RESETS_NETLIST) $(XCHEC
 	    $(RESETS_NETLIST) > $(RESETS_DIR)/netlist.v
 	@echo "$(RESETS_NETLIST): $$(tail -n 1 $(RESETS_DIR)/netlist.v | cut -c4-)"
 	@$(call sim_list,$(RESETS_DIR)/netlist.f,+define+RESET_TB_NETLIST $(XCHECK_CELLS) $(XCHECK_CELL_COPIES) \
-	    $(XCHECK_MACROS) $(RESETS_DIR)/netlist.v tb/reset_tb.sv +period_ns=$(BENCH_PERIOD_NS))
+	    $(XCHECK_MACROS) $(RESETS_DIR)/netlist.v $(RESETS_BENCH) +period_ns=$(BENCH_PERIOD_NS))
 	@$(call sim_gates,reset_tb,$(RESETS_DIR)/netlist.f) > $(RESETS_DIR)/netlist.log 2>&1; \
 	    status=$$?; grep -E "^(NOTE|clk period)" $(RESETS_DIR)/netlist.log; \
 	    $(call check_verdict,RESETS,$(RESETS_DIR)/netlist.log,resets across the handshake on $(RESETS_NETLIST))
@@ -44,14 +45,14 @@ resets-netlist: tb/reset_tb.sv tb/nlc_bench_common.svh $(RESETS_NETLIST) $(XCHEC
 # sweep: a request refused in a core reset then reads as served with 0.
 .PHONY: test-resets-netlist
 
-test-resets-netlist: tb/reset_tb.sv tb/nlc_bench_common.svh $(RESETS_NETLIST) $(XCHECK_MACROS) $(XCHECK_CELL_COPIES)
+test-resets-netlist: $(RESETS_BENCH) tb/nlc_bench_common.svh $(RESETS_NETLIST) $(XCHECK_MACROS) $(XCHECK_CELL_COPIES)
 	@rm -rf $(RESETS_DIR)/netlist_cut && mkdir -p $(RESETS_DIR)/netlist_cut
 	@awk '/^ *(FILLER|TAPCELL|DECAP)[A-Za-z0-9_]* [A-Za-z0-9_\\.\[\]]+ \(\);$$/ { next } \
 	    NR > 1 { if ($$0 ~ /^ *\.Y\(rs_err\)\);$$/ && sub(/\(\.A\([^()]*\),$$/, "(.A(1'"'"'b0),", held)) cut++; print held } \
 	    { held = $$0 } END { print held; if (cut != 1) { print "rs_err buffer not found" > "/dev/stderr"; exit 1 } }' \
 	    $(RESETS_NETLIST) > $(RESETS_DIR)/netlist_cut/netlist.v
 	@$(call sim_list,$(RESETS_DIR)/netlist_cut.f,+define+RESET_TB_NETLIST $(XCHECK_CELLS) $(XCHECK_CELL_COPIES) \
-	    $(XCHECK_MACROS) $(RESETS_DIR)/netlist_cut/netlist.v tb/reset_tb.sv +period_ns=$(BENCH_PERIOD_NS))
+	    $(XCHECK_MACROS) $(RESETS_DIR)/netlist_cut/netlist.v $(RESETS_BENCH) +period_ns=$(BENCH_PERIOD_NS))
 	@$(call sim_gates,reset_tb,$(RESETS_DIR)/netlist_cut.f) > $(RESETS_DIR)/netlist_cut.log 2>&1; status=$$?; \
 	    grep -E "^ERROR" $(RESETS_DIR)/netlist_cut.log | head -n 3; grep -E "^NOTE [0-9]+ errors" $(RESETS_DIR)/netlist_cut.log; \
 	    if [ $$status -ne 0 ] && grep -q "^RESETS FAIL" $(RESETS_DIR)/netlist_cut.log \
@@ -96,7 +97,7 @@ plant_fault = rm -rf $(RESETS_DIR)/$(1) && mkdir -p $(RESETS_DIR)/$(1) && cp $(R
     sed -i $(3) $(RESETS_DIR)/$(1)/$(2) && \
     { ! cmp -s $(filter %/$(2),$(RTL_FILES)) $(RESETS_DIR)/$(1)/$(2) || { echo "$(1): the planted fault did not apply"; exit 1; }; } && \
     $(call sim_list,$(RESETS_DIR)/$(1).f,$(RESETS_MODELS) \
-        $(addprefix $(RESETS_DIR)/$(1)/,$(notdir $(RTL_FILES))) tb/reset_tb.sv +period_ns=$(BENCH_PERIOD_NS)) && \
+        $(addprefix $(RESETS_DIR)/$(1)/,$(notdir $(RTL_FILES))) $(RESETS_BENCH) +period_ns=$(BENCH_PERIOD_NS)) && \
     { $(call sim_gates,reset_tb,$(RESETS_DIR)/$(1).f) > $(RESETS_DIR)/$(1).log 2>&1; status=$$?; }
 
 # $(call caught,NAME,LOG,PATTERNS) passes when the run failed and its log
@@ -115,7 +116,7 @@ RESPONSE_RESET_FAULT ?= "s/^\(\s*\)if (answer) begin/\1if (rst) begin\n\1  respo
 # resets, as before the retiming stage, and a reset put back on the response
 # data. The first must break the alignment of both reset nets, the second the
 # response's stability and the value that a read returns across a core reset.
-test-resets: tb/reset_tb.sv $(RTL_FILES) $(RESETS_MODELS)
+test-resets: $(RESETS_BENCH) $(RTL_FILES) $(RESETS_MODELS)
 	@$(call plant_fault,unaligned,nlc_rst_sync.sv,"s/^\(\s*assign rst\s*=\s*\)aligned;/\1rst_now;/"); \
 	    $(call caught,resets with an unaligned reset,$(RESETS_DIR)/unaligned.log, \
 	        "u_dut.rst changed to . [0-9]+ ps after a rising clk edge" \

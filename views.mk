@@ -331,7 +331,7 @@ PIN_COMPARE           = $(PYTHON) scripts/compare_lef_pins.py --reference $(PIN_
 # old, so that a newer flow script never rebuilds the release for a compare.
 pin_reference = env -u VIEWS_DIR -u SDC_DIR -u RTL_FILES -u SYNTH_LEAK_PRICE -u STITCH_INPUT \
                     -u THREADS$(foreach setting,$(FLOW_SETTINGS), -u $(setting)) \
-                    $(MAKE) --no-print-directory GRADE= REVISION= -o $(PIN_REFERENCE_LAYOUT)/final.def $(PIN_REFERENCE_LEF)
+                    $(MAKE) --no-print-directory GRADE= REVISION= LAYOUT= -o $(PIN_REFERENCE_LAYOUT)/final.def $(PIN_REFERENCE_LEF)
 
 .PHONY: lef-pin-compare test-lef-pin-compare
 

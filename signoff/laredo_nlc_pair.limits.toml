@@ -13,8 +13,8 @@ ir_drop_pct = 0.8               # the pair's grid; with revision C's own 1.20% i
 top_layer        = "M7"         # signals, as in the copy
 top_supply_layer = "M9"         # the chip's grid over the pair: V7, M8, V8 and M9
 
-[power]
-macro_mw = { fakeregfile_128x64 = 3.0, fakeregfile_64x64 = 3.0 }
+# No [power] table: the register files lie inside the copies, and the pair counts each
+# copy at its own run's power, which holds 3 mW for each register file.
 
 # Clocks: one core clock per copy, unrelated in func; one tester clock in shift
 
