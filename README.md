@@ -34,6 +34,17 @@ for it. Every own check passed, the pair's 17 among them. The pair's
 `--release` run (a06) failed on those open items, as a release allows none
 (run record s29 to a06).
 
+**ECO 3** (commit 443c07c, after release 1.5) mends the register reset's
+forcing of the `rs_` outputs, which changed them between `reg_clk` edges,
+in metal on the part, the grade, revision B with ECO 2 and revision C
+(`make eco3`, `eco3.mk`). Three pins move and three nets are rerouted on
+each base's released layout, and no cell changes. The four mended layouts
+are proved equal to the mended RTL and pass the sign-off's physical and
+timing groups run alone (`--only`). Their whole sign-offs, own checks and
+corner power, and the pair rebuilt from mended revision C, are not yet run,
+so the table below still gives release 1.5, whose layouts carry the fault
+(see Open items).
+
 ## Targets
 
 Every figure below comes from release 1.5 at 700e6f7: the sign-off runs
@@ -77,6 +88,16 @@ gives the pair's own figures.
 * The specification's limits give the register files a power at the pair,
   where they lie inside the copies, so the power and drop checks do not run
   (`make pair-grid-drop` and `make pair-drop-sum` stand in).
+
+ECO 3 is not yet signed off:
+
+* The four mended layouts have not had a whole sign-off run, their own
+  checks or their corner power; `make signoff` still signs off the six
+  release 1.5 layouts, whose `rs_` outputs change between `reg_clk` edges
+  when `reg_rst_n` is asserted (*Laredo-NLC interface*, section 4.2).
+* The pair is still built from unmended revision C. Its bench checks the
+  old rule for the `rs_` pins and fails `core_reset` and `status_swapped`
+  on the mended RTL, so it has not yet been moved to it.
 
 These are known weaknesses of the latest layouts:
 
