@@ -25,10 +25,10 @@ PNR_PAIR        = laypnr -no_splash -exit -threads $(PAIR_THREADS)
 PAIR_SYNTH_LIBS = $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 
-$(PAIR_NETLIST): $(PAIR_RTL) $(REVC_RTL_FILES)
+$(PAIR_NETLIST): $(PAIR_RTL) $(PAIR_COPY_RTL_FILES)
 	@mkdir -p $(PAIR_SYNTH_DIR)
 	$(call pair_step,0_synth,$(SYNTH) --top laredo_nlc_pair --blackbox laredo_nlc $(addprefix --lib ,$(PAIR_SYNTH_LIBS)) \
-	    --threads $(PAIR_THREADS) -o $@ $(REVC_RTL_FILES) $(wildcard macros/*.sv) $(PAIR_RTL))
+	    --threads $(PAIR_THREADS) -o $@ $(PAIR_COPY_RTL_FILES) $(wildcard macros/*.sv) $(PAIR_RTL))
 
 # ---------------------------------------------------------------------------
 # Equivalence check of the placed netlist against the RTL
