@@ -74,6 +74,8 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
            revb-place revb-equivalence revb-early revb-check-floorplan revb-placed-checks \
            revc-function-checks \
            revc-place revc-equivalence revc-early revc-check-floorplan revc-placed-checks \
+           eco3-part-function-checks eco3-grade-function-checks eco3-revb-function-checks eco3-revc-function-checks \
+           eco3-rs-reset test-eco3-rs-reset eco3-benches \
            pair-bench pair-early
 
 # ---------------------------------------------------------------------------
@@ -81,18 +83,22 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
 # ---------------------------------------------------------------------------
 # The part with ECO 1, the grade, revision B with ECO 2, revision C and the
 # pair build in folders of their own, so their steps run as five groups at
-# once, each in the order of CI_STEPS. The threads and sign-off jobs of the
+# once, each in the order of CI_STEPS. The function checks of each layout
+# mended by ECO 3 run in its base's group, and ECO 3's benches in the
+# pair's. The threads and sign-off jobs of the
 # first four add up to the machine's 15 cores, and the pair's short group
 # takes two more while it runs. Revisions B and C pin four threads in their
 # own settings. Each step gets its group's counts on its command line, so a
 # THREADS or SIGNOFF_JOBS given to make ci does not reach it.
 CI_DIR          ?= build/ci
 CI_GROUPS        = part grade revb revc pair
-CI_STEPS_part    = $(filter-out g1200-% revb-% eco2-% revc-% pair-%,$(CI_STEPS))
-CI_STEPS_grade   = $(filter g1200-%,$(CI_STEPS))
-CI_STEPS_revb    = $(filter revb-% eco2-%,$(CI_STEPS))
-CI_STEPS_revc    = $(filter revc-%,$(CI_STEPS))
-CI_STEPS_pair    = $(filter pair-%,$(CI_STEPS))
+CI_ECO3_BENCHES  = eco3-rs-reset test-eco3-rs-reset eco3-benches
+CI_STEPS_part    = $(filter-out g1200-% revb-% eco2-% revc-% pair-% eco3-grade-% eco3-revb-% eco3-revc-% \
+                                $(CI_ECO3_BENCHES),$(CI_STEPS))
+CI_STEPS_grade   = $(filter g1200-% eco3-grade-%,$(CI_STEPS))
+CI_STEPS_revb    = $(filter revb-% eco2-% eco3-revb-%,$(CI_STEPS))
+CI_STEPS_revc    = $(filter revc-% eco3-revc-%,$(CI_STEPS))
+CI_STEPS_pair    = $(filter pair-% $(CI_ECO3_BENCHES),$(CI_STEPS))
 CI_THREADS_part  = 4
 CI_THREADS_grade = 3
 CI_THREADS_revb  = 4
@@ -114,7 +120,8 @@ ci_group  = $(1):$(CI_THREADS_$(1)):$(CI_JOBS_$(1)):$(subst $(space),$(ci_comma)
 # bench copies and register-file Liberty copies of every level.
 ci-inputs:
 	$(MAKE) --no-print-directory ci-level-inputs g1200-ci-level-inputs revb-ci-level-inputs \
-	    eco2-ci-level-inputs revc-ci-level-inputs pair-cases
+	    eco2-ci-level-inputs revc-ci-level-inputs eco3-part-ci-level-inputs eco3-grade-ci-level-inputs \
+	    eco3-revb-ci-level-inputs eco3-revc-ci-level-inputs pair-cases
 
 # The list is read in the recipe, after the Makefile has set ECO 2's RTL.
 CI_LEVEL_INPUTS = $(filter build/%,$(RTL_FILES) $(MACRO_POWER_LIBS) $(FUNCTION_INPUTS))

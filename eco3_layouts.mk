@@ -55,8 +55,15 @@ LAYOUT_CHECKS         = eco3-layout-proof test-eco3-layout-proof eco3-base-check
                         $(ECO3_OWN_CHECKS)
 endif
 
-# The mended layouts' benches are their bench copies with ECO 3's tests
+# The mended layouts' benches are their bench copies with ECO 3's tests.
+# Their function checks read those copies, with the base's cases and model,
+# so they wait for them. The lists expand in benches.mk, after the cases'
+# names are set.
 ifeq ($(LAYOUT),eco3)
 RESETS_BENCH     = build/eco3/$(ECO3_RTL_COPY)/bench/tb/reset_tb.sv
 WINDOW_BENCH_DIR = build/eco3/$(ECO3_RTL_COPY)/bench/tb
+ECO3_FUNCTION_BENCH = $(addprefix build/eco3/$(ECO3_RTL_COPY)/bench/tb/,laredo_nlc_tb.sv chain_tb.sv)
+ECO3_FUNCTION_BASE  = $(if $(filter revb,$(ECO3_NAME)),$(ECO2_CASES) $(ECO2_BENCH_COPY)) \
+                      $(if $(filter revc,$(ECO3_NAME)),$(REVC_CASES) $(REVC_BENCH_COPY))
+FUNCTION_INPUTS     = $(ECO3_FUNCTION_BASE) $(ECO3_FUNCTION_BENCH)
 endif

@@ -1,8 +1,9 @@
 # ---------------------------------------------------------------------------
 # pair.mk : the abutted pair of revision C
 # ---------------------------------------------------------------------------
-# The pair holds two hardened copies of revision C and nothing else. It is
-# laid out from revision C's views, so every target here waits for them.
+# The pair holds two hardened copies of revision C with ECO 3 and nothing
+# else. It is laid out from that layout's views, so every target here waits
+# for them.
 PAIR_DIR        = build/pair
 PAIR_SYNTH_DIR  = $(PAIR_DIR)/synth
 PAIR_PNR_DIR    = $(PAIR_DIR)/pnr
@@ -12,7 +13,12 @@ PAIR_THREADS    = 4
 PAIR_CONFIG     = signoff/laredo_nlc_pair.toml
 PAIR_SDC_FILES  = constraints/pair/func.sdc constraints/pair/shift.sdc constraints/pair/pair.sdc
 
-PAIR_COPY_VIEWS = $(REVC_DIR)/views
+# The copy: revision C with ECO 3, its RTL copy, layout and views
+PAIR_COPY_DIR       = build/eco3/revc
+PAIR_COPY_RTL_DIR   = $(PAIR_COPY_DIR)/rtl
+PAIR_COPY_RTL_FILES = $(addprefix $(PAIR_COPY_RTL_DIR)/,$(sort $(notdir $(wildcard rtl/*.sv)) nlc_revision.sv))
+PAIR_COPY_PNR       = $(PAIR_COPY_DIR)/pnr
+PAIR_COPY_VIEWS = $(PAIR_COPY_DIR)/views
 PAIR_COPY_LEF   = $(PAIR_COPY_VIEWS)/laredo_nlc.lef
 PAIR_COPY_GDS   = $(PAIR_COPY_VIEWS)/laredo_nlc.gds
 PAIR_COPY_LIBS  = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(PAIR_COPY_VIEWS)/laredo_nlc_$(corner)_$(mode).lib))
@@ -34,15 +40,16 @@ endef
 .PHONY: pair-views pair-synth pair-floorplan pair-gds pair-layout
 
 # ---------------------------------------------------------------------------
-# Revision C's views
+# The copy's views
 # ---------------------------------------------------------------------------
-# Revision C's own make call builds them, so the rule stands only on the
-# part's command line, where revision C's view rules are not read.
+# Revision C's own make call with ECO 3's layout builds them, so the rule
+# stands only on the part's command line, where those view rules are not
+# read.
 pair-views: $(PAIR_COPY_LEF) $(PAIR_COPY_GDS) $(PAIR_COPY_LIBS)
 
-ifeq ($(GRADE)$(REVISION),)
+ifeq ($(GRADE)$(REVISION)$(LAYOUT),)
 $(PAIR_COPY_LEF) $(PAIR_COPY_GDS) $(PAIR_COPY_LIBS) &:
-	$(MAKE) --no-print-directory REVISION=C views
+	$(MAKE) --no-print-directory REVISION=C LAYOUT=eco3 views
 endif
 
 # ---------------------------------------------------------------------------
@@ -67,7 +74,7 @@ $(PAIR_PNR_DIR)/3_pin_wires.odb: $(PAIR_PNR_DIR)/2_power.odb flow/pair/pin_wires
 $(PAIR_PNR_DIR)/final.odb: $(PAIR_PNR_DIR)/3_pin_wires.odb flow/pair/final.tcl
 	$(call pair_step,4_final,THREADS=$(PAIR_THREADS) $(PNR_PAIR) flow/pair/final.tcl)
 
-# The copies' cells come from revision C's GDS, the vias of the grid from
+# The copies' cells come from the copy's GDS, the vias of the grid from
 # the technology LEF.
 $(PAIR_PNR_DIR)/final.gds: $(PAIR_PNR_DIR)/final.odb $(PAIR_COPY_GDS) flow/stream_gds.py
 	$(call pair_step,5_gds,$(PYTHON_KLAYOUT) flow/stream_gds.py --def $(PAIR_PNR_DIR)/final.def \
@@ -77,9 +84,9 @@ $(PAIR_PNR_DIR)/final.gds: $(PAIR_PNR_DIR)/final.odb $(PAIR_COPY_GDS) flow/strea
 # ---------------------------------------------------------------------------
 # Copies' clock arrival for the pair's constraints
 # ---------------------------------------------------------------------------
-# Written afresh from revision C's own sign-off, which the pair's runs after.
+# Written afresh from the copy's own sign-off, which the pair's runs after.
 # The sign-off compares it with the committed copy that the SDC reads.
-PAIR_COPY_REPORT  = build/signoff/laredo_nlc_revc/report.json
+PAIR_COPY_REPORT  = build/signoff/laredo_nlc_eco3_revc/report.json
 PAIR_ARRIVAL      = $(PAIR_DIR)/constraints/copy_arrival.tcl
 
 .PHONY: pair-arrival
@@ -87,7 +94,7 @@ pair-arrival: scripts/copy_arrival.py
 	@mkdir -p $(dir $(PAIR_ARRIVAL))
 	$(PYTHON) scripts/copy_arrival.py --report $(PAIR_COPY_REPORT) --out $(PAIR_ARRIVAL)
 	@cmp -s $(PAIR_ARRIVAL) constraints/pair/copy_arrival.tcl \
-	    || { diff $(PAIR_ARRIVAL) constraints/pair/copy_arrival.tcl; echo "pair-arrival: constraints/pair/copy_arrival.tcl is not revision C's current arrival"; exit 1; }
+	    || { diff $(PAIR_ARRIVAL) constraints/pair/copy_arrival.tcl; echo "pair-arrival: constraints/pair/copy_arrival.tcl is not the copy's current arrival"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Pictures
@@ -133,7 +140,7 @@ pair-handoff: $(PAIR_PNR_DIR)/final.gds flow/pair/abstract.tcl
 	{ echo "laredo_nlc_pair hand-off views"; echo; \
 	  printf '%-14s %s\n' Commit "$$(git rev-parse HEAD) ($$(git describe --always --dirty))"; \
 	  printf '%-14s %s\n' Layout "$(PAIR_PNR_DIR)/final.{def,v,gds} of $$(date -u -r $(PAIR_PNR_DIR)/final.def '+%Y-%m-%d %H:%M UTC')"; \
-	  printf '%-14s %s\n' Copies "revision C's hand-off views (make revc-handoff): LEF $$(sha256sum $(PAIR_COPY_LEF) | cut -c1-16), GDS $$(sha256sum $(PAIR_COPY_GDS) | cut -c1-16)"; \
+	  printf '%-14s %s\n' Copies "revision C with ECO 3, hand-off views (make eco3-revc-handoff): LEF $$(sha256sum $(PAIR_COPY_LEF) | cut -c1-16), GDS $$(sha256sum $(PAIR_COPY_GDS) | cut -c1-16)"; \
 	  echo; printf '%-24s %-33s %s\n' File Source "SHA-256 (first 16)"; \
 	  for entry in laredo_nlc_pair.gds:flow/stream_gds.py laredo_nlc_pair.lef:flow/pair/abstract.tcl \
 	               laredo_nlc_pair.v:flow/pair/final.tcl func.sdc:constraints/pair/func.sdc shift.sdc:constraints/pair/shift.sdc; do \

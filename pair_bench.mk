@@ -19,9 +19,9 @@ PAIR_COPIED_CASES   = $(patsubst $(REVC_CASE_DIR)/%,$(PAIR_CASE_DIR)/%,$(REVC_CA
 # ---------------------------------------------------------------------------
 pair-cases: $(PAIR_OWN_CASES) $(PAIR_COPIED_CASES)
 
-$(PAIR_OWN_CASES) &: tests/gen_pair_cases.py $(REVC_BENCH_COPY) $(REVC_RTL_DIR)/laredo_nlc.sv $(REVC_RTL_DIR)/nlc_revision.sv
+$(PAIR_OWN_CASES) &: tests/gen_pair_cases.py $(REVC_BENCH_COPY) $(PAIR_COPY_RTL_DIR)/laredo_nlc.sv $(PAIR_COPY_RTL_DIR)/nlc_revision.sv
 	@mkdir -p $(PAIR_CASE_DIR)
-	$(PYTHON) tests/gen_pair_cases.py --bench $(REVC_BENCH_DIR) --rtl $(REVC_RTL_DIR) --out $(PAIR_CASE_DIR)
+	$(PYTHON) tests/gen_pair_cases.py --bench $(REVC_BENCH_DIR) --rtl $(PAIR_COPY_RTL_DIR) --out $(PAIR_CASE_DIR)
 
 $(PAIR_COPIED_CASES): $(PAIR_CASE_DIR)/%.txt: $(REVC_CASE_DIR)/%.txt
 	@mkdir -p $(PAIR_CASE_DIR)
@@ -33,9 +33,9 @@ $(PAIR_COPIED_CASES): $(PAIR_CASE_DIR)/%.txt: $(REVC_CASE_DIR)/%.txt
 # One verdict line per run. A run fails on a non-zero exit, a last verdict
 # other than BENCH PASS, a BENCH FAIL, an error or a failed assertion, and
 # the target fails when any run does or when design_pair.json lists none.
-pair-bench: $(PAIR_OWN_CASES) $(PAIR_COPIED_CASES) $(PAIR_BENCH_SOURCES) $(REVC_RTL_FILES) $(PAIR_RTL) $(BENCH_MODELS)
+pair-bench: $(PAIR_OWN_CASES) $(PAIR_COPIED_CASES) $(PAIR_BENCH_SOURCES) $(PAIR_COPY_RTL_FILES) $(PAIR_RTL) $(BENCH_MODELS)
 	@rm -rf $(PAIR_BENCH_DIR) && mkdir -p $(PAIR_BENCH_DIR)
-	@$(call sim_bench,laredo_nlc_pair_tb,$(PAIR_BENCH_DIR)/main,-Itb tb/laredo_nlc_pair_tb.sv $(REVC_RTL_FILES) $(PAIR_RTL) $(BENCH_MODELS)) \
+	@$(call sim_bench,laredo_nlc_pair_tb,$(PAIR_BENCH_DIR)/main,-Itb tb/laredo_nlc_pair_tb.sv $(PAIR_COPY_RTL_FILES) $(PAIR_RTL) $(BENCH_MODELS)) \
 	    > $(PAIR_BENCH_DIR)/main.build.log 2>&1 || { tail -n 30 $(PAIR_BENCH_DIR)/main.build.log; exit 1; }
 	@sed -n 's/^ *"\(+test=[^"]*\)",*$$/\1/p' design_pair.json > $(PAIR_BENCH_DIR)/runs.txt; \
 	runs=0; failed=0; failures=""; \

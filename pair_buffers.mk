@@ -3,13 +3,13 @@
 # ---------------------------------------------------------------------------
 # The sign-off of the pair sees each pair port meet a copy pin, because the
 # copy's own port buffers lie inside the hardened copy. This check finds
-# them in revision C's netlist and holds the pair's ports and seam nets to
+# them in the copy's (revision C with ECO 3) netlist and holds the pair's ports and seam nets to
 # one copy pin each, so that no logic sits between a port and its buffer.
 PAIR_BUFFER_DIR         = $(PAIR_DIR)/checks/buffers
 PAIR_BUFFER_CASES       = $(PAIR_BUFFER_DIR)/cases
-PAIR_BUFFER_COPY        = $(REVC_DIR)/pnr/final.v
+PAIR_BUFFER_COPY        = $(PAIR_COPY_PNR)/final.v
 PAIR_BUFFER_PAIR        = $(PAIR_PNR_DIR)/final.v
-PAIR_BUFFER_COPY_REPORT = build/signoff/laredo_nlc_revc/report.json
+PAIR_BUFFER_COPY_REPORT = $(PAIR_COPY_REPORT)
 
 .PHONY: pair-port-buffers test-pair-port-buffers
 

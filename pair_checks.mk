@@ -1,14 +1,14 @@
 # ---------------------------------------------------------------------------
 # pair_checks.mk : the abutted pair's own checks
 # ---------------------------------------------------------------------------
-# The pair is judged on its layout and netlist with revision C's hand-off
+# The pair is judged on its layout and netlist with the copy's (revision C with ECO 3) hand-off
 # LEF, final netlist and stitch record. The checks read copies of these,
 # because the flows rebuild them in place.
 PAIR_CHECK_DIR     = $(PAIR_DIR)/checks
 PAIR_CHECK_IN      = $(PAIR_CHECK_DIR)/in
 PAIR_CHECK_DEF     = $(PAIR_PNR_DIR)/final.def
 PAIR_CHECK_NETLIST = $(PAIR_PNR_DIR)/final.v
-PAIR_COPY_NETLIST  = $(REVC_DIR)/pnr/final.v
+PAIR_COPY_NETLIST  = $(PAIR_COPY_PNR)/final.v
 PAIR_COPY_CHAINS   = $(REVC_DIR)/pnr/scan_chains.tsv
 
 .PHONY: pair-pin-match test-pair-pin-match pair-scan-shift test-pair-scan-shift \
@@ -93,7 +93,7 @@ PAIR_CELL_DIR      = $(PLATFORM_DIR)/verilog/stdcell
 PAIR_XCHECK_CELLS  = $(foreach group,$(PAIR_CELL_GROUPS),$(wildcard $(PAIR_CELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_*.v))
 PAIR_XCHECK_COPIES = $(foreach vt,L SL,$(foreach group,$(PAIR_CELL_GROUPS),$(PAIR_XCHECK_DIR)/cells/$(group)_$(vt).v))
 PAIR_XCHECK_MACROS = $(wildcard macros/fakeregfile_*.sv)
-PAIR_XCHECK_RUN    = tb/pair_xcheck_tb.sv +version=$(call rtl_version,$(REVC_RTL_DIR))
+PAIR_XCHECK_RUN    = tb/pair_xcheck_tb.sv +version=$(call rtl_version,$(PAIR_COPY_RTL_DIR))
 
 # The kit models its regular-Vt cells only, so renamed copies stand in for
 # the low and super-low Vt cells. The copy's netlist loses its fill and tap
@@ -102,7 +102,7 @@ PAIR_XCHECK_RUN    = tb/pair_xcheck_tb.sv +version=$(call rtl_version,$(REVC_RTL
 pair_xcheck_inputs = \
     test $(words $(PAIR_XCHECK_CELLS)) -eq $(words $(PAIR_CELL_GROUPS)) \
         || { echo "cell models missing in $(PAIR_CELL_DIR)"; exit 1; }; \
-    test -f $(REVC_RTL_DIR)/nlc_revision.sv || { echo "missing input $(REVC_RTL_DIR)/nlc_revision.sv"; exit 1; }; \
+    test -f $(PAIR_COPY_RTL_DIR)/nlc_revision.sv || { echo "missing input $(PAIR_COPY_RTL_DIR)/nlc_revision.sv"; exit 1; }; \
     $(call pair_fetch,$(PAIR_CHECK_NETLIST),pair_final.v); \
     $(call pair_fetch,$(PAIR_COPY_NETLIST),copy_final.v); \
     mkdir -p $(PAIR_XCHECK_DIR)/cells; \
@@ -158,7 +158,7 @@ PAIR_SUPPLY_V       = 0.7
 PAIR_GRID_SUMMARY   = $(PAIR_GRID_DIR)/drop.json
 PAIR_GRID_CASES     = $(PAIR_CHECK_DIR)/grid_drop_cases
 PAIR_COPY_POWER     = $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
-                      build/signoff/laredo_nlc_revc/report.json
+                      $(PAIR_COPY_REPORT)
 
 PAIR_OPENROAD       = openroad -no_splash -exit -threads $(PAIR_THREADS)
 
@@ -176,7 +176,7 @@ pair_grid_analysis = $(call pair_grid_run,$(1),$(2),layout,$(PNR_PAIR)) $(call p
 
 pair-grid-drop: $(PAIR_PNR_DIR)/final.def flow/pair/grid_drop.tcl scripts/pair_grid_drop.py
 	@rm -rf $(PAIR_GRID_DIR)
-	@mw=$$($(PAIR_COPY_POWER)) || { echo "pair-grid-drop: no power_mw in revision C's report"; exit 1; }; \
+	@mw=$$($(PAIR_COPY_POWER)) || { echo "pair-grid-drop: no power_mw in the copy's report"; exit 1; }; \
 	$(call pair_grid_analysis,$(PAIR_GRID_DIR),$$mw) \
 	$(call pair_grid_drop,$(PAIR_GRID_DIR),$$mw) | tee $(PAIR_GRID_DIR)/check.txt
 
@@ -199,11 +199,11 @@ test-pair-grid-drop: $(PAIR_PNR_DIR)/final.def flow/pair/grid_drop.tcl scripts/p
 # add. The copy's drop is its sign-off's, the pair's that of its own grid
 # analysis above. Each must be of the layout in place.
 PAIR_DROP_LIMIT_PCT   = 2
-PAIR_DROP_COPY_REPORT = build/signoff/laredo_nlc_revc/report.json
+PAIR_DROP_COPY_REPORT = $(PAIR_COPY_REPORT)
 PAIR_DROP_BAD         = $(PAIR_CHECK_DIR)/drop_cases
 
 # $(call pair_drop_sum,COPY_REPORT,PAIR_GRID_SUMMARY)
-pair_drop_sum = $(PYTHON) scripts/pair_drop_sum.py --copy-report $(1) --copy-def $(REVC_DIR)/pnr/final.def \
+pair_drop_sum = $(PYTHON) scripts/pair_drop_sum.py --copy-report $(1) --copy-def $(PAIR_COPY_PNR)/final.def \
     --pair-drop $(2) --pair-def $(PAIR_CHECK_DEF) --limit $(PAIR_DROP_LIMIT_PCT)
 
 pair-drop-sum: scripts/pair_drop_sum.py

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # pair_flat.mk : flat timing of the abutted pair
 # ---------------------------------------------------------------------------
-# Both copies are read from revision C's final netlist and SPEF under their
+# Both copies are read from the copy's (revision C with ECO 3) final netlist and SPEF under their
 # instance paths, one mode and corner per session, and the seam hops are
 # compared with the sign-off's top timing of the pair, which reads the
 # copies' Liberty models.
@@ -13,8 +13,8 @@ PAIR_FLAT_THREADS    = 4
 PAIR_FLAT_CASES      = func_ss func_ff shift_ss shift_ff
 PAIR_SIGNOFF_TIMING ?= build/signoff/laredo_nlc_pair/timing
 
-PAIR_FLAT_COPY_NETLIST = $(REVC_DIR)/pnr/final.v
-PAIR_FLAT_COPY_SPEF    = $(REVC_DIR)/pnr/final.spef
+PAIR_FLAT_COPY_NETLIST = $(PAIR_COPY_PNR)/final.v
+PAIR_FLAT_COPY_SPEF    = $(PAIR_COPY_PNR)/final.spef
 PAIR_FLAT_CHAINS       = $(REVC_DIR)/pnr/scan_chains.tsv
 PAIR_FLAT_MACRO_LIBS   = $(foreach lib,$(MACRO_LIBS),$(REVC_DIR)/macros/$(notdir $(lib)))
 PAIR_FLAT_NETLIST      = $(PAIR_PNR_DIR)/final.v

@@ -13,32 +13,28 @@ run-picture: $(RUN_IMAGE)
 # ---------------------------------------------------------------------------
 # Sign-off from a clean checkout
 # ---------------------------------------------------------------------------
-# After the builds, the own checks of the five final layouts run side by side
+# make signoff judges the delivered set: the four layouts mended by ECO 3
+# (the part with ECO 1, the 1.2 GHz grade, revision B with ECO 2 and
+# revision C) and the pair built from revision C with ECO 3. make
+# signoff-earlier judges the six layouts of release 1.5 as they were
+# released, which keep the rs_ forcing that ECO 3 mends.
+#
+# After the builds, the own checks of the final layouts run side by side
 # with the whole sign-offs. A whole sign-off needs up to 36 GB of the
 # machine's 47, so those run one at a time. The corner power of a final
 # layout reads the activity of its sign-off run, so it starts once that run
 # has ended. Each job has its log in RELEASE_DIR, and every verdict is
 # printed at the end. Failures are listed in signoff/pending.
-RELEASE_DIR           = build/release
-RELEASE_CHECK_THREADS = 2
+SIGNOFF_SET           ?= delivered
+RELEASE_CHECK_THREADS  = 2
+
+ifeq ($(SIGNOFF_SET),earlier)
+RELEASE_DIR           = build/release-earlier
 SIGNOFF_CONFIGS       = $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_GRADE_CONFIG) \
-                        $(SIGNOFF_REVB_CONFIG) $(SIGNOFF_ECO2_CONFIG) $(SIGNOFF_REVC_CONFIG) $(PAIR_CONFIG)
-
-.PHONY: signoff signoff-run signoff-jobs
-
-signoff: gds eco1 clock-report g1200-gds g1200-clock-report revb-gds revb-clock-report \
-         eco2 eco2-clock-report revb-cases eco2-cases eco2-bench-sources eco2-synth \
-         revc-gds revc-clock-report revc-cases revc-bench-sources pair-gds pair-cases
-	@$(MAKE) --no-print-directory signoff-jobs
-
-# $(call release_job,NAME,COMMAND) runs COMMAND with its log in RELEASE_DIR
-# and adds its exit status and minutes to the job list.
-define release_job
-started=$$(date +%s); echo "$$(date -u +%H:%M) $(1) started"; \
-( $(2) ) > $(RELEASE_DIR)/$(1).log 2>&1; result=$$?; \
-echo "$(1) $$result $$(( ($$(date +%s) - started + 30) / 60 ))" >> $(RELEASE_DIR)/jobs.txt; \
-echo "$$(date -u +%H:%M) $(1) ended with exit $$result"
-endef
+                        $(SIGNOFF_REVB_CONFIG) $(SIGNOFF_ECO2_CONFIG) $(SIGNOFF_REVC_CONFIG)
+SIGNOFF_BUILDS        = gds eco1 clock-report g1200-gds g1200-clock-report revb-gds revb-clock-report \
+                        eco2 eco2-clock-report revb-cases eco2-cases eco2-bench-sources eco2-synth \
+                        revc-gds revc-clock-report revc-cases revc-bench-sources
 
 RELEASE_OWN_JOBS = own_part own_g1200 own_revb own_eco2 own_revc
 own_part_ARGS    = THREADS=$(RELEASE_CHECK_THREADS)
@@ -56,9 +52,26 @@ power_part_AFTER   = $(SIGNOFF_ECO_CONFIG)
 power_g1200_AFTER  = $(SIGNOFF_GRADE_CONFIG)
 power_eco2_AFTER   = $(SIGNOFF_ECO2_CONFIG)
 power_revc_AFTER   = $(SIGNOFF_REVC_CONFIG)
+else
+RELEASE_DIR           = build/release
+ECO3_NAMES            = part grade revb revc
+SIGNOFF_CONFIGS       = $(foreach name,$(ECO3_NAMES),signoff/laredo_nlc_eco3_$(name).toml) $(PAIR_CONFIG)
+SIGNOFF_BUILDS        = eco3-inputs revb-cases eco2-cases eco2-bench-sources revc-cases revc-bench-sources \
+                        pair-gds pair-cases
 
-# The pair's constraints read revision C's clock arrival from its run, so
-# that is written between the two sign-offs. The pair's own checks read
+eco3_part_ARGS  = LAYOUT=eco3
+eco3_grade_ARGS = GRADE=1200 LAYOUT=eco3
+eco3_revb_ARGS  = REVISION=B LAYOUT=eco3
+eco3_revc_ARGS  = REVISION=C LAYOUT=eco3
+
+RELEASE_OWN_JOBS   = $(foreach name,$(ECO3_NAMES),own_eco3_$(name))
+RELEASE_POWER_JOBS = $(foreach name,$(ECO3_NAMES),power_eco3_$(name))
+$(foreach name,$(ECO3_NAMES),$(eval own_eco3_$(name)_ARGS = $(eco3_$(name)_ARGS) THREADS=$(RELEASE_CHECK_THREADS)))
+$(foreach name,$(ECO3_NAMES),$(eval power_eco3_$(name)_ARGS = $(eco3_$(name)_ARGS)))
+$(foreach name,$(ECO3_NAMES),$(eval power_eco3_$(name)_AFTER = signoff/laredo_nlc_eco3_$(name).toml))
+
+# The pair's constraints read its copy's clock arrival from that copy's run,
+# so it is written between the two sign-offs. The pair's own checks read
 # its sign-off's report, and its hand-off follows the same run.
 pair_BEFORE          = $(MAKE) --no-print-directory pair-arrival &&
 RELEASE_POWER_JOBS  += own_pair pair_views
@@ -68,6 +81,24 @@ own_pair_AFTER       = $(PAIR_CONFIG)
 pair_views_ARGS      =
 pair_views_TARGETS   = pair-handoff pair-pictures
 pair_views_AFTER     = $(PAIR_CONFIG)
+endif
+
+.PHONY: signoff signoff-earlier signoff-run signoff-jobs
+
+signoff: $(SIGNOFF_BUILDS)
+	@$(MAKE) --no-print-directory SIGNOFF_SET=$(SIGNOFF_SET) signoff-jobs
+
+signoff-earlier:
+	@$(MAKE) --no-print-directory SIGNOFF_SET=earlier signoff
+
+# $(call release_job,NAME,COMMAND) runs COMMAND with its log in RELEASE_DIR
+# and adds its exit status and minutes to the job list.
+define release_job
+started=$$(date +%s); echo "$$(date -u +%H:%M) $(1) started"; \
+( $(2) ) > $(RELEASE_DIR)/$(1).log 2>&1; result=$$?; \
+echo "$(1) $$result $$(( ($$(date +%s) - started + 30) / 60 ))" >> $(RELEASE_DIR)/jobs.txt; \
+echo "$$(date -u +%H:%M) $(1) ended with exit $$result"
+endef
 
 signoff-jobs:
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR) && touch $(RELEASE_DIR)/jobs.txt
@@ -93,8 +124,7 @@ signoff-jobs:
 	if [ -n "$$failed" ]; then echo "signoff: failed jobs:$$failed"; exit 1; fi; \
 	echo "signoff: every job passed"
 
-# Release 1.0's layout first, then ECO 1's, the 1.2 GHz grade's, revision
-# B's, ECO 2's, revision C's and the pair's, one at a time
+# The set's sign-offs alone, one at a time, in the order of SIGNOFF_CONFIGS
 signoff-run:
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	    if [ $$config = $(PAIR_CONFIG) ]; then $(MAKE) --no-print-directory pair-arrival || status=1; fi; \

@@ -77,7 +77,7 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
 
-# The copies' mean clock arrival, written from revision C's own run
+# The copies' mean clock arrival, written from the copy's own run (revision C with ECO 3)
 [[rebuilt]]
 committed = "constraints/pair/copy_arrival.tcl"
 built     = "build/pair/constraints/copy_arrival.tcl"
@@ -87,9 +87,9 @@ built     = "build/pair/constraints/copy_arrival.tcl"
 # ---------------------------------------------------------------------------
 [[macro]]
 name = "laredo_nlc"
-lef  = "build/revc/views/laredo_nlc.lef"
-gds  = "build/revc/views/laredo_nlc.gds"
-lib  = { SS = "build/revc/views/laredo_nlc_ss_func.lib", TT = "build/revc/views/laredo_nlc_tt_func.lib", FF = "build/revc/views/laredo_nlc_ff_func.lib", SS_shift = "build/revc/views/laredo_nlc_ss_shift.lib", FF_shift = "build/revc/views/laredo_nlc_ff_shift.lib" }
+lef  = "build/eco3/revc/views/laredo_nlc.lef"
+gds  = "build/eco3/revc/views/laredo_nlc.gds"
+lib  = { SS = "build/eco3/revc/views/laredo_nlc_ss_func.lib", TT = "build/eco3/revc/views/laredo_nlc_tt_func.lib", FF = "build/eco3/revc/views/laredo_nlc_ff_func.lib", SS_shift = "build/eco3/revc/views/laredo_nlc_ss_shift.lib", FF_shift = "build/eco3/revc/views/laredo_nlc_ff_shift.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

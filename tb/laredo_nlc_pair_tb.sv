@@ -271,18 +271,36 @@ module laredo_nlc_pair_tb;
     end
   endtask
 
-  always @(posedge reg_clk)
+  // The south rs_ pins keep what the south copy's stages hold until the
+  // first rising reg_clk edge with s_reg_rst_n low, and are 0 from that edge
+  // until the third rising edge after s_reg_rst_n rises. A transfer sampled
+  // here before that first edge is the one that the master takes at it.
+  bit south_rs_cleared = 1'b0;
+  int south_release_edges = 0;
+
+  always @(posedge reg_clk) begin
     if (!n_reg_rst_n && !s_reg_rst_n)
       port_monitor <= 1'b1;
+    if (!s_reg_rst_n) begin
+      south_rs_cleared <= 1'b1;
+      south_release_edges <= 0;
+    end else if (south_rs_cleared) begin
+      south_release_edges <= south_release_edges + 1;
+      if (south_release_edges == PORT_SYNC_EDGES - 1)
+        south_rs_cleared <= 1'b0;
+    end
+  end
 
   always @(negedge reg_clk) begin
     reg_cycle++;
 
     // sample
     if (port_monitor) begin
-      if (!s_reg_rst_n) begin
+      if (south_rs_cleared) begin
         if ({rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata} !== '0)
-          report($sformatf("rs_ pins not 0 while s_reg_rst_n is low: req %b ack %b hop %0d addr %h wdata %h err %b rdata %h",
+          report($sformatf("rs_ pins not 0 %s: req %b ack %b hop %0d addr %h wdata %h err %b rdata %h",
+                           s_reg_rst_n ? "before the third rising reg_clk edge after s_reg_rst_n rose"
+                                       : "after the first rising reg_clk edge with s_reg_rst_n low",
                            rs_req, rs_ack, rs_hop, rs_addr, rs_wdata, rs_err, rs_rdata));
       end else begin
         if (rs_ack !== 1'b1 && {rs_err, rs_rdata} !== '0)
@@ -304,20 +322,15 @@ module laredo_nlc_pair_tb;
     -> rtick;
   end
 
-  // The south rs_ pins change only at a rising reg_clk edge, or to 0 at the
-  // assertion of s_reg_rst_n.
-  longint south_reg_reset_ps = -1;
-
-  always @(negedge s_reg_rst_n)
-    south_reg_reset_ps = bench_time_ps();
-
+  // The south rs_ pins change only at rising reg_clk edges, the assertion
+  // of s_reg_rst_n included, so what rtick samples is what the master takes
+  // at the next one.
   always @(rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata) begin
     longint t;
     t = bench_time_ps() - reg_start_ps;
-    if (reg_cycle_ps > 0 && bench_time_ps() > 0 && !(t >= 0 && t % reg_cycle_ps == 0) &&
-        !(bench_time_ps() == south_reg_reset_ps && {rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata} === '0))
-      report($sformatf("south rs_ pins changed at %0d ps, off a rising reg_clk edge and off an assertion of s_reg_rst_n",
-                       bench_time_ps()));
+    if (reg_cycle_ps > 0 && bench_time_ps() > 0 && !(t >= 0 && t % reg_cycle_ps == 0))
+      report($sformatf("south rs_ pins changed at %0d ps, off a rising reg_clk edge, with s_reg_rst_n %b",
+                       bench_time_ps(), s_reg_rst_n));
   end
 
   // Waits for the next response; got is 0 after the time-out.

@@ -780,12 +780,15 @@
     int port_sweep_answered = 0;
     int port_sweep_cut = 0;
     bit watch_south_silent = 1'b0;
+    int unsigned watch_south_from = 0;
 
-    // While the north copy's reg_rst_n is low its rs_ pins are 0, and the
-    // south copy, which has nothing of its own to send, passes them on from
-    // the next reg_clk edge.
+    // The north copy's rs_ pins are 0 from the first rising reg_clk edge with
+    // its reg_rst_n low, and the south copy, which has nothing of its own to
+    // send, passes them on from the second: from the sample after that edge
+    // on, the pair's rs_ pins are 0 while the north copy's reset lasts.
     always @(rtick)
-      if (c == 0 && watch_south_silent && {rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata} !== '0)
+      if (c == 0 && watch_south_silent && reg_cycle >= watch_south_from &&
+          {rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata} !== '0)
         fail($sformatf("south rs_ pins not 0 while north reg_rst_n is low: req %b ack %b err %b rdata %h", rs_req,
                        rs_ack, rs_err, rs_rdata));
 
@@ -803,6 +806,7 @@
       bit got;
       bit answered;
       ack_t a;
+      logic [79:0] pins_before;
       string what;
       answered = 1'b0;
       what = $sformatf("reg_rst_n %0d clk cycles after a write, request on edge %0d after release", delay, edge_number);
@@ -815,25 +819,29 @@
       wait_reg_cycle(start + REQ_LAG);
       repeat (delay + 1) @(ctick);
       step_clear_of_clock_edges();
+      pins_before = {rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata};
       reg_rst_n = 1'b0;
       #(ASSERT_SETTLE_NS);
-      if (c == 1 && {rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata} !== '0)
-        fail({what, ": rs_ pins not 0 at the assertion of reg_rst_n"});
+      if (c == 1 && {rs_req, rs_write, rs_hop, rs_addr, rs_wdata, rs_ack, rs_err, rs_rdata} !== pins_before)
+        fail({what, ": rs_ pins changed at the assertion of reg_rst_n"});
 
-      // an answer already on the pins before the first reset edge is the normal one
+      // an answer on this copy's rs_ pins before the first reset edge is the
+      // normal one, and reaches the south rs_ pins RSP_LAG cycles later
       @(posedge reg_clk);
       @(rtick);
       while (acks.size() != 0) begin
         a = acks.pop_front();
-        if (a.cycle >= reg_cycle)
-          fail({what, ": answered while reg_rst_n low, ", ack_text(a)});
+        if (a.cycle >= reg_cycle + RSP_LAG)
+          fail({what, ": answered after the first rising reg_clk edge with reg_rst_n low, ", ack_text(a)});
         else if (a.err !== 1'b0 || a.rdata !== '0)
           fail({what, ": write answered before the reset with ", ack_text(a)});
         else
           answered = 1'b1;
       end
-      if (c == 0)
+      if (c == 0) begin
+        watch_south_from = reg_cycle + 1;
         watch_south_silent = 1'b1;
+      end
       if (answered)
         port_sweep_answered++;
       else
@@ -1097,7 +1105,8 @@
       while (rtick_ps() + REQ_LAG * reg_period_ps() < release_at)
         @(rtick);
 
-      // the rs_ pins are 0 from the assertion on, so an answer came before it
+      // the rs_ pins are 0 from the first rising reg_clk edge after the
+      // assertion on, so an answer was taken at that edge or before it
       answered = 1'b0;
       if (acks.size() != 0) begin
         a = acks.pop_front();
@@ -1413,7 +1422,8 @@
       while (rtick_ps() + REQ_LAG * reg_period_ps() < release_at)
         @(rtick);
 
-      // the rs_ pins are 0 from the assertion on, so an answer came before it
+      // the rs_ pins are 0 from the first rising reg_clk edge after the
+      // assertion on, so an answer was taken at that edge or before it
       answered = 1'b0;
       if (acks.size() != 0) begin
         a = acks.pop_front();
