@@ -14,9 +14,11 @@ export PNR_HOOKS = tools/pnr_hooks.tcl
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
+# The RTL list is given on the command line from the rule's own value, since
+# the exported one is the checks' list where a later level changes it.
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT)
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	$(call timed,0_synth,$(SYNTH) $(SYNTH_SCRIPT))
+	$(call timed,0_synth,RTL_FILES="$(RTL_FILES)" $(SYNTH) $(SYNTH_SCRIPT))
 
 # The pair's top holds only the two copies, read from their RTL as black
 # boxes. The tool needs an inverter, a buffer and a two-input gate in its
