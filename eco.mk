@@ -22,6 +22,10 @@ eco1-layout: $(ECO_PNR_DIR)/final.gds
 # ---------------------------------------------------------------------------
 ECO_RTL_FILES = $(addprefix $(ECO_RTL_DIR)/,$(notdir $(RTL_FILES)))
 
+# The copy and its proof read the frozen RTL, even where the checks of a
+# later level change RTL_FILES (ECO 3 on the part)
+$(ECO_RTL_FILES) $(ECO_RTL_PROOF): RTL_FILES := $(RTL_FILES)
+
 eco1-rtl: $(ECO_RTL_FILES)
 
 $(ECO_RTL_FILES) &: $(RTL_FILES) $(ECO_PATCH)

@@ -62,6 +62,11 @@ endif
 ifeq ($(LAYOUT),eco3)
 RESETS_BENCH     = build/eco3/$(ECO3_RTL_COPY)/bench/tb/reset_tb.sv
 WINDOW_BENCH_DIR = build/eco3/$(ECO3_RTL_COPY)/bench/tb
+# Revision B with ECO 2 reads ECO 2's cases, as ECO 2's layout does
+ifeq ($(ECO3_NAME),revb)
+WINDOW_CASES      = build/eco2/cases
+WINDOW_CASE_FILES = $(ECO2_CASES)
+endif
 ECO3_FUNCTION_BENCH = $(addprefix build/eco3/$(ECO3_RTL_COPY)/bench/tb/,laredo_nlc_tb.sv chain_tb.sv)
 ECO3_FUNCTION_BASE  = $(if $(filter revb,$(ECO3_NAME)),$(ECO2_CASES) $(ECO2_BENCH_COPY)) \
                       $(if $(filter revc,$(ECO3_NAME)),$(REVC_CASES) $(REVC_BENCH_COPY))
