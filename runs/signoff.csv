@@ -67,6 +67,75 @@ laredo_nlc_eco2,setup_slack_ns,0.029147
 laredo_nlc_eco2,synth_cells,24750
 laredo_nlc_eco2,timed_endpoints,22000
 laredo_nlc_eco2,wire_length_um,151609
+laredo_nlc_eco3_grade,bench_cycles,17660
+laredo_nlc_eco3_grade,bench_samples_per_cycle,8
+laredo_nlc_eco3_grade,bench_workload_end_ns,13920
+laredo_nlc_eco3_grade,bench_workload_start_ns,593
+laredo_nlc_eco3_grade,cell_area_um2,4155.72
+laredo_nlc_eco3_grade,core_area_um2,11429.2
+laredo_nlc_eco3_grade,die_area_um2,11902.4
+laredo_nlc_eco3_grade,excepted_endpoints,448
+laredo_nlc_eco3_grade,exceptions,7
+laredo_nlc_eco3_grade,hold_slack_ns,0.010544
+laredo_nlc_eco3_grade,max_delays_ns,0.833
+laredo_nlc_eco3_grade,period_ns,0.833
+laredo_nlc_eco3_grade,power_mw,55.3338
+laredo_nlc_eco3_grade,setup_slack_ns,0.035524
+laredo_nlc_eco3_grade,synth_cells,25271
+laredo_nlc_eco3_grade,timed_endpoints,21888
+laredo_nlc_eco3_grade,wire_length_um,152972
+laredo_nlc_eco3_part,bench_cycles,17576
+laredo_nlc_eco3_part,bench_samples_per_cycle,8
+laredo_nlc_eco3_part,bench_workload_end_ns,15712
+laredo_nlc_eco3_part,bench_workload_start_ns,657
+laredo_nlc_eco3_part,cell_area_um2,4120.05
+laredo_nlc_eco3_part,core_area_um2,11429.2
+laredo_nlc_eco3_part,die_area_um2,11902.4
+laredo_nlc_eco3_part,excepted_endpoints,448
+laredo_nlc_eco3_part,exceptions,7
+laredo_nlc_eco3_part,hold_slack_ns,0.01126
+laredo_nlc_eco3_part,max_delays_ns,0.941
+laredo_nlc_eco3_part,period_ns,0.941
+laredo_nlc_eco3_part,power_mw,48.7086
+laredo_nlc_eco3_part,setup_slack_ns,0.043875
+laredo_nlc_eco3_part,synth_cells,24694
+laredo_nlc_eco3_part,timed_endpoints,21888
+laredo_nlc_eco3_part,wire_length_um,153656
+laredo_nlc_eco3_revb,bench_cycles,17576
+laredo_nlc_eco3_revb,bench_samples_per_cycle,8
+laredo_nlc_eco3_revb,bench_workload_end_ns,15712
+laredo_nlc_eco3_revb,bench_workload_start_ns,657
+laredo_nlc_eco3_revb,cell_area_um2,4143.4
+laredo_nlc_eco3_revb,core_area_um2,11429.2
+laredo_nlc_eco3_revb,die_area_um2,11902.4
+laredo_nlc_eco3_revb,excepted_endpoints,448
+laredo_nlc_eco3_revb,exceptions,7
+laredo_nlc_eco3_revb,hold_slack_ns,0.011936
+laredo_nlc_eco3_revb,max_delays_ns,0.941
+laredo_nlc_eco3_revb,period_ns,0.941
+laredo_nlc_eco3_revb,power_mw,48.7287
+laredo_nlc_eco3_revb,setup_slack_ns,0.029147
+laredo_nlc_eco3_revb,synth_cells,25135
+laredo_nlc_eco3_revb,timed_endpoints,22000
+laredo_nlc_eco3_revb,wire_length_um,151666
+laredo_nlc_eco3_revc,bench_cycles,17576
+laredo_nlc_eco3_revc,bench_samples_per_cycle,8
+laredo_nlc_eco3_revc,bench_workload_end_ns,15712
+laredo_nlc_eco3_revc,bench_workload_start_ns,657
+laredo_nlc_eco3_revc,cell_area_um2,4109.84
+laredo_nlc_eco3_revc,cell_power_mw,15.1378
+laredo_nlc_eco3_revc,core_area_um2,11429.2
+laredo_nlc_eco3_revc,die_area_um2,11902.4
+laredo_nlc_eco3_revc,excepted_endpoints,448
+laredo_nlc_eco3_revc,exceptions,7
+laredo_nlc_eco3_revc,hold_slack_ns,0.00402
+laredo_nlc_eco3_revc,max_delays_ns,0.941
+laredo_nlc_eco3_revc,period_ns,0.941
+laredo_nlc_eco3_revc,power_mw,45.2798
+laredo_nlc_eco3_revc,setup_slack_ns,0.02306
+laredo_nlc_eco3_revc,synth_cells,24258
+laredo_nlc_eco3_revc,timed_endpoints,22214
+laredo_nlc_eco3_revc,wire_length_um,167795
 laredo_nlc_pair,bench_cycles,18868
 laredo_nlc_pair,bench_samples_per_cycle,16
 laredo_nlc_pair,bench_workload_end_ns,15976
@@ -76,9 +145,10 @@ laredo_nlc_pair,core_area_um2,23804.9
 laredo_nlc_pair,die_area_um2,23804.9
 laredo_nlc_pair,excepted_endpoints,0
 laredo_nlc_pair,exceptions,1
-laredo_nlc_pair,hold_slack_ns,0.013579
+laredo_nlc_pair,hold_slack_ns,0.013584
 laredo_nlc_pair,period_ns,0.941
-laredo_nlc_pair,setup_slack_ns,0.094012
+laredo_nlc_pair,power_mw,90.5595
+laredo_nlc_pair,setup_slack_ns,0.094025
 laredo_nlc_pair,synth_cells,0
 laredo_nlc_pair,timed_endpoints,1190
 laredo_nlc_pair,wire_length_um,69.598
