@@ -48,8 +48,12 @@ The layouts are listed below in the order in which they were built.
      - ECO 2's with the patches in ``revc/``
      - ``make revc-gds``, ``build/revc``
      - ``signoff/laredo_nlc_revc.toml``
+   * - ECO 3 on the part (ECO 1), the grade, revision B (ECO 2) and revision C
+     - each base's RTL with ``eco/eco3_rs_retimed.patch``
+     - ``make eco3``, ``build/eco3/part``, ``grade``, ``revb``, ``revc``
+     - ``signoff/laredo_nlc_eco3_part.toml``, ``_grade``, ``_revb``, ``_revc``
    * - The abutted pair
-     - ``pair/laredo_nlc_pair.sv`` over two copies of revision C's RTL
+     - ``pair/laredo_nlc_pair.sv`` over two copies of revision C's RTL with ECO 3
      - ``make pair-gds``, ``build/pair``
      - ``signoff/laredo_nlc_pair.toml``
 
@@ -134,10 +138,49 @@ The pair (run records a01 to a04, specification section 13) is the level
 at which the chip uses the macro: two copies of revision C stacked by
 abutment under the top ``laredo_nlc_pair``, which holds no logic of its own.
 Its top is synthesized with the copies as black boxes and laid out from
-revision C's hand-off LEF, GDS and Liberty models, with the chip's grid on V7
-to M9 and one wire on each seam net's twin pins. Revision C's layout and
-views are unchanged. The pair's sign-off needs revision C's own passing run
-on the same GDS and RTL, so it runs after revision C in ``make signoff``.
+the copy's hand-off LEF, GDS and Liberty models, with the chip's grid on V7
+to M9 and one wire on each seam net's twin pins. Since ECO 3 the copies are
+revision C with ECO 3 (``build/eco3/revc``); its outline, pins and LEF are
+revision C's, so the pair's DEF is unchanged and its GDS takes the mended
+copy's cells (run record m01). The pair's sign-off needs the copy's own
+passing run on the same GDS and RTL, so it runs after that one in ``make
+signoff``.
+
+1.7 ECO 3
+---------
+
+ECO 3 (run record m01) mends the forcing of the 80 ``rs_`` outputs by a
+register reset. Up to release 1.5 they were gated with the reset
+synchroniser's own output, so an assertion of ``reg_rst_n`` changed them at
+once, each through its own gate, between ``reg_clk`` edges; with unequal
+seam delays the next copy, or the chip's master, could take a request or an
+answer with some bits already cleared (*Laredo-NLC interface*, sections 4.2
+and 4.3). ``eco/eco3_rs_retimed.patch`` gates them with the retimed reset,
+the registered copy that the synchronous resets take, so that they are 0
+from the first rising ``reg_clk`` edge after the assertion and change only
+at rising edges (*Laredo-NLC specification*, section 6).
+
+``flow/eco3.tcl`` makes the change in metal on the released layouts of the
+part with ECO 1, the grade, revision B with ECO 2 and revision C, whose DEF
+and GDS it first checks against ``eco/eco3_bases.sha256``. It finds the
+gates by tracing from the ``rs_`` pins, moves the retimed flop's D pin to the
+synchroniser's output and the roots of the gates' buffer trees to the
+inverter that already drives from the retimed flop, and reroutes those three
+nets with every other net's wiring held, up to M5 on the part and the grade
+and M4 on revisions B and C. No cell is added, removed, moved or resized.
+The mended layouts keep their bases' floorplan, chains, cases and benches;
+their benches are copies with ``eco/eco3_tests.patch``, which states the new
+rule for the ``rs_`` pins, and ``tb/rs_reset_tb.sv`` runs two copies through a
+seam whose control nets lag their data by 60 ps (``make eco3-rs-reset``;
+``make test-eco3-rs-reset`` shows it failing on the unmended RTL). Each
+mended netlist is proved equal to its mended RTL, and the base's netlist is
+refused by the same proof. The settings are in ``eco3.mk``,
+``eco3_layouts.mk`` and ``eco3_bench.mk``; ``make eco3-NAME-TARGET`` runs a
+target on a mended layout (NAME part, grade, revb or revc).
+
+The six layouts up to revision C stay in the tree as released, with their
+configurations, and ``make signoff-earlier`` signs them off; they keep the
+fault. ``make signoff`` signs off the four mended layouts and the pair.
 
 2 Releases
 ==========
@@ -579,6 +622,110 @@ run since gave these figures again. Their figures are given below.
      - 8,184 arcs, none over, largest 7.35 ps of 9.73 allowed
      - ``make revc-liberty-check``, c06
 
+The four layouts mended by ECO 3 are held to their bases' limits. Runs m02
+to m05 are their recorded sign-offs (commits 2c59af7 to 602f0b9), with the
+own checks and corner power on the same layouts (run record m01). Their
+figures are given below; those that a metal edit cannot change (latency,
+outline, clock tree, SLVT share) were measured again on the mended layouts
+by the own checks and came out as their bases'.
+
+.. list-table:: Targets of the layouts mended by ECO 3
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Part (ECO 1)
+     - Grade
+     - Revision B (ECO 2)
+     - Revision C
+   * - Sign-off
+     - SIGNOFF PASS
+     - m03
+     - m04
+     - m05
+     - m02
+   * - Setup, all modes and corners
+     - slack >= 0; revision C +20 ps
+     - +43.9 ps
+     - +35.5 ps
+     - +29.1 ps
+     - +23.1 ps
+   * - Hold, all modes and corners
+     - slack >= 0
+     - +11.3 ps
+     - +10.5 ps
+     - +11.9 ps
+     - +4.0 ps
+   * - Metal edit
+     - no cell changed, only the planned nets
+     - 0 cells added, removed, moved or resized; 3 nets rerouted
+     - the same
+     - the same
+     - the same
+   * - Final netlist against the mended RTL
+     - equal; the base refused
+     - equal; refused
+     - equal; refused
+     - equal; refused
+     - equal; refused
+   * - Power at the workload, TT
+     - reported
+     - 48.7 mW
+     - 55.3 mW
+     - 48.7 mW
+     - 45.3 mW
+   * - Standard cells' power, TT
+     - revision C at most 16.730 mW
+     - 18.565 mW
+     - 21.185 mW
+     - 18.589 mW
+     - 15.138 mW
+   * - Leakage at SS (``make power-corners``)
+     - revision C not above ECO 2
+     - 0.137 mW
+     - 0.218 mW
+     - 0.133 mW
+     - 0.106 mW
+   * - Static IR drop
+     - at most 2% per rail
+     - 0.92%
+     - 0.97%
+     - 0.85%
+     - 1.20%
+   * - Liberty models against routed timing
+     - within 5 ps or 2%
+     - none over
+     - none over
+     - none over
+     - none over
+   * - Coverage, mutants
+     - sign-off limits
+     - lines and branches 100%; 29 of 30, 20 of 20
+     - the same
+     - the same
+     - lines and branches 100%; mutants 100%, control 95%
+   * - rs_ pins across register resets
+     - change only at rising ``reg_clk`` edges
+     - ``make eco3-rs-reset`` on the part's mended RTL
+     - the part's RTL
+     - ``make eco3-rs-reset``
+     - ``make eco3-rs-reset``
+   * - Own checks
+     - all pass
+     - 31 of 31
+     - 35 of 35
+     - 33 of 33
+     - 45 of 45
+
+The pair on revision C with ECO 3 (run a08) gave setup +94.0 ps and hold
++13.6 ps at the top, +14.9 ps and +4.3 ps flat (``make pair-flat-timing``),
+the register hop across the seam setup 2773.5 ps and hold 93.6 ps flat,
+90.56 mW with each copy at its own run's power, and a drop of 0.757% in the
+sign-off (0.735% on the grid alone by ``make pair-grid-drop``, 1.932% with
+the copy's by ``make pair-drop-sum``). The hop's least setup path now starts
+at the north copy's retimed register reset, which ECO 3 puts behind the
+``rs_`` gates.
+
 The plan first estimated 47,000 cells, before any synthesis. Both legal
 sample widths near the top of the range came out near half of it (22,208
 cells at 12 bits, 23,448 at 13), because the asymmetry corrector's squarers
@@ -597,6 +744,24 @@ view, and the drop analysis counts each register file at the specified 3 mW
 The items below were not run, rest on estimates, or are known weaknesses.
 The README lists those that are open for the latest release.
 
+* The six layouts up to revision C as released (release 1.0, ECO 1, the
+  grade, revision B, ECO 2 and revision C) keep the register reset's forcing
+  of the ``rs_`` outputs between ``reg_clk`` edges, which ECO 3 mends. They
+  stay in the tree as released and ``make signoff-earlier`` signs them off;
+  the delivered layouts are the four with ECO 3 and the pair.
+* ECO 3's seam test runs the RTL with one fixed lag (60 ps) of the seam's
+  control nets behind its data nets, and the reset edge at 30 ps before the
+  taking edge and at every phase of the cycle. The mended pins change only
+  at rising edges, so the outcome no longer rests on the lag, but no
+  simulation with the layout's delays of the seam was run.
+* Once, while the four mended layouts' own checks ran beside a sign-off, the
+  part's check run remade the part's base synthesis and layout from the
+  mended RTL list, which the checks export, and the base's DEF came out
+  different; ECO 1's step then stopped on its patch. Synthesis and ECO 1's
+  RTL copy now take the frozen list from their own rules, and a rebuild gave
+  the released DEFs again. What made the base's synthesis out of date in
+  that run was not found; a dry run of every check of the part's mended
+  layout afterwards remade no base file (run record m01).
 * Revision C's RTL is shown equal to ECO 2's in two parts, the gates at the
   top (``make revc-rtl-proof``) and each ring's unit from a reset (``make
   revc-ring-proof``, ``make revc-rings-proof``). A single proof of the whole
@@ -623,11 +788,12 @@ The README lists those that are open for the latest release.
   internal ones.
 * The corner power (``make power-corners``) was not run on revision B, and
   neither it nor the hop timing across an abutted pair on ECO 2. The pair is
-  built and timed flat with revision C only.
-* The pair's sign-off leaves four items open (``signoff/pending``): the
-  copies' own port buffers are not counted, the 512 port nets carry no
-  parasitics, and the register files' power at the pair stops the power and
-  drop checks. Own checks stand in for each (specification section 13.5).
+  built and timed flat with revision C with ECO 3 only.
+* The pair's sign-off leaves two items open (``signoff/pending``): the
+  copies' own port buffers are not counted, and the 512 port nets carry no
+  parasitics. Own checks stand in for each (specification section 13.5).
+  Since the specification's limits count each copy at its own run's power,
+  the pair's power and drop checks run and pass.
 * The pair's grid drop comes from two analyses of the same grid six times
   apart (0.13% and 0.735% on VDD), and the check takes the worse. The cause
   of the difference was not found.
@@ -640,7 +806,12 @@ The README lists those that are open for the latest release.
   corrector's partial sums load during reset, but their source is cleared on
   the first reset edge, so they are 0 from the second, and a core reset
   lasts at least four cycles. No pin shows either, and neither was proved
-  equivalent. The bench kills the other 29 and 19.
+  equivalent. The bench kills the other 29 and 19. In run a08, on the copies
+  with ECO 3, the draw changed with the RTL: both survive again, and a third
+  mutant (a core reset that sets the baseline loop's table-update stage
+  ``table_2`` of the south copy's reader B to 1 in place of 0) survives too,
+  so the bench kills 28 of 30 and 19 of 20. The third was not analysed and
+  has no test of its own yet.
 * ECO 2's mapping onto spare gates was made by hand from nets found by
   random simulation (``scripts/eco_find_nets.py``), and only the equivalence
   check confirms it.
@@ -699,7 +870,9 @@ its final layout, ECO 1's. ``make g1200-handoff``, ``make revb-handoff``,
 ``make eco2-handoff`` and ``make revc-handoff`` build those of the grade,
 revision B, ECO 2 and revision C under their build folders, and the last three
 add ``spare_cells.tsv``, the spare and bit cells with their places, ties and
-use. Each holds the GDS, the LEF abstract, the timing netlist and one with
+use. ``make eco3-NAME-handoff`` (NAME part, grade, revb or revc) builds
+that of a layout mended by ECO 3 under ``build/eco3/NAME``; these are the
+views to deliver, and ``make pair-handoff`` builds the pair's. Each holds the GDS, the LEF abstract, the timing netlist and one with
 physical cells and supply pins for the chip's LVS, SPEF, the SDC of each mode
 (as written in ``constraints/`` and resolved by the timer), Liberty models at
 SS, TT and FF in both modes (one session a corner and mode), the Liberty

@@ -8,13 +8,15 @@ and drives four 10-bit samples with erasure flags per reader. Decisions from
 the detector train the three loops. The chip stacks two copies north to south
 by abutment.
 
-Six layouts share one outline and pin set: release 1.0 and ECO 1 on it (the
-part, 1.0625 GHz), the 1.2 GHz grade, revision B with spare cells, ECO 2 on
-revision B in metal alone, and revision C, the part's next full-mask revision
-with ECO 2's function and less power. A seventh, the pair
-`laredo_nlc_pair`, stacks two hardened copies of revision C by abutment, as
-the chip does, with the chip's grid over them, and is signed off across the
-seam. The specification is in
+Six layouts were released on one outline and pin set: release 1.0 and ECO 1
+on it (the part, 1.0625 GHz), the 1.2 GHz grade, revision B with spare
+cells, ECO 2 on revision B in metal alone, and revision C, the part's next
+full-mask revision with ECO 2's function and less power. ECO 3 mends, in
+metal, how a register reset clears the `rs_` outputs, on the part with ECO
+1, the grade, revision B with ECO 2 and revision C; these four are the
+delivered layouts. The pair `laredo_nlc_pair` stacks two hardened copies of
+revision C with ECO 3 by abutment, as the chip does, with the chip's grid
+over them, and is signed off across the seam. The specification is in
 `doc/spec.rst` and `doc/interface.rst`, the integration notes in
 `doc/integration.rst`, and each layout's origin, the release history, the
 targets of each layout's own runs and the known limitations in
@@ -24,85 +26,76 @@ targets of each layout's own runs and the known limitations in
 
 ## Status
 
-**Release 1.5** is commit 700e6f7. From a fresh clone beside the locked
-limits, with an empty build folder and HOME, one uninterrupted `make
-signoff` rebuilt the seven layouts, the six earlier ones with their final
-DEFs unchanged, in 1 h 21 min. The six earlier layouts gave SIGNOFF PASS
-(runs s29, s30, g12, b07, e08 and c09), and the pair SIGNOFF OPEN (run a05)
-on the four items of `signoff/pending`, each with an own check that stands in
-for it. Every own check passed, the pair's 17 among them. The pair's
-`--release` run (a06) failed on those open items, as a release allows none
-(run record s29 to a06).
+**ECO 3** (commit 443c07c, run record m01) gates the 80 `rs_` outputs with
+the retimed register reset, so that they change only at rising `reg_clk`
+edges; up to release 1.5 the reset synchroniser's own output cleared them
+between edges, and with unequal seam delays the next copy could take a
+request or answer with its data already 0. The change is made in metal on
+the released layouts of the part with ECO 1, the grade, revision B with ECO
+2 and revision C: three nets rerouted on each, no cell changed. The four
+mended layouts gave SIGNOFF PASS (runs m02 to m05, commits 2c59af7 to
+602f0b9), and every own check and the corner power passed on each. The
+pair, rebuilt from revision C with ECO 3, gave SIGNOFF OPEN (run a08) on the
+two items of `signoff/pending`, both faults of the command with an own check
+standing in; its power and drop checks now run and pass.
 
-**ECO 3** (commit 443c07c, after release 1.5) mends the register reset's
-forcing of the `rs_` outputs, which changed them between `reg_clk` edges,
-in metal on the part, the grade, revision B with ECO 2 and revision C
-(`make eco3`, `eco3.mk`). Three pins move and three nets are rerouted on
-each base's released layout, and no cell changes. The four mended layouts
-are proved equal to the mended RTL and pass the sign-off's physical and
-timing groups run alone (`--only`). Their whole sign-offs, own checks and
-corner power, and the pair rebuilt from mended revision C, are not yet run,
-so the table below still gives release 1.5, whose layouts carry the fault
-(see Open items).
+The last release, **1.5** (commit 700e6f7, run record s29 to a06), signed
+off the six layouts up to revision C and the pair on unmended revision C,
+all from one fresh clone; its layouts carry the `rs_` fault.
 
 ## Targets
 
-Every figure below comes from release 1.5 at 700e6f7: the sign-off runs
-named in the first row, and the own checks and corner power of the same
-`make signoff`. The pair's copies are revision C's layout, so its column
-gives the pair's own figures.
+Every figure below comes from the delivered layouts: the sign-off runs named
+in the first row, with the own checks and corner power on the same layouts
+(run record m01). The pair's copies are revision C with ECO 3, so its
+column gives the pair's own figures. Release 1.5's six layouts, which keep
+the `rs_` fault, are in `doc/layouts.rst`, section 3.
 
-| Target | Specification | Part (ECO 1) | Grade | Revision B | ECO 2 | Revision C | Pair |
-|---|---|---|---|---|---|---|---|
-| Sign-off run | SIGNOFF PASS | s30 (release 1.0: s29) | g12 | b07 | e08 | c09 | a05, OPEN on four listed items |
-| Core clock | 941 ps, grade 833 ps | 941 ps | 833 ps | 941 ps | 941 ps | 941 ps | 941 ps, one clock a copy |
-| Throughput | 8 samples per cycle; pair 16 | 8 | 8 | 8 | 8 | 8 | 16.000 |
-| Latency, sample and decision | at most 13 and 8 cycles | 12 and 7 | 12 and 7 | 12 and 7 | 12 and 7 | 12 and 7 | revision C's |
-| Setup, all modes and corners | slack >= 0; revision C +20 ps | +43.9 ps | +35.5 ps | +29.1 ps | +29.1 ps | +23.0 ps | +94.0 ps at the top; flat +14.9 ps |
-| Hold, all modes and corners | slack >= 0 | +11.3 ps | +10.6 ps | +11.9 ps | +11.9 ps | +4.1 ps | +13.6 ps at the top; flat +4.4 ps |
-| Register hop across the seam, flat | slack >= 0 | | | | | | setup 2999.8 ps, hold 93.6 ps |
-| Insertion delay and skew of `clk` at SS | at most 350 and 80 ps | 211.4, 32.9 ps | 205.4, 26.7 ps | 209.9, 33.3 ps | 209.9, 33.3 ps | 218.8, 37.1 ps | revision C's |
-| Starting utilisation | 53% within 2 points | 54.1% | 54.43% | 54.40% | unchanged | 54.70% | no rows |
-| Die area | pair at most 23,805.0 um2 | 11,902 um2 | 11,902 um2 | 11,902 um2 | 11,902 um2 | 11,902 um2 | 23,805 um2 |
-| SLVT share | at most 28%; revision C not above ECO 2 | 4.98% | 10.42% | 4.63% | 4.63% | 2.56% | no cells |
-| Power at the workload, TT | reported | 48.7 mW | 55.3 mW | 48.7 mW | 48.7 mW | 45.3 mW | 2 x 45.3 mW, not judged (pending) |
-| Standard cells' power, TT | revision C at most 16.730 mW | 18.565 mW | 21.184 mW | 18.588 mW | 18.589 mW | 15.138 mW | no cells |
-| Leakage at SS | revision C not above ECO 2 | 0.137 mW | 0.218 mW | not run | 0.133 mW | 0.106 mW | not run |
-| Static IR drop | at most 2% per rail; pair's grid 0.8% | 0.92% | 0.97% | 0.85% | 0.85% | 1.20% | grid 0.735%, with revision C's 1.932% (own checks) |
-| DRC, LVS, routing, crossings | clean | clean | clean | clean | clean | clean | clean; DRC on every seam window |
-| Liberty models against routed timing | within 5 ps or 2%, 8,184 arcs | none over | none over | none over | none over | none over | not applicable |
-| Final netlist against the RTL | equal | equal | equal | equal | equal | equal | equal |
-| Coverage, mutants | sign-off limits | lines, branches 100%; mutants 29 of 30, control 20 of 20 | the same | the same | the same | lines, branches 100%; mutants 100%, control 95%, the survivor proved equivalent | lines 99.8%, branches 99.7%; mutants 29 of 30, control 19 of 20 |
-| Own checks | all pass | 29 of 29 | 33 of 33 | 33 of 33 | 33 of 33 | 43 of 43 | 17 of 17 |
+| Target | Specification | Part (ECO 1, ECO 3) | Grade (ECO 3) | Revision B (ECO 2, ECO 3) | Revision C (ECO 3) | Pair |
+|---|---|---|---|---|---|---|
+| Sign-off run | SIGNOFF PASS | m03 | m04 | m05 | m02 | a08, OPEN on two listed items |
+| Core clock | 941 ps, grade 833 ps | 941 ps | 833 ps | 941 ps | 941 ps | 941 ps, one clock a copy |
+| Throughput | 8 samples per cycle; pair 16 | 8 | 8 | 8 | 8 | 16 |
+| Latency, sample and decision | at most 13 and 8 cycles | 12 and 7 | 12 and 7 | 12 and 7 | 12 and 7 | revision C's |
+| Setup, all modes and corners | slack >= 0; revision C +20 ps | +43.9 ps | +35.5 ps | +29.1 ps | +23.1 ps | +94.0 ps at the top; flat +14.9 ps |
+| Hold, all modes and corners | slack >= 0 | +11.3 ps | +10.5 ps | +11.9 ps | +4.0 ps | +13.6 ps at the top; flat +4.3 ps |
+| Register hop across the seam, flat | slack >= 0 | | | | | setup 2773.5 ps, hold 93.6 ps |
+| Insertion delay and skew of `clk` at SS | at most 350 and 80 ps | 211.4, 32.9 ps | 205.4, 26.7 ps | 209.9, 33.3 ps | 218.8, 37.1 ps | revision C's |
+| Starting utilisation | 53% within 2 points | 54.10% | 54.43% | 54.40% | 54.70% | no rows |
+| Die area | pair at most 23,805.0 um2 | 11,902 um2 | 11,902 um2 | 11,902 um2 | 11,902 um2 | 23,805 um2 |
+| SLVT share | at most 28%; revision C not above ECO 2 | 4.98% | 10.42% | 4.63% | 2.56% | no cells |
+| Power at the workload, TT | reported | 48.7 mW | 55.3 mW | 48.7 mW | 45.3 mW | 90.56 mW, each copy at its own run's 45.28 mW |
+| Standard cells' power, TT | revision C at most 16.730 mW | 18.565 mW | 21.185 mW | 18.589 mW | 15.138 mW | no cells |
+| Leakage at SS | revision C not above ECO 2 | 0.137 mW | 0.218 mW | 0.133 mW | 0.106 mW | not run |
+| Static IR drop | at most 2% per rail; pair's grid 0.8% | 0.92% | 0.97% | 0.85% | 1.20% | 0.757%; grid 0.735%, with the copy's 1.932% (own checks) |
+| DRC, LVS, routing, crossings | clean | clean | clean | clean | clean | clean; DRC on every seam window |
+| Liberty models against routed timing | within 5 ps or 2%, 8,184 arcs | none over | none over | none over | none over | not applicable |
+| Final netlist against the RTL | equal | equal | equal | equal | equal | equal |
+| Metal edit of ECO 3 | no cell changed | 0 cells, 3 nets | 0 cells, 3 nets | 0 cells, 3 nets | 0 cells, 3 nets | copies' |
+| Coverage, mutants | sign-off limits | lines, branches 100%; mutants 29 of 30, control 20 of 20 | the same | the same | lines, branches 100%; mutants 100%, control 95% | lines 99.8%, branches 99.7%; mutants 28 of 30, control 19 of 20 |
+| Own checks | all pass | 31 of 31 | 35 of 35 | 33 of 33 | 45 of 45 | 17 of 17 |
 
 ## Open items
 
-`signoff/pending` holds four rows, all of the pair:
+`signoff/pending` holds two rows, both of the pair and both faults of the
+sign-off command, tried again with signoff 1.6d in run a08:
 
 * The sign-off wants a buffer at each of the pair's ports, which meet the
   copies' pins straight, and does not count the copies' own port buffers
-  (a fault of the command; `make pair-port-buffers` stands in).
+  (`make pair-port-buffers` stands in).
 * The sign-off's extractor stops on a wire that ends inside a pair pin and
-  the copy pin under it, so the 512 port nets carry no parasitics (a fault
-  of the command; `make pair-pin-match` stands in).
-* The specification's limits give the register files a power at the pair,
-  where they lie inside the copies, so the power and drop checks do not run
-  (`make pair-grid-drop` and `make pair-drop-sum` stand in).
+  the copy pin under it, so the 512 port nets carry no parasitics (`make
+  pair-pin-match` stands in).
 
-ECO 3 is not yet signed off:
+These are known weaknesses of the delivered layouts:
 
-* The four mended layouts have not had a whole sign-off run, their own
-  checks or their corner power; `make signoff` still signs off the six
-  release 1.5 layouts, whose `rs_` outputs change between `reg_clk` edges
-  when `reg_rst_n` is asserted (*Laredo-NLC interface*, section 4.2).
-* The pair is still built from unmended revision C. Its bench checks the
-  old rule for the `rs_` pins and fails `core_reset` and `status_swapped`
-  on the mended RTL, so it has not yet been moved to it.
-
-These are known weaknesses of the latest layouts:
-
-* Revision C's hold margin is +4.1 ps at FF (ECO 2's +11.9 ps), and the
-  pair's flat timing finds +4.4 ps into the north copy from `scan_in[0]`.
+* The six layouts of release 1.5 keep the `rs_` forcing that ECO 3 mends
+  (*Laredo-NLC interface*, section 4.2); `make signoff-earlier` still signs
+  them off as released, but a chip takes the four mended layouts.
+* ECO 3's seam test runs the RTL with one fixed 60 ps lag of the seam's
+  control nets; no simulation with the layout's seam delays was run.
+* Revision C's hold margin is +4.0 ps at FF (ECO 2's +11.9 ps), and the
+  pair's flat timing finds +4.3 ps into the north copy from `scan_in[0]`.
 * Revision C's RTL is shown equal to ECO 2's in two parts (the gates at the
   top, each ring's unit from a reset); a single proof of the whole RTL gave
   no verdict.
@@ -110,8 +103,14 @@ These are known weaknesses of the latest layouts:
   against 0.75% in release 1.4 at the same power.
 * The two analyses of the pair's grid differ sixfold (0.13% and 0.735% on
   VDD), and the worse leaves the chip 0.068% of drop above M9 on VDD.
-* One mutant and one control mutant of the south copy survive the pair's
-  bench; no pin shows either, and neither is proved equivalent.
+* Two mutants and one control mutant of the south copy survive the pair's
+  bench in run a08 (the draw changed with the RTL), and none is proved
+  equivalent. Two are those of run a04, which no pin shows. The third is
+  new and not yet analysed or given a test: a core reset that sets the
+  baseline loop's table-update stage (`table_2`) to 1 in place of 0.
+* Once, a check on the part's mended layout remade the part's base
+  synthesis from the mended RTL; that path now gives the released base, but
+  what started the remake was not found (run record m01).
 
 The full list of known limitations is in `doc/layouts.rst`, section 4.
 
@@ -121,20 +120,26 @@ The full list of known limitations is in `doc/layouts.rst`, section 4.
 it. It runs the function checks, proofs and benches of every level and each
 layout's flow through detailed placement with its early sign-off and placed
 checks, the part's, the grade's, revision B's with ECO 2's, revision C's
-and the pair's groups side by side (`ci.mk`). The pair's group runs its bench
-and an early sign-off of its synthesised netlist. It took 6 min 37 s on a fresh clone at
-700e6f7 (run record s29 to a06, section 5).
+and the pair's groups side by side (`ci.mk`). The function checks of each
+layout mended by ECO 3 run in its base's group; ECO 3's seam bench, its
+refusals on the unmended RTL and the mended benches, and the pair's bench
+and an early sign-off of its synthesised netlist, in the pair's. It took
+13 min 19 s on a fresh clone at f961356 with an empty HOME, 53 steps
+passing (run record m01).
 
-`make` builds the seven layouts. `make signoff` builds them and runs the own
-checks of the five final layouts beside the whole sign-offs, one at a time,
-and the corner power, then the pair's sign-off after revision C's, with its
-own checks, hand-off and pictures, and prints every verdict (`project.mk`). Run it from a
-clone that stands beside the locked limits, since its first step is the lock
-check. `make revc-handoff` writes revision C's hand-off views and `make
-pair-handoff` the pair's, and `make
+`make` builds every layout: the six released ones, the four mended by ECO 3
+and the pair. `make signoff` builds them and runs the own checks of the four
+mended layouts beside their whole sign-offs, one at a time, and the corner
+power, then the pair's sign-off after revision C's with ECO 3, with its own
+checks, hand-off and pictures, and prints every verdict (`project.mk`). `make
+signoff-earlier` does the same for the six layouts of release 1.5. Run
+either from a clone that stands beside the locked limits, since its first
+step is the lock check. `make eco3-revc-handoff` writes the hand-off views
+of revision C with ECO 3 and `make pair-handoff` the pair's. `make
 GRADE=1200 TARGET`, `make revb-TARGET`, `make eco2-TARGET` and `make
-revc-TARGET` run a target of another layout (`grade.mk`, `revb.mk`,
-`eco2.mk`, `revc.mk`).
+revc-TARGET` run a target of another released layout, and `make
+eco3-NAME-TARGET` (NAME part, grade, revb or revc) one of a mended layout
+(`grade.mk`, `revb.mk`, `eco2.mk`, `revc.mk`, `eco3.mk`).
 
 The project needs the sign-off command `signoff`, the ASAP7 kit as installed
 with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
@@ -153,8 +158,8 @@ go to `build/`.
 | `tb/`, `tests/` | benches, model tests, generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
 | `formal/` | harness of the proof of the surviving mutant |
 | `constraints/` | SDC by mode; the 1.2 GHz grade's mode files in `constraints/grade_1200`, the pair's in `constraints/pair` |
-| `flow/`, `scripts/` | layout stages, the spare stage, the stages of ECO 1 and ECO 2, revision C's netlist step and the project's own checks |
-| `eco/` | ECO 1 and ECO 2 in RTL form, their design files and the proof's refused copy |
+| `flow/`, `scripts/` | layout stages, the spare stage, the stages of ECO 1, ECO 2 and ECO 3, revision C's netlist step and the project's own checks |
+| `eco/` | ECO 1, ECO 2 and ECO 3 in RTL form, their benches' patches, design files, ECO 3's base checksums and the proof's refused copy |
 | `revb/`, `revc/` | revision B's RTL patch and released checksums; revision C's RTL patches |
 | `pair/` | the pair's top |
 | `signoff/` | sign-off configurations, the locked limits, the pending file |
