@@ -810,8 +810,14 @@ The README lists those that are open for the latest release.
   with ECO 3, the draw changed with the RTL: both survive again, and a third
   mutant (a core reset that sets the baseline loop's table-update stage
   ``table_2`` of the south copy's reader B to 1 in place of 0) survives too,
-  so the bench kills 28 of 30 and 19 of 20. The third was not analysed and
-  has no test of its own yet.
+  so the bench kills 28 of 30 and 19 of 20. By reading the RTL, ``table_2``
+  only enables the clock of ``upd_delta`` (``rst | table_2``), so the mutant
+  loads that register once more in the first cycle after the reset. The
+  table reads ``upd_delta`` only into ``entry_d4``, whose clock is open only
+  in reset or with an update in its pipeline, and then through the
+  difference that a window write replaces; the first update after a reset
+  comes after the 128-cycle clear, with ``upd_delta`` loaded again one stage
+  ahead of it. No proof or test of this was made.
 * ECO 2's mapping onto spare gates was made by hand from nets found by
   random simulation (``scripts/eco_find_nets.py``), and only the equivalence
   check confirms it.

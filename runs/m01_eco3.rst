@@ -195,7 +195,9 @@ a08 on the new GDS left only the two rows whose reason starts with
 ports without a buffer at the top; 512 port nets without parasitics). In
 a08 two mutants and one control mutant of the south copy survive: the two of
 run a04 and a new draw, a core reset that sets reader B's baseline
-table-update stage ``table_2`` to 1; the last was not analysed.
+table-update stage ``table_2`` to 1, which by reading the RTL only loads
+``upd_delta`` once more after the reset, before any use (*Laredo-NLC layouts
+and releases*, section 4); no proof of that was made.
 
 .. image:: a08_pair.png
    :alt: The pair of run a08, two copies of revision C with ECO 3

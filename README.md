@@ -106,8 +106,11 @@ These are known weaknesses of the delivered layouts:
 * Two mutants and one control mutant of the south copy survive the pair's
   bench in run a08 (the draw changed with the RTL), and none is proved
   equivalent. Two are those of run a04, which no pin shows. The third is
-  new and not yet analysed or given a test: a core reset that sets the
-  baseline loop's table-update stage (`table_2`) to 1 in place of 0.
+  new: a core reset that sets the baseline loop's table-update stage
+  (`table_2`) to 1 in place of 0. By reading the RTL it only opens the
+  clock of the update's delta register once more after the reset, and that
+  value is loaded again before the table reads it; no test or proof shows
+  this yet.
 * Once, a check on the part's mended layout remade the part's base
   synthesis from the mended RTL; that path now gives the released base, but
   what started the remake was not found (run record m01).
