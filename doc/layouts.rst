@@ -817,7 +817,10 @@ The README lists those that are open for the latest release.
   in reset or with an update in its pipeline, and then through the
   difference that a window write replaces; the first update after a reset
   comes after the 128-cycle clear, with ``upd_delta`` loaded again one stage
-  ahead of it. No proof or test of this was made.
+  ahead of it. An equivalence proof of ``nlc_reader`` with and without the
+  mutant from a four-cycle core reset (register files as boxes), tried once
+  by hand, ended INCONCLUSIVE when its 900 s budget ran out, and no test
+  shows the mutant.
 * ECO 2's mapping onto spare gates was made by hand from nets found by
   random simulation (``scripts/eco_find_nets.py``), and only the equivalence
   check confirms it.

@@ -197,7 +197,9 @@ a08 two mutants and one control mutant of the south copy survive: the two of
 run a04 and a new draw, a core reset that sets reader B's baseline
 table-update stage ``table_2`` to 1, which by reading the RTL only loads
 ``upd_delta`` once more after the reset, before any use (*Laredo-NLC layouts
-and releases*, section 4); no proof of that was made.
+and releases*, section 4). A proof of ``nlc_reader`` with and without it
+from a four-cycle reset, with the register files as boxes, was tried once
+outside the tree and ended INCONCLUSIVE at its 900 s budget.
 
 .. image:: a08_pair.png
    :alt: The pair of run a08, two copies of revision C with ECO 3

@@ -109,8 +109,9 @@ These are known weaknesses of the delivered layouts:
   new: a core reset that sets the baseline loop's table-update stage
   (`table_2`) to 1 in place of 0. By reading the RTL it only opens the
   clock of the update's delta register once more after the reset, and that
-  value is loaded again before the table reads it; no test or proof shows
-  this yet.
+  value is loaded again before the table reads it. A proof of the reader
+  unit against it from a four-cycle reset ended without a verdict in its
+  900 s budget, and no test shows it.
 * Once, a check on the part's mended layout remade the part's base
   synthesis from the mended RTL; that path now gives the released base, but
   what started the remake was not found (run record m01).
