@@ -7,6 +7,17 @@ SHELL       := /bin/bash
 export DESIGN    = laredo_nlc
 export THREADS  ?= 6
 
+# The layout flow exports RTL_FILES and VIEWS_DIR to its tools, so a make
+# run started by another would take the parent's list through its ?= below:
+# a check of a mended layout then gave the part's base synthesis the mended
+# RTL. Each run sets its own; one given on the command line still counts.
+ifeq ($(origin RTL_FILES),environment)
+undefine RTL_FILES
+endif
+ifeq ($(origin VIEWS_DIR),environment)
+undefine VIEWS_DIR
+endif
+
 # Speed grade: empty for the 1.0625 GHz part, 1200 for the 1.2 GHz grade,
 # whose settings and build folders grade.mk gives.
 GRADE ?=

@@ -56,8 +56,8 @@ else
 RELEASE_DIR           = build/release
 ECO3_NAMES            = part grade revb revc
 SIGNOFF_CONFIGS       = $(foreach name,$(ECO3_NAMES),signoff/laredo_nlc_eco3_$(name).toml) $(PAIR_CONFIG)
-SIGNOFF_BUILDS        = eco3-inputs revb-cases eco2-cases eco2-bench-sources revc-cases revc-bench-sources \
-                        pair-gds pair-cases
+SIGNOFF_BUILDS        = gds g1200-gds revb-gds revc-gds eco3-inputs revb-cases eco2-cases eco2-bench-sources \
+                        revc-cases revc-bench-sources pair-gds pair-cases
 
 eco3_part_ARGS  = LAYOUT=eco3
 eco3_grade_ARGS = GRADE=1200 LAYOUT=eco3
