@@ -227,6 +227,10 @@ signed off there. The releases are listed below.
      - 700e6f7
      - all six, and the pair open on four listed items; every own check passing
      - s29 to a06
+   * - 1.6
+     - 3962f12
+     - the four layouts with ECO 3, and the pair on revision C with ECO 3 open on two listed items; every own check passing
+     - m06 to a10
 
 3 Targets by layout
 ===================
@@ -754,14 +758,6 @@ The README lists those that are open for the latest release.
   taking edge and at every phase of the cycle. The mended pins change only
   at rising edges, so the outcome no longer rests on the lag, but no
   simulation with the layout's delays of the seam was run.
-* Once, while the four mended layouts' own checks ran beside a sign-off, the
-  part's check run remade the part's base synthesis and layout from the
-  mended RTL list, which the checks export, and the base's DEF came out
-  different; ECO 1's step then stopped on its patch. Synthesis and ECO 1's
-  RTL copy now take the frozen list from their own rules, and a rebuild gave
-  the released DEFs again. What made the base's synthesis out of date in
-  that run was not found; a dry run of every check of the part's mended
-  layout afterwards remade no base file (run record m01).
 * Revision C's RTL is shown equal to ECO 2's in two parts, the gates at the
   top (``make revc-rtl-proof``) and each ring's unit from a reset (``make
   revc-ring-proof``, ``make revc-rings-proof``). A single proof of the whole

@@ -227,9 +227,15 @@ run. Synthesis and ECO 1's RTL copy now take the frozen list from their own
 rules (commits cd5827c, 602f0b9); the base, ECO 1 and the part's ECO 3 were
 built again and gave the released DEFs and GDS (``c96e4369495e711f``,
 ``8fa4fa1c2d69abd3``, ``f316bc3a151e2cac``), and the checks then passed.
-What made the base's synthesis out of date in that run was not found: a dry
-run of each check of the part's mended layout afterwards remade no base
-file.
+The cause showed itself again in the first release run (run record m06 to
+a10, section 5): the flow exports ``RTL_FILES``, and the part's list was set
+with ``?=``, so each make run that a check of a mended layout starts took
+the mended list from its parent's environment as the part's own. Where the
+mended copies are newer than the base's synthesis, as on every fresh build,
+the base's synthesis was then out of date against them. A list from the
+environment is now dropped (commit 3962f12); a dry run with the mended list
+in the environment and the mended copy newer remade the base before that
+change and remakes nothing after it.
 
 6 Landing checks
 ================

@@ -50,3 +50,8 @@ m03-eco3-part,2c59af7,eco3_final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0
 m04-eco3-grade,2c59af7,eco3_final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.5,0.0,0,0,4155.7,10.4
 m05-eco3-revb,cd5827c,eco3_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
 a08-pair-eco3,602f0b9,final,13,2,128.9x184.7,,,94.0,0.0,13.6,0.0,0,0,0.0,
+m06-release-1.6-part,3962f12,eco3_final,13,28088,128.9x92.3,54.1,59.8,43.9,0.0,11.3,0.0,0,0,4120.0,5.0
+m07-release-1.6-grade,3962f12,eco3_final,13,28333,128.9x92.3,54.4,60.1,35.5,0.0,10.5,0.0,0,0,4155.7,10.4
+m08-release-1.6-revb,3962f12,eco3_final,13,28037,128.9x92.3,54.4,60.0,29.1,0.0,11.9,0.0,0,0,4143.4,4.6
+m09-release-1.6-revc,3962f12,eco3_final,13,27145,128.9x92.3,54.7,59.7,23.1,0.0,4.0,0.0,0,0,4109.8,2.6
+a09-release-1.6-pair,3962f12,final,13,2,128.9x184.7,,,94.0,0.0,13.6,0.0,0,0,0.0,

@@ -39,17 +39,22 @@ pair, rebuilt from revision C with ECO 3, gave SIGNOFF OPEN (run a08) on the
 two items of `signoff/pending`, both faults of the command with an own check
 standing in; its power and drop checks now run and pass.
 
-The last release, **1.5** (commit 700e6f7, run record s29 to a06), signed
-off the six layouts up to revision C and the pair on unmended revision C,
-all from one fresh clone; its layouts carry the `rs_` fault.
+The last release, **1.6** (commit 3962f12, run record m06 to a10), built
+every layout from one fresh clone and signed off the four mended layouts
+(SIGNOFF PASS, runs m06 to m09, and with the release bars m10 to m13) and
+the pair (SIGNOFF OPEN on the same two items, run a09), with every own
+check and the corner power passing.
+Release 1.5 (commit 700e6f7) signed off the six earlier layouts, which
+carry the `rs_` fault, and `make signoff-earlier` still judges them.
 
 ## Targets
 
 Every figure below comes from the delivered layouts: the sign-off runs named
 in the first row, with the own checks and corner power on the same layouts
-(run record m01). The pair's copies are revision C with ECO 3, so its
-column gives the pair's own figures. Release 1.5's six layouts, which keep
-the `rs_` fault, are in `doc/layouts.rst`, section 3.
+(run record m01). Release 1.6 gave the same figures (runs m06 to a09). The
+pair's copies are revision C with ECO 3, so its column gives the pair's own
+figures. Release 1.5's six layouts, which keep the `rs_` fault, are in
+`doc/layouts.rst`, section 3.
 
 | Target | Specification | Part (ECO 1, ECO 3) | Grade (ECO 3) | Revision B (ECO 2, ECO 3) | Revision C (ECO 3) | Pair |
 |---|---|---|---|---|---|---|
@@ -78,7 +83,7 @@ the `rs_` fault, are in `doc/layouts.rst`, section 3.
 ## Open items
 
 `signoff/pending` holds two rows, both of the pair and both faults of the
-sign-off command, tried again with signoff 1.6d in run a08:
+sign-off command, tried again with signoff 1.6d in runs a08 and a09:
 
 * The sign-off wants a buffer at each of the pair's ports, which meet the
   copies' pins straight, and does not count the copies' own port buffers
@@ -112,9 +117,6 @@ These are known weaknesses of the delivered layouts:
   value is loaded again before the table reads it. A proof of the reader
   unit against it from a four-cycle reset ended without a verdict in its
   900 s budget, and no test shows it.
-* Once, a check on the part's mended layout remade the part's base
-  synthesis from the mended RTL; that path now gives the released base, but
-  what started the remake was not found (run record m01).
 
 The full list of known limitations is in `doc/layouts.rst`, section 4.
 
