@@ -202,4 +202,15 @@ has no end; this run replaces it.
 6 CI
 ====
 
-CI_RESULT
+``.ci/run`` ran on a fresh clone of b5bd801, the commit that records this
+release, with an empty HOME and an empty build folder, after the release
+runs had ended, and passed in 9 min 58 s wall time:
+
+::
+
+    eco3-revc-function-checks  PASS        214  revc
+    ...
+    pair-early                 PASS         46  pair
+
+    wall time 596 s
+    ci: 53 passed, 0 failed

@@ -130,8 +130,8 @@ and the pair's groups side by side (`ci.mk`). The function checks of each
 layout mended by ECO 3 run in its base's group; ECO 3's seam bench, its
 refusals on the unmended RTL and the mended benches, and the pair's bench
 and an early sign-off of its synthesised netlist, in the pair's. It took
-13 min 19 s on a fresh clone at f961356 with an empty HOME, 53 steps
-passing (run record m01).
+9 min 58 s on a fresh clone at b5bd801 with an empty HOME and the machine
+otherwise idle, 53 steps passing (run record m06 to a10, section 6).
 
 `make` builds every layout: the six released ones, the four mended by ECO 3
 and the pair. `make signoff` builds them and runs the own checks of the four
