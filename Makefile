@@ -105,6 +105,7 @@ include eco3_bench.mk
 include revc_proof.mk
 include revc_ring.mk
 include formal.mk
+include survivors.mk
 -include pair_bench.mk
 -include pair_flat.mk
 -include pair_checks.mk
