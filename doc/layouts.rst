@@ -793,30 +793,23 @@ The README lists those that are open for the latest release.
 * The pair's grid drop comes from two analyses of the same grid six times
   apart (0.13% and 0.735% on VDD), and the check takes the worse. The cause
   of the difference was not found.
-* One mutant of the south copy's RTL survives the pair's bench in run a04,
-  and one control mutant. The first flips a bit of the address at which a
-  core reset clears the reader's pattern-index pipeline, so one entry keeps
-  its value through the reset. That value is written once into the delay
-  line and written over 64 cycles later, inside the 128-cycle table clear,
-  before any table update can read it. The second lets the asymmetry
-  corrector's partial sums load during reset, but their source is cleared on
-  the first reset edge, so they are 0 from the second, and a core reset
-  lasts at least four cycles. No pin shows either, and neither was proved
-  equivalent. The bench kills the other 29 and 19. In run a08, on the copies
-  with ECO 3, the draw changed with the RTL: both survive again, and a third
-  mutant (a core reset that sets the baseline loop's table-update stage
-  ``table_2`` of the south copy's reader B to 1 in place of 0) survives too,
-  so the bench kills 28 of 30 and 19 of 20. By reading the RTL, ``table_2``
-  only enables the clock of ``upd_delta`` (``rst | table_2``), so the mutant
-  loads that register once more in the first cycle after the reset. The
-  table reads ``upd_delta`` only into ``entry_d4``, whose clock is open only
-  in reset or with an update in its pipeline, and then through the
-  difference that a window write replaces; the first update after a reset
-  comes after the 128-cycle clear, with ``upd_delta`` loaded again one stage
-  ahead of it. An equivalence proof of ``nlc_reader`` with and without the
-  mutant from a four-cycle core reset (register files as boxes), tried once
-  by hand, ended INCONCLUSIVE when its 900 s budget ran out, and no test
-  shows the mutant.
+* Three mutants of the south copy's RTL survive the pair's bench in runs
+  a08 and a09, so it kills 28 of 30 and 19 of 20: a reset write of the
+  reader's index pipeline that is lost, so one entry keeps its value through
+  a core reset; the asymmetry corrector's partial sums loaded during reset;
+  and a core reset that sets the baseline loop's table-update stage
+  ``table_2`` to 1. ``make survivor-proofs`` shows each unseen at its unit's
+  ports after a core reset of four cycles from any state, and ``make
+  test-survivor-proofs`` refuses six variants that a pin shows (run record
+  p02). The index mutant is proved unseen at the table register files' pins
+  only while each pin's enable is high: the adaptation copy's read address
+  differs while its read is off. The claim for the index and ``table_2``
+  mutants joins a bounded window, which ends with every register equal, and
+  an equivalence with the reset low; that a later reset starts from a state
+  the window already covers is an argument, not one machine-checked proof.
+  The reader's cut units are sound because each of their registers has a
+  reset, which was read from the RTL and is not checked, and the clock
+  gates' latches are not modelled.
 * ECO 2's mapping onto spare gates was made by hand from nets found by
   random simulation (``scripts/eco_find_nets.py``), and only the equivalence
   check confirms it.

@@ -199,7 +199,8 @@ table-update stage ``table_2`` to 1, which by reading the RTL only loads
 ``upd_delta`` once more after the reset, before any use (*Laredo-NLC layouts
 and releases*, section 4). A proof of ``nlc_reader`` with and without it
 from a four-cycle reset, with the register files as boxes, was tried once
-outside the tree and ended INCONCLUSIVE at its 900 s budget.
+outside the tree and ended INCONCLUSIVE at its 900 s budget. The three
+survivors were later shown unseen at their units' ports (run record p02).
 
 .. image:: a08_pair.png
    :alt: The pair of run a08, two copies of revision C with ECO 3

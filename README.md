@@ -77,7 +77,7 @@ figures. Release 1.5's six layouts, which keep the `rs_` fault, are in
 | Liberty models against routed timing | within 5 ps or 2%, 8,184 arcs | none over | none over | none over | none over | not applicable |
 | Final netlist against the RTL | equal | equal | equal | equal | equal | equal |
 | Metal edit of ECO 3 | no cell changed | 0 cells, 3 nets | 0 cells, 3 nets | 0 cells, 3 nets | 0 cells, 3 nets | copies' |
-| Coverage, mutants | sign-off limits | lines, branches 100%; mutants 29 of 30, control 20 of 20 | the same | the same | lines, branches 100%; mutants 100%, control 95% | lines 99.8%, branches 99.7%; mutants 28 of 30, control 19 of 20 |
+| Coverage, mutants | sign-off limits | lines, branches 100%; mutants 29 of 30, control 20 of 20 | the same | the same | lines, branches 100%; mutants 100%, control 95% | lines 99.8%, branches 99.7%; mutants 28 of 30, control 19 of 20, the survivors proved unseen at their units' ports |
 | Own checks | all pass | 31 of 31 | 35 of 35 | 33 of 33 | 45 of 45 | 17 of 17 |
 
 ## Open items
@@ -109,14 +109,11 @@ These are known weaknesses of the delivered layouts:
 * The two analyses of the pair's grid differ sixfold (0.13% and 0.735% on
   VDD), and the worse leaves the chip 0.068% of drop above M9 on VDD.
 * Two mutants and one control mutant of the south copy survive the pair's
-  bench in run a08 (the draw changed with the RTL), and none is proved
-  equivalent. Two are those of run a04, which no pin shows. The third is
-  new: a core reset that sets the baseline loop's table-update stage
-  (`table_2`) to 1 in place of 0. By reading the RTL it only opens the
-  clock of the update's delta register once more after the reset, and that
-  value is loaded again before the table reads it. A proof of the reader
-  unit against it from a four-cycle reset ended without a verdict in its
-  900 s budget, and no test shows it.
+  bench (runs a08, a09). `make survivor-proofs` shows each unseen at its
+  unit's ports after a four-cycle core reset (run record p02), but for two
+  of them only as a bounded window joined to an equivalence with the reset
+  low, and the index mutant only with the table register files' pins
+  counted while enabled.
 
 The full list of known limitations is in `doc/layouts.rst`, section 4.
 
@@ -145,14 +142,18 @@ of revision C with ECO 3 and `make pair-handoff` the pair's. `make
 GRADE=1200 TARGET`, `make revb-TARGET`, `make eco2-TARGET` and `make
 revc-TARGET` run a target of another released layout, and `make
 eco3-NAME-TARGET` (NAME part, grade, revb or revc) one of a mended layout
-(`grade.mk`, `revb.mk`, `eco2.mk`, `revc.mk`, `eco3.mk`).
+(`grade.mk`, `revb.mk`, `eco2.mk`, `revc.mk`, `eco3.mk`). `make
+survivor-proofs` proves the pair's three surviving mutants unseen at their
+units' ports and `make test-survivor-proofs` shows those proofs refusing
+visible variants (`survivors.mk`); they take about four and seven minutes of
+job time and are not in CI.
 
 The project needs the sign-off command `signoff`, the ASAP7 kit as installed
-with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD, KLayout,
-ImageMagick for the run pictures, Python 3.11 with pytest, SymbiYosys with
-Yices for the mutant proof, and the tools named in `tools/README.rst`, which
-also gives their versions and says which tool runs each step. Build results
-go to `build/`.
+with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD,
+KLayout, ImageMagick for the run pictures, Python 3.11 with pytest,
+SymbiYosys with Yices and ABC for the mutant proofs, and the tools named in
+`tools/README.rst`, which also gives their versions and says which tool runs
+each step. Build results go to `build/`.
 
 ## Layout of the repository
 
@@ -162,7 +163,7 @@ go to `build/`.
 | `model/` | bit-exact reference model |
 | `rtl/`, `macros/` | RTL; behavioural models of the register files, the clock-gate cell and the tie cells |
 | `tb/`, `tests/` | benches, model tests, generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
-| `formal/` | harness of the proof of the surviving mutant |
+| `formal/` | harnesses of the proofs of the surviving mutants |
 | `constraints/` | SDC by mode; the 1.2 GHz grade's mode files in `constraints/grade_1200`, the pair's in `constraints/pair` |
 | `flow/`, `scripts/` | layout stages, the spare stage, the stages of ECO 1, ECO 2 and ECO 3, revision C's netlist step and the project's own checks |
 | `eco/` | ECO 1, ECO 2 and ECO 3 in RTL form, their benches' patches, design files, ECO 3's base checksums and the proof's refused copy |
