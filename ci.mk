@@ -76,7 +76,7 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
            revc-place revc-equivalence revc-early revc-check-floorplan revc-placed-checks \
            eco3-part-function-checks eco3-grade-function-checks eco3-revb-function-checks eco3-revc-function-checks \
            eco3-rs-reset test-eco3-rs-reset eco3-benches \
-           pair-bench pair-early
+           pair-bench pair-early survivor-proofs test-survivor-proofs
 
 # ---------------------------------------------------------------------------
 # Groups run side by side
@@ -84,21 +84,23 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
 # The part with ECO 1, the grade, revision B with ECO 2, revision C and the
 # pair build in folders of their own, so their steps run as five groups at
 # once, each in the order of CI_STEPS. The function checks of each layout
-# mended by ECO 3 run in its base's group, and ECO 3's benches in the
-# pair's. The threads and sign-off jobs of the
-# first four add up to the machine's 15 cores, and the pair's short group
-# takes two more while it runs. Revisions B and C pin four threads in their
+# mended by ECO 3 run in its base's group, and ECO 3's benches and the
+# proofs of the pair's surviving mutants in the pair's; those proofs run one
+# solver job at a time. The threads and sign-off jobs of the first four add
+# up to the machine's 15 cores, and the pair's group, the shortest, takes
+# two more while it runs. Revisions B and C pin four threads in their
 # own settings. Each step gets its group's counts on its command line, so a
 # THREADS or SIGNOFF_JOBS given to make ci does not reach it.
 CI_DIR          ?= build/ci
 CI_GROUPS        = part grade revb revc pair
 CI_ECO3_BENCHES  = eco3-rs-reset test-eco3-rs-reset eco3-benches
+CI_PAIR_PROOFS   = survivor-proofs test-survivor-proofs
 CI_STEPS_part    = $(filter-out g1200-% revb-% eco2-% revc-% pair-% eco3-grade-% eco3-revb-% eco3-revc-% \
-                                $(CI_ECO3_BENCHES),$(CI_STEPS))
+                                $(CI_ECO3_BENCHES) $(CI_PAIR_PROOFS),$(CI_STEPS))
 CI_STEPS_grade   = $(filter g1200-% eco3-grade-%,$(CI_STEPS))
 CI_STEPS_revb    = $(filter revb-% eco2-% eco3-revb-%,$(CI_STEPS))
 CI_STEPS_revc    = $(filter revc-% eco3-revc-%,$(CI_STEPS))
-CI_STEPS_pair    = $(filter pair-% $(CI_ECO3_BENCHES),$(CI_STEPS))
+CI_STEPS_pair    = $(filter pair-% $(CI_ECO3_BENCHES) $(CI_PAIR_PROOFS),$(CI_STEPS))
 CI_THREADS_part  = 4
 CI_THREADS_grade = 3
 CI_THREADS_revb  = 4
