@@ -708,7 +708,7 @@ by the own checks and came out as their bases'.
      - the same
      - the same
      - lines and branches 100%; mutants 100%, control 95%
-   * - rs_ pins across register resets
+   * - ``rs_`` pins across register resets
      - change only at rising ``reg_clk`` edges
      - ``make eco3-rs-reset`` on the part's mended RTL
      - the part's RTL
@@ -801,7 +801,7 @@ The README lists those that are open for the latest release.
   ``table_2`` to 1. ``make survivor-proofs`` shows each unseen at its unit's
   ports after a core reset of four cycles from any state, and ``make
   test-survivor-proofs`` refuses six variants that a pin shows (run record
-  p02). The index mutant is proved unseen at the table register files' pins
+  p02); both run in CI (run record p03). The index mutant is proved unseen at the table register files' pins
   only while each pin's enable is high: the adaptation copy's read address
   differs while its read is off. The claim for the index and ``table_2``
   mutants joins a bounded window, which ends with every register equal, and

@@ -166,4 +166,5 @@ shows, each of which must fail:
 * A refused window job names no cycle, since ABC's counterexample is not
   turned back into a trace on the cut points.
 * The proof jobs take 249 s in all, one at a time, and the refused
-  variants 392 s of job time; neither target is in CI.
+  variants 392 s of job time; neither target was in CI at 159195f. Both
+  run in CI from 1ed0efa (run record p03).

@@ -92,6 +92,13 @@ sign-off command, tried again with signoff 1.6d in runs a08 and a09:
   the copy pin under it, so the 512 port nets carry no parasitics (`make
   pair-pin-match` stands in).
 
+Outside that list, the sign-off command once failed to start one of its own
+mutant runs ("Text file busy" on a script that it had just written in its
+output folder), which failed the part's function checks in one CI run of
+51acf78; the same step passed in CI of that commit before and of 1ed0efa
+after (run record p03, section 1). CI does not repeat a failed step, so
+the fault, if it comes again, fails CI.
+
 These are known weaknesses of the delivered layouts:
 
 * The six layouts of release 1.5 keep the `rs_` forcing that ECO 3 mends
@@ -126,9 +133,10 @@ checks, the part's, the grade's, revision B's with ECO 2's, revision C's
 and the pair's groups side by side (`ci.mk`). The function checks of each
 layout mended by ECO 3 run in its base's group; ECO 3's seam bench, its
 refusals on the unmended RTL and the mended benches, and the pair's bench
-and an early sign-off of its synthesised netlist, in the pair's. It took
-9 min 58 s on a fresh clone at b5bd801 with an empty HOME and the machine
-otherwise idle, 53 steps passing (run record m06 to a10, section 6).
+and an early sign-off of its synthesised netlist, and the proofs of the
+pair's surviving mutants with their refusals, in the pair's. It took 14 min
+1 s on a fresh clone at 1ed0efa with an empty HOME and the machine
+otherwise idle, 55 steps passing (run record p03, section 3).
 
 `make` builds every layout: the six released ones, the four mended by ECO 3
 and the pair. `make signoff` builds them and runs the own checks of the four
@@ -145,8 +153,8 @@ eco3-NAME-TARGET` (NAME part, grade, revb or revc) one of a mended layout
 (`grade.mk`, `revb.mk`, `eco2.mk`, `revc.mk`, `eco3.mk`). `make
 survivor-proofs` proves the pair's three surviving mutants unseen at their
 units' ports and `make test-survivor-proofs` shows those proofs refusing
-visible variants (`survivors.mk`); they take about four and seven minutes of
-job time and are not in CI.
+visible variants (`survivors.mk`); they take about six minutes each, one
+solver job at a time, and both run in CI.
 
 The project needs the sign-off command `signoff`, the ASAP7 kit as installed
 with OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), OpenROAD,
