@@ -16,8 +16,10 @@ BENCH_FILES    = $(RTL_FILES) $(wildcard macros/*.sv)
 # ---------------------------------------------------------------------------
 # Model and benches
 # ---------------------------------------------------------------------------
+# The model's tests, and the tests of the project's own check scripts on
+# small netlists of their own
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model tests/scripts
 
 # The sign-off command's own function checks, coverage included since RTL
 # freeze; the grade's run at its own clock into a folder of its own, after

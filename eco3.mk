@@ -187,6 +187,34 @@ eco3-layout-proof: $(FINAL_DIR)/final.v $(ECO3_RTL_FILES) $(ECO3_HINT_FILES) scr
 test-eco3-layout-proof: $(ECO3_BASE_DIR)/final.v $(ECO3_RTL_FILES) $(ECO3_HINT_FILES) scripts/netlist_drop_ports.py
 	$(call equivalence_refused,eco3_$(ECO3_NAME)_base_refused,$(ECO3_LAYOUT_DIR)/proof_base,$(ECO3_BASE_DIR)/final.v,$(ECO3_RTL_FILES),$(ECO3_HINT_STAGES))
 
+# ---------------------------------------------------------------------------
+# The rs_ outputs' asynchronous cone
+# ---------------------------------------------------------------------------
+# No static timing sees an asynchronous clear, so the final netlist is read
+# for what can change the rs_ pins without a clock edge: every path back from
+# them, through gates and through the set and clear pins of the registers it
+# meets, must end at registers clocked on the rising reg_clk edge, and reach
+# no input port. The base's netlist, whose gates take the synchroniser's
+# output, must fail on reg_rst_n.
+ECO3_CONE_DIR = $(CHECK_DIR)/rs_cone
+ECO3_CONE     = $(PYTHON) scripts/rs_async_cone.py --liberty $(LIBS_SS) $(MACRO_LIBS) --outputs 'rs_*' --clock reg_clk
+
+.PHONY: eco3-rs-cone test-eco3-rs-cone
+eco3-rs-cone: $(FINAL_DIR)/final.v scripts/rs_async_cone.py
+	@$(call fetch,$(FINAL_DIR)/final.v)
+	@mkdir -p $(ECO3_CONE_DIR)
+	@$(ECO3_CONE) --netlist $(call in_copy,$(FINAL_DIR)/final.v) --report $(ECO3_CONE_DIR)/mended.txt
+
+test-eco3-rs-cone: $(ECO3_BASE_DIR)/final.v scripts/rs_async_cone.py
+	@mkdir -p $(ECO3_CONE_DIR)
+	@cp $(ECO3_BASE_DIR)/final.v $(ECO3_CONE_DIR)/base_final.v
+	@$(ECO3_CONE) --netlist $(ECO3_CONE_DIR)/base_final.v --report $(ECO3_CONE_DIR)/base.txt \
+	    > $(ECO3_CONE_DIR)/base.log 2>&1; status=$$?; \
+	grep -E "^(faults|  |rs_async_cone)" $(ECO3_CONE_DIR)/base.log; \
+	if [ $$status -eq 1 ] && grep -qE "^  input port reg_rst_n, with no register between, in the cone of [0-9]+ of 80 ports" $(ECO3_CONE_DIR)/base.log; then \
+	    echo "test-eco3-rs-cone: the base's netlist, with reg_rst_n in the rs_ pins' cone, was refused, as it must"; \
+	else echo "test-eco3-rs-cone: the base's netlist was not refused for reg_rst_n (exit $$status)"; exit 1; fi
+
 # A copy of the base whose DEF has one cell moved by one site must be
 # refused by the base check.
 ECO3_BAD_BASE = $(ECO3_LAYOUT_DIR)/base_moved

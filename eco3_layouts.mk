@@ -52,7 +52,7 @@ HANDOFF_PREFIX        = eco3-$(ECO3_NAME)-
 EARLY_OUT             = build/signoff/eco3-$(ECO3_NAME)-ci-early
 FUNCTION_OUT          = build/signoff/eco3-$(ECO3_NAME)-ci-function
 LAYOUT_CHECKS         = eco3-layout-proof test-eco3-layout-proof eco3-base-check test-eco3-base-check \
-                        $(ECO3_OWN_CHECKS)
+                        eco3-rs-cone test-eco3-rs-cone $(ECO3_OWN_CHECKS)
 endif
 
 # The mended layouts' benches are their bench copies with ECO 3's tests.
