@@ -173,7 +173,7 @@ each case, the fix and the checks that now cover it.
      - ``reg_rst_n`` asserted at the ``reg_clk`` edge that takes a write: the synchroniser's clear reaches the registers' synchronous-reset logic at different times, so the request level rises while some held address bits clear. The core performs the write at a wrong address. RTL simulation resets every register on one edge and timing sees the synchroniser output only from its clock, so neither shows it. The same clear, where it forces the ``rs_`` pins, changes them between edges, so the next copy or the master can take a partly cleared request or response.
      - serious
      - A retiming stage without asynchronous reset follows each reset synchroniser, and every synchronous reset, every clock-gate enable and, from ECO 3 on, the forcing of the ``rs_`` pins takes its output. Only the forcing of ``out_valid`` uses the unretimed reset (spec sections 4 and 6).
-     - ``make resets`` (reset alignment and access checks, resets swept across the handshake) and its planted-fault test; bench ``test=reg_reset``; bench ``rs_reset_tb`` (``test=pin_phase``: the assertion swept across a ``reg_clk`` cycle; ``test=seam_skew``: the pair with the seam's control nets 60 ps late)
+     - ``make resets`` (reset alignment and access checks, resets swept across the handshake) and its planted-fault test; bench ``test=reg_reset``; bench ``rs_reset_tb`` (``test=pin_phase``: the assertion swept across a ``reg_clk`` cycle; ``test=seam_skew``: the pair with the seam's control nets 60 ps late); ``make eco3-NAME-eco3-rs-cone`` on each mended final netlist (no input port and no asynchronous set or clear in the ``rs_`` pins' cone) and its refusal of the base's netlist on ``reg_rst_n``
    * - 25
      - ``rst_n`` asserted about one ``reg_clk`` period after the core acknowledged a read: the reset clears the response while the port still sees the acknowledge and core-ready levels high, so the port takes cleared or partly cleared data. The error flag reset to 1 hid this in simulation, but a capture while the response changes can pair a clear error flag with wrong data.
      - serious

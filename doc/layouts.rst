@@ -174,7 +174,15 @@ rule for the ``rs_`` pins, and ``tb/rs_reset_tb.sv`` runs two copies through a
 seam whose control nets lag their data by 60 ps (``make eco3-rs-reset``;
 ``make test-eco3-rs-reset`` shows it failing on the unmended RTL). Each
 mended netlist is proved equal to its mended RTL, and the base's netlist is
-refused by the same proof. The settings are in ``eco3.mk``,
+refused by the same proof. Since no static timing sees an asynchronous
+clear, ``make eco3-NAME-eco3-rs-cone`` reads each mended final netlist for
+what can change the ``rs_`` pins without a clock edge: every path back from
+them, through gates and through the set and clear pins of the registers it
+meets, ends at registers clocked on the rising ``reg_clk`` edge and reaches
+no input port, so the pins change only after rising edges, on paths that
+static timing holds. On each base's netlist it finds ``reg_rst_n`` in the
+cone of all 80 pins (``make eco3-NAME-test-eco3-rs-cone``; run record
+m14). The settings are in ``eco3.mk``,
 ``eco3_layouts.mk`` and ``eco3_bench.mk``; ``make eco3-NAME-TARGET`` runs a
 target on a mended layout (NAME part, grade, revb or revc).
 
@@ -714,12 +722,18 @@ by the own checks and came out as their bases'.
      - the part's RTL
      - ``make eco3-rs-reset``
      - ``make eco3-rs-reset``
-   * - Own checks
+   * - ``rs_`` pins' asynchronous cone, final netlist (run m14)
+     - only rising ``reg_clk`` registers, no input port
+     - 81 registers, 165 gates
+     - 81 registers, 165 gates
+     - 81 registers, 166 gates
+     - 81 registers, 166 gates
+   * - Own checks (run m14)
      - all pass
-     - 31 of 31
-     - 35 of 35
      - 33 of 33
-     - 45 of 45
+     - 37 of 37
+     - 35 of 35
+     - 47 of 47
 
 The pair on revision C with ECO 3 (run a08) gave setup +94.0 ps and hold
 +13.6 ps at the top, +14.9 ps and +4.3 ps flat (``make pair-flat-timing``),
@@ -757,7 +771,10 @@ The README lists those that are open for the latest release.
   control nets behind its data nets, and the reset edge at 30 ps before the
   taking edge and at every phase of the cycle. The mended pins change only
   at rising edges, so the outcome no longer rests on the lag, but no
-  simulation with the layout's delays of the seam was run.
+  simulation with the layout's delays of the seam was run. What stands for
+  it is static: the cone check shows that in each mended final netlist the
+  pins change only after rising ``reg_clk`` edges, and the pair's flat
+  timing times those paths across the seam (run record m14).
 * Revision C's RTL is shown equal to ECO 2's in two parts, the gates at the
   top (``make revc-rtl-proof``) and each ring's unit from a reset (``make
   revc-ring-proof``, ``make revc-rings-proof``). A single proof of the whole

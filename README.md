@@ -32,8 +32,10 @@ edges; up to release 1.5 the reset synchroniser's own output cleared them
 between edges, and with unequal seam delays the next copy could take a
 request or answer with its data already 0. The change is made in metal on
 the released layouts of the part with ECO 1, the grade, revision B with ECO
-2 and revision C: three nets rerouted on each, no cell changed. The four
-mended layouts gave SIGNOFF PASS (runs m02 to m05, commits 2c59af7 to
+2 and revision C: three nets rerouted on each, no cell changed. An own
+check reads each mended final netlist and finds only rising-edge `reg_clk`
+registers, and no input port, behind the `rs_` pins (run record m14). The
+four mended layouts gave SIGNOFF PASS (runs m02 to m05, commits 2c59af7 to
 602f0b9), and every own check and the corner power passed on each. The
 pair, rebuilt from revision C with ECO 3, gave SIGNOFF OPEN (run a08) on the
 two items of `signoff/pending`, both faults of the command with an own check
@@ -51,7 +53,8 @@ carry the `rs_` fault, and `make signoff-earlier` still judges them.
 
 Every figure below comes from the delivered layouts: the sign-off runs named
 in the first row, with the own checks and corner power on the same layouts
-(run record m01). Release 1.6 gave the same figures (runs m06 to a09). The
+(run record m01). The own checks were run again at commit 49b7cc7, with the
+`rs_` cone check added, on the same layouts, byte for byte (run record m14). Release 1.6 gave the same figures (runs m06 to a09). The
 pair's copies are revision C with ECO 3, so its column gives the pair's own
 figures. Release 1.5's six layouts, which keep the `rs_` fault, are in
 `doc/layouts.rst`, section 3.
@@ -78,7 +81,8 @@ figures. Release 1.5's six layouts, which keep the `rs_` fault, are in
 | Final netlist against the RTL | equal | equal | equal | equal | equal | equal |
 | Metal edit of ECO 3 | no cell changed | 0 cells, 3 nets | 0 cells, 3 nets | 0 cells, 3 nets | 0 cells, 3 nets | copies' |
 | Coverage, mutants | sign-off limits | lines, branches 100%; mutants 29 of 30, control 20 of 20 | the same | the same | lines, branches 100%; mutants 100%, control 95% | lines 99.8%, branches 99.7%; mutants 28 of 30, control 19 of 20, the survivors proved unseen at their units' ports |
-| Own checks | all pass | 31 of 31 | 35 of 35 | 33 of 33 | 45 of 45 | 17 of 17 |
+| `rs_` pins' asynchronous cone, final netlist | only rising `reg_clk` registers, no input port | 81 registers, 165 gates | 81 registers, 165 gates | 81 registers, 166 gates | 81 registers, 166 gates | copies' |
+| Own checks | all pass | 33 of 33 (m14) | 37 of 37 (m14) | 35 of 35 (m14) | 47 of 47 (m14) | 17 of 17 |
 
 ## Open items
 
@@ -105,7 +109,10 @@ These are known weaknesses of the delivered layouts:
   (*Laredo-NLC interface*, section 4.2); `make signoff-earlier` still signs
   them off as released, but a chip takes the four mended layouts.
 * ECO 3's seam test runs the RTL with one fixed 60 ps lag of the seam's
-  control nets; no simulation with the layout's seam delays was run.
+  control nets; no simulation with the layout's seam delays was run. The
+  own check `eco3-rs-cone` shows that in each mended final netlist the
+  `rs_` pins change only after rising `reg_clk` edges, on paths that static
+  timing holds (run record m14).
 * Revision C's hold margin is +4.0 ps at FF (ECO 2's +11.9 ps), and the
   pair's flat timing finds +4.3 ps into the north copy from `scan_in[0]`.
 * Revision C's RTL is shown equal to ECO 2's in two parts (the gates at the
@@ -126,17 +133,18 @@ The full list of known limitations is in `doc/layouts.rst`, section 4.
 
 ## Running
 
-`make ci` is the test command, and `.ci/run` installs what it needs and calls
-it. It runs the function checks, proofs and benches of every level and each
-layout's flow through detailed placement with its early sign-off and placed
-checks, the part's, the grade's, revision B's with ECO 2's, revision C's
-and the pair's groups side by side (`ci.mk`). The function checks of each
-layout mended by ECO 3 run in its base's group; ECO 3's seam bench, its
-refusals on the unmended RTL and the mended benches, and the pair's bench
-and an early sign-off of its synthesised netlist, and the proofs of the
-pair's surviving mutants with their refusals, in the pair's. It took 14 min
-1 s on a fresh clone at 1ed0efa with an empty HOME and the machine
-otherwise idle, 55 steps passing (run record p03, section 3).
+`make ci` is the test command, and `.ci/run` installs what it needs and
+calls it. It runs the model's tests and the `rs_` cone check's small cases,
+the function checks, proofs and benches of every level and each layout's
+flow through detailed placement with its early sign-off and placed checks,
+the part's, the grade's, revision B's with ECO 2's, revision C's and the
+pair's groups side by side (`ci.mk`). The function checks of each layout
+mended by ECO 3 run in its base's group; ECO 3's seam bench, its refusals on
+the unmended RTL and the mended benches, and the pair's bench and an early
+sign-off of its synthesised netlist, and the proofs of the pair's surviving
+mutants with their refusals, in the pair's. It took 14 min 1 s on a fresh
+clone at 1ed0efa with an empty HOME and the machine otherwise idle, 55 steps
+passing (run record p03, section 3).
 
 `make` builds every layout: the six released ones, the four mended by ECO 3
 and the pair. `make signoff` builds them and runs the own checks of the four
@@ -170,7 +178,7 @@ each step. Build results go to `build/`.
 | `doc/` | specification, interface, design review, integration notes, layouts and releases |
 | `model/` | bit-exact reference model |
 | `rtl/`, `macros/` | RTL; behavioural models of the register files, the clock-gate cell and the tie cells |
-| `tb/`, `tests/` | benches, model tests, generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
+| `tb/`, `tests/` | benches, model tests, the cone check's cases (`tests/scripts`), generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
 | `formal/` | harnesses of the proofs of the surviving mutants |
 | `constraints/` | SDC by mode; the 1.2 GHz grade's mode files in `constraints/grade_1200`, the pair's in `constraints/pair` |
 | `flow/`, `scripts/` | layout stages, the spare stage, the stages of ECO 1, ECO 2 and ECO 3, revision C's netlist step and the project's own checks |
