@@ -76,3 +76,20 @@ take 12 min beside the other groups, against about 10 min for the rest.
 The proofs' own lines in that run were the same verdicts as in section 2,
 with the reader's window at 246 s and the refused variants at 7, 155, 133,
 4, 32 and 32 s.
+
+4 CI of f918414
+===============
+
+``.ci/run`` on a fresh clone of f918414, which adds the ``rs_`` cone check
+and its 15 small cases (run record m14), with an empty HOME and an empty
+build folder, the machine otherwise idle:
+
+.. code-block:: text
+
+    02:28:07 part   model-test                 PASS    13 s
+    02:33:19 pair   survivor-proofs            PASS   243 s
+    02:38:28 pair   test-survivor-proofs       PASS   309 s
+    wall time 655 s
+    ci: 55 passed, 0 failed
+
+The model step ran 153 tests: the model's 138 and the cone check's 15.

@@ -142,9 +142,9 @@ pair's groups side by side (`ci.mk`). The function checks of each layout
 mended by ECO 3 run in its base's group; ECO 3's seam bench, its refusals on
 the unmended RTL and the mended benches, and the pair's bench and an early
 sign-off of its synthesised netlist, and the proofs of the pair's surviving
-mutants with their refusals, in the pair's. It took 14 min 1 s on a fresh
-clone at 1ed0efa with an empty HOME and the machine otherwise idle, 55 steps
-passing (run record p03, section 3).
+mutants with their refusals, in the pair's. It took 10 min 55 s on a fresh
+clone at f918414 with an empty HOME and the machine otherwise idle, 55 steps
+passing (run record p03, section 4; 14 min 1 s at 1ed0efa, section 3).
 
 `make` builds every layout: the six released ones, the four mended by ECO 3
 and the pair. `make signoff` builds them and runs the own checks of the four
