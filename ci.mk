@@ -89,8 +89,8 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
 # mended by ECO 3 run in its base's group, and ECO 3's benches and the
 # proofs of the pair's surviving mutants in the pair's; those proofs run one
 # solver job at a time. The threads and sign-off jobs of the first four add
-# up to the machine's 15 cores, and the pair's group, the shortest, takes
-# two more while it runs. Revisions B and C pin four threads in their
+# up to the machine's 15 cores, and the pair's group takes two more while
+# it runs. Revisions B and C pin four threads in their
 # own settings. Each step gets its group's counts on its command line, so a
 # THREADS or SIGNOFF_JOBS given to make ci does not reach it.
 CI_DIR          ?= build/ci
