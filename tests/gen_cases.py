@@ -924,6 +924,29 @@ def case_limits(w, version):
         case.write(reg(r, GAINS), gains(15, 15, 15, 15))
     case.traffic(200, Channel(10200, asym=0.1), Channel(10201, asym=-0.1))
     read_loops(case)
+
+    # Stage 11 subtracts the estimate's change since stage 1 from z. With the estimate
+    # on one rail when a group enters and on the other when it leaves, and the table's
+    # offset pushing z away from that rail, z minus the change lies beyond twice the
+    # sample range: +10208 on A and -10239 on B at sample width 13. The sum's top bit,
+    # not the one below it, must then give the sign of the saturated y.
+    case.comment("estimate swung from rail to rail under groups in flight: late correction beyond twice the range")
+    case.core_reset()
+    for r in ("a", "b"):
+        case.write(reg(r, CONTROL), 0x1)
+        case.write(reg(r, GAINS), gains(0, 0, 0, 0))
+        case.write(reg(r, TARGET), 0x7F7F7F7F)
+        case.write(reg(r, TARGET_TAIL), 0x7F)
+    # largest offsets, on the entry that the groups at the first rail look up
+    case.write(reg("a", TABLE_INDEX), 0x00)
+    case.write(reg("a", TABLE_LO), 0x7FFF7FFF)
+    case.write(reg("a", TABLE_HI), 0x7FFF7FFF)
+    case.write(reg("b", TABLE_INDEX), 0xFF)
+    case.write(reg("b", TABLE_LO), 0x80008000)
+    case.write(reg("b", TABLE_HI), 0x80008000)
+    case.traffic(100, Constant(127, 0x0), Constant(-128, 0xF))
+    case.traffic(60, Constant(127, 0xF), Constant(-128, 0x0))
+    read_loops(case)
     return case
 
 
