@@ -106,6 +106,7 @@ include revc_proof.mk
 include revc_ring.mk
 include formal.mk
 include survivors.mk
+include planted.mk
 -include pair_bench.mk
 -include pair_flat.mk
 -include pair_checks.mk

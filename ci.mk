@@ -78,7 +78,7 @@ CI_STEPS = model-test function-checks eco1-rtl-proof test-eco1-rtl-proof chain-b
            revc-place revc-equivalence revc-early revc-check-floorplan revc-placed-checks \
            eco3-part-function-checks eco3-grade-function-checks eco3-revb-function-checks eco3-revc-function-checks \
            eco3-rs-reset test-eco3-rs-reset eco3-benches \
-           pair-bench pair-early survivor-proofs test-survivor-proofs
+           pair-bench pair-early survivor-proofs test-survivor-proofs test-limits-late-sign
 
 # ---------------------------------------------------------------------------
 # Groups run side by side
