@@ -100,7 +100,7 @@ The serious findings are listed first.
      - A coefficient that wrapped changed the sign of the correction.
      - minor
      - The coefficient, accumulator and offsets saturate, and the lane copies are equal.
-     - ``tests/model/test_saturation.py``; bench ``test=limits``
+     - ``tests/model/test_saturation.py``; bench ``test=limits``, whose last segment drives stage 11's late correction beyond twice the sample range (``tests/model/test_late_reach.py``); ``make test-limits-late-sign`` shows it failing a copy that signs that saturation from the wrong bit
    * - 15
      - With the north macro's register reset held, traffic for the south macro was dropped without an answer.
      - minor

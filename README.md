@@ -49,6 +49,16 @@ check and the corner power passing.
 Release 1.5 (commit 700e6f7) signed off the six earlier layouts, which
 carry the `rs_` fault, and `make signoff-earlier` still judges them.
 
+**test=limits** (commits d2eb627 to cd5e7b9, run record q01) now swings each
+reader's estimate from rail to rail with groups in flight, so that stage
+11's late correction lies beyond twice the sample range on both readers. A
+fault that signs that saturation from the wrong bit passed every test
+before; `make test-limits-late-sign` now shows the bench failing it. No RTL
+or layout changed. The sign-off runs named in this README predate the new
+segment; with it, CI's function checks of every level pass, and so does the
+sign-off's gate-level simulation of the final and synthesised netlists of
+the part and revision C with ECO 3 (run record q01, section 4).
+
 ## Targets
 
 Every figure below comes from the delivered layouts: the sign-off runs named
@@ -135,7 +145,9 @@ The full list of known limitations is in `doc/layouts.rst`, section 4.
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
 calls it. It runs the model's tests and the `rs_` cone check's small cases,
-the function checks, proofs and benches of every level and each layout's
+the function checks, proofs and benches of every level, the part's bench on
+a planted fault of the late correction's saturation (`make
+test-limits-late-sign`, `planted.mk`), and each layout's
 flow through detailed placement with its early sign-off and placed checks,
 the part's, the grade's, revision B's with ECO 2's, revision C's and the
 pair's groups side by side (`ci.mk`). The function checks of each layout
@@ -144,7 +156,7 @@ the unmended RTL and the mended benches, and the pair's bench and an early
 sign-off of its synthesised netlist, and the proofs of the pair's surviving
 mutants with their refusals, in the pair's. It took 10 min 55 s on a fresh
 clone at f918414 with an empty HOME and the machine otherwise idle, 55 steps
-passing (run record p03, section 4; 14 min 1 s at 1ed0efa, section 3).
+passing (run record p03, section 4), before the planted-fault step.
 
 `make` builds every layout: the six released ones, the four mended by ECO 3
 and the pair. `make signoff` builds them and runs the own checks of the four
@@ -178,7 +190,7 @@ each step. Build results go to `build/`.
 | `doc/` | specification, interface, design review, integration notes, layouts and releases |
 | `model/` | bit-exact reference model |
 | `rtl/`, `macros/` | RTL; behavioural models of the register files, the clock-gate cell and the tie cells |
-| `tb/`, `tests/` | benches, model tests, the cone check's cases (`tests/scripts`), generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), the sign-off's fault patches (`tests/faults`) |
+| `tb/`, `tests/` | benches, model tests, the cone check's cases (`tests/scripts`), generated cases and their generator, release 1.2's main bench kept for the race evidence (`tests/release_1_2`), fault patches of the sign-off and of the planted-fault benches (`tests/faults`) |
 | `formal/` | harnesses of the proofs of the surviving mutants |
 | `constraints/` | SDC by mode; the 1.2 GHz grade's mode files in `constraints/grade_1200`, the pair's in `constraints/pair` |
 | `flow/`, `scripts/` | layout stages, the spare stage, the stages of ECO 1, ECO 2 and ECO 3, revision C's netlist step and the project's own checks |
