@@ -154,3 +154,25 @@ The sign-off runs of the delivered layouts (m02 to m05) and of release 1.6
 (m06 to m13, a09) were made before the segment was added and are not run
 again here; the layouts and RTL are unchanged, and the gate-level runs
 above are the only sign-off steps run with it.
+
+5 CI of e61f9c8
+===============
+
+``.ci/run`` on a fresh clone of e61f9c8, which holds the new segment, its
+model test and the planted-fault check, with an empty HOME and an empty
+build folder, the machine otherwise idle (16:42 to 16:54 UTC, 23 December):
+
+.. code-block:: text
+
+    16:43:23 part   model-test                 PASS    16 s
+    16:45:35 part   function-checks            PASS   132 s
+    16:52:03 part   eco3-part-function-checks  PASS   174 s
+    16:52:04 part   test-limits-late-sign      PASS     1 s
+    16:54:29 pair   test-survivor-proofs       PASS   315 s
+    wall time 703 s
+    ci: 56 passed, 0 failed
+
+    limits_late_sign: planted copy, test=limits: BENCH FAIL, 52 errors, first at case line 836 (segment from line 659)
+    limits_late_sign: the planted fault is caught on out_a_data out_b_data, as it must be
+
+The model step ran 154 tests. The whole run took 11 min 45 s.

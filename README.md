@@ -154,9 +154,9 @@ pair's groups side by side (`ci.mk`). The function checks of each layout
 mended by ECO 3 run in its base's group; ECO 3's seam bench, its refusals on
 the unmended RTL and the mended benches, and the pair's bench and an early
 sign-off of its synthesised netlist, and the proofs of the pair's surviving
-mutants with their refusals, in the pair's. It took 10 min 55 s on a fresh
-clone at f918414 with an empty HOME and the machine otherwise idle, 55 steps
-passing (run record p03, section 4), before the planted-fault step.
+mutants with their refusals, in the pair's. It took 11 min 45 s on a fresh
+clone at e61f9c8 with an empty HOME and the machine otherwise idle, 56 steps
+passing (run record q01, section 5).
 
 `make` builds every layout: the six released ones, the four mended by ECO 3
 and the pair. `make signoff` builds them and runs the own checks of the four
